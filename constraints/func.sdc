@@ -32,7 +32,12 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 # Test inputs
 # Scan shift and the divider bypass are off in functional use.
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# The implementation flow sets FLOW_SCAN_EN_FREE and leaves scan_en free, so
+# that it buffers scan_en and repairs hold on the scan paths, which shift
+# mode times at sign-off. Every other reader holds scan_en at 0.
+if { ![info exists ::env(FLOW_SCAN_EN_FREE)] } {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

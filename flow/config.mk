@@ -20,6 +20,7 @@ export VERILOG_TOP_PARAMS = $(if $(WINDOW_DEPTH),WINDOW_DEPTH $(WINDOW_DEPTH))
 export SYNTH_SCRIPT       = $(FLOW_DIR)/synth.tcl
 export SDC_FILE           = $(PROJECT_DIR)/constraints/func.sdc
 export FUNC_SDC           = $(PROJECT_DIR)/constraints/func.sdc
+export FLOW_SCAN_EN_FREE   = 1
 export CORNER             = WC
 export ASAP7_USE_VT       = LVT RVT SLVT
 export ADDER_MAP_FILE     =

@@ -15,7 +15,8 @@ if { [llength $unmatched] > 0 } {
 # Stop on any endpoint, register or port that the constraints leave open.
 # Two kinds of item are let through: an endpoint that set_max_delay bounds,
 # which check_setup lists when an asynchronous reset port feeds it directly,
-# and an input without delay, such as scan_in, whose fanout case analysis stops.
+# an input without delay, such as scan_in, whose fanout case analysis stops,
+# and scan_en, which the flow leaves free.
 proc is_bounded_endpoint { name } {
   set endpoint [get_pins -quiet $name]
   if { $endpoint == "" } {
@@ -49,6 +50,11 @@ foreach line [split $setup_messages "\n"] {
     continue
   }
   if { [string match "*missing set_input_delay*" $section] && [is_stopped_input $name] } {
+    continue
+  }
+  # The flow leaves scan_en free, without a delay (see the functional SDC)
+  if { [string match "*missing set_input_delay*" $section] && $name == "scan_en"
+       && [info exists ::env(FLOW_SCAN_EN_FREE)] } {
     continue
   }
   utl::warn FLW 962 "$section $name"
