@@ -29,6 +29,17 @@ export ADDER_MAP_FILE     =
 export CLOCK_GATE_CELL      = ICGx1_ASAP7_75t_L
 export CLOCK_GATE_MIN_FLOPS = 8
 
+# Corners
+# Placement, the tree and routing repair at the slow and the fast corner,
+# as sign-off times setup and hold. The register file has only a typical
+# view, which serves both.
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 12
+export SKIP_REPORT_METRICS = 1
+
 # Register files
 export ADDITIONAL_LEFS = $(ASAP7_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeregfile_64x64.lib
@@ -59,13 +70,19 @@ export MAX_ROUTING_LAYER     = M7
 # Clock tree
 # Only the root nets are named, so the split leaf gates drive their
 # registers without a tree of their own. Macro sinks here are the leaf gates,
-# clustered like registers rather than four to a 56 um cluster. Timing
-# repair after the tree is still left out.
+# clustered like registers rather than four to a 56 um cluster. Tree buffers
+# and gates are SLVT, to bring clk_mc insertion under 350 ps (363 ps with
+# LVT in run cts4).
+# Timing is repaired in cts_post.tcl, once the constraints are read again
+# with the tree in place.
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -buf_list {$(CTS_BUF_LIST)} \
                                 -macro_clustering_size 8 -macro_clustering_max_diameter 20 \
                                 -clk_nets {clk_mc clk_fe clk_q hclk}
+
+# Routing and final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

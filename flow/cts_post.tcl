@@ -111,3 +111,8 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Repair setup and hold against the built tree
+repair_timing_helper
+detailed_placement
+check_placement -verbose

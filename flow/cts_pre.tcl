@@ -18,7 +18,7 @@ foreach clock [all_clocks] {
 }
 
 # Size up the root gates, which drive the divided trees from the clock entry
-set root_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set root_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 foreach gate $::root_gates {
   $gate swapMaster $root_gate_master
   utl::info FLW 972 "Root gate [$gate getName] is now [$root_gate_master getName]"
@@ -76,7 +76,7 @@ proc split_sinks { sinks max_count max_span } {
 # half-perimeter.
 set max_count 12
 set max_span [dbu 16]
-set leaf_gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+set leaf_gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 set leaf_gates {}
 foreach inst [$block getInsts] {
   if { [string match ICG* [[$inst getMaster] getName]] && [lsearch $::root_gates $inst] < 0 } {

@@ -24,14 +24,20 @@ read_liberty $lib_dir/fakeregfile_64x64.lib
 puts "Reading $::env(CTS_ODB)"
 read_db $::env(CTS_ODB)
 
-# Time the tree with the functional constraints and placement parasitics,
-# with clock wires on M5 as the flow estimates them
+# Time the tree with the functional constraints, and with the routed
+# parasitics when SPEF names them, else placement parasitics with clock
+# wires on M5 as the flow estimates them
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if { [info exists ::env(SPEF)] && $::env(SPEF) ne "" } {
+  puts "Reading $::env(SPEF)"
+  read_spef $::env(SPEF)
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # Collect each clock's sinks: register clock pins and register file clocks
 set register_file_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_64x64"] \

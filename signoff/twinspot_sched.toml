@@ -2,10 +2,36 @@ include = "signoff/twinspot_sched.limits.toml"
 design = "design.json"
 patience = 4
 
+# Flow variant and the database to judge
+[vars]
+variant = "base"
+final = "6_final"
+
 [files]
-synth = "build/flow/results/asap7/twinspot_sched/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/twinspot_sched/base/6_final.odb"
-gds = "build/flow/results/asap7/twinspot_sched/base/6_final.gds"
+synth = "build/flow/results/asap7/twinspot_sched/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/twinspot_sched/$variant/$final.odb"
+gds = "build/flow/results/asap7/twinspot_sched/$variant/6_final.gds"
+
+# Scan
+# The flow swaps every flop for a scan flop, stitches the chains after
+# placement and wires the leaf clock gates' test enables to scan_en. The RTL
+# has the scan ports, with scan_out tied low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains, lockup latches and the clock gates' test enables are added by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the next, so that shift holds across trees"
+
+# Unused DFI phases
+[[allow]]
+what = "constant_output"
+names = ["dfi_cs_n_p1", "dfi_cs_n_p2", "dfi_cs_n_p3", "dfi_address_p2", "dfi_address_p3"]
+reason = "every command starts in phase 0 and takes at most phases 0 and 1, so CS_n stays high and the address idle in the other phases"
 
 # Queue and rank RAMs, with the project's own simulation model
 [[macro]]
