@@ -13,6 +13,9 @@ PLATFORM_REPORTS := $(FLOW_WORK)/reports/asap7/twinspot_sched/$(FLOW_VARIANT)
 PLATFORM_LOGS    := $(FLOW_WORK)/logs/asap7/twinspot_sched/$(FLOW_VARIANT)
 PLACED_ODB       := $(PLATFORM_RESULTS)/3_place.odb
 CTS_ODB          := $(PLATFORM_RESULTS)/4_cts.odb
+FINAL_ODB        := $(PLATFORM_RESULTS)/6_final.odb
+FINAL_SPEF       := $(PLATFORM_RESULTS)/6_final.spef
+SIGNOFF_OUT      := $(BUILD)/signoff/twinspot_sched.$(FLOW_VARIANT)
 
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN. The platform sets
 # this list with '=', so it only takes effect from the command line.
@@ -28,11 +31,12 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD = openroad -no_init -exit
 
-.PHONY: help synth floorplan place cts units check-floorplan clock-report \
-        scan-sim early ci-flow ci model results clean-flow
+.PHONY: help synth floorplan place cts route finish units check-floorplan clock-report \
+        scan-sim early ci-flow ci model results clean-flow final-clock-report \
+        final-scan-sim checks signoff four-state divided-clocks
 
 help:
-	@echo "make synth | floorplan | place | cts    flow stages (ORFS, NUM_CORES=$(NUM_CORES))"
+	@echo "make synth | floorplan | place | cts | route | finish   flow stages (ORFS, NUM_CORES=$(NUM_CORES))"
 	@echo "make units                              cells by unit from the first synthesis"
 	@echo "make check-floorplan                    placed design against the floorplan and scan targets"
 	@echo "make clock-report                       insertion delay and skew of the trial tree"
@@ -40,11 +44,15 @@ help:
 	@echo "make early                              signoff --early on the placed database"
 	@echo "make ci-flow                            flow through placement, then both checks"
 	@echo "make ci                                 sign-off of the bench, then ci-flow"
+	@echo "make four-state                         RTL in Icarus from X, no control output unknown after reset"
+	@echo "make divided-clocks                     clk_fe and clk_q in simulation against the generated clocks"
+	@echo "make checks                             own checks of the routed design"
+	@echo "make signoff                            clean flow to GDS, sign-off command and own checks"
 	@echo "make model                              Murphi models, outside CI"
 	@echo "make results                            every result above from a clean flow folder"
 
 # Flow stages
-synth floorplan place cts:
+synth floorplan place cts route finish:
 	$(ORFS) $@
 
 # Any other flow target, such as orfs-do-cts to rerun a stage without its
@@ -67,6 +75,40 @@ clock-report: cts
 
 scan-sim: place
 	scripts/scan_sim.sh $(PLACED_ODB) $(PLATFORM_RESULTS)/scan_chains.txt $(BUILD)/scan_sim/$(FLOW_VARIANT)
+
+final-clock-report: finish
+	CTS_ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) REPORT_DIR=$(PLATFORM_REPORTS) FUNC_SDC=constraints/func.sdc \
+	  $(OPENROAD) scripts/clock_report.tcl
+
+final-scan-sim: finish
+	scripts/scan_sim.sh $(FINAL_ODB) $(PLATFORM_RESULTS)/scan_chains.txt $(BUILD)/scan_sim/$(FLOW_VARIANT)_final
+
+four-state:
+	scripts/four_state_sim.sh $(BUILD)/four_state
+
+divided-clocks: synth
+	scripts/divided_clocks.sh $(PLATFORM_RESULTS)/1_2_yosys.v $(BUILD)/divided_clocks/$(FLOW_VARIANT)
+
+# Own checks of the routed design. Each runs even when an earlier one fails.
+CHECKS := four-state divided-clocks final-scan-sim final-clock-report
+
+checks: finish
+	@failed=""; \
+	for check in $(CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi; \
+	echo "Own checks passed"
+
+# Full sign-off from a clean flow folder: the flow to GDS, the sign-off
+# command and the own checks
+signoff: clean-flow
+	$(MAKE) --no-print-directory finish
+	status=0; \
+	signoff run signoff/twinspot_sched.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 early: place
 	signoff run signoff/twinspot_sched.toml --early $(PLACED_ODB) --out $(BUILD)/signoff/twinspot_sched.early
