@@ -33,7 +33,8 @@ OPENROAD = openroad -no_init -exit
 
 .PHONY: help synth floorplan place cts route finish units check-floorplan clock-report \
         scan-sim early ci-flow ci model results clean-flow final-clock-report \
-        final-scan-sim checks signoff four-state divided-clocks
+        final-scan-sim checks signoff four-state divided-clocks slvt-share \
+        utilization crossing-report
 
 help:
 	@echo "make synth | floorplan | place | cts | route | finish   flow stages (ORFS, NUM_CORES=$(NUM_CORES))"
@@ -46,6 +47,7 @@ help:
 	@echo "make ci                                 sign-off of the bench, then ci-flow"
 	@echo "make four-state                         RTL in Icarus from X, no control output unknown after reset"
 	@echo "make divided-clocks                     clk_fe and clk_q in simulation against the generated clocks"
+	@echo "make slvt-share | utilization | crossing-report   reports of the routed database"
 	@echo "make checks                             own checks of the routed design"
 	@echo "make signoff                            clean flow to GDS, sign-off command and own checks"
 	@echo "make model                              Murphi models, outside CI"
@@ -89,8 +91,20 @@ four-state:
 divided-clocks: synth
 	scripts/divided_clocks.sh $(PLATFORM_RESULTS)/1_2_yosys.v $(BUILD)/divided_clocks/$(FLOW_VARIANT)
 
+slvt-share: finish
+	DESIGN_ODB=$(FINAL_ODB) $(OPENROAD) scripts/slvt_share.tcl
+
+utilization: finish
+	DESIGN_ODB=$(FINAL_ODB) FLOORPLAN_ODB=$(PLATFORM_RESULTS)/2_floorplan.odb \
+	  FLOW_CONFIG=flow/config.mk $(OPENROAD) scripts/utilization.tcl
+
+crossing-report: finish
+	ROUTED_ODB=$(FINAL_ODB) FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc \
+	  REPORT_FILE=$(PLATFORM_REPORTS)/crossing_report.txt $(OPENROAD) scripts/crossing_report.tcl
+
 # Own checks of the routed design. Each runs even when an earlier one fails.
-CHECKS := four-state divided-clocks final-scan-sim final-clock-report
+CHECKS := four-state divided-clocks final-scan-sim final-clock-report slvt-share utilization \
+          crossing-report
 
 checks: finish
 	@failed=""; \

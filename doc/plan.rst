@@ -87,7 +87,7 @@ Clocking
 
 The phase counter is a two-bit count on ``clk_mc``. The ``clk_fe`` gate opens for every second ``clk_mc`` cycle and the ``clk_q`` gate for every fourth, so each divided clock rises exactly with ``clk_mc`` and its high phase is a whole ``clk_mc`` high phase. A gate's enable is latched while ``clk_mc`` is low, so it cannot produce a short pulse. In STA the divided clocks are generated clocks on the gate outputs, with edges {1 2 5} for ``clk_fe`` and {1 2 9} for ``clk_q``.
 
-Only ``div_sync`` sets the phase. When it arrives misaligned, both enables are held low for the next edge and the counter is set so that ``clk_fe`` rises two edges later and ``clk_q`` four edges later. A realignment can therefore stretch a divided cycle (a ``clk_fe`` cycle to three ``clk_mc`` cycles, a ``clk_q`` cycle to up to seven) but never shortens one. The phase counter has no reset, so a reset of one block never moves its phase away from the home agent and the ring, which divide the same PLL clock. ``fe_edge`` and ``q_edge`` tell ``clk_mc`` logic which of its edges are divided-clock edges.
+Only ``div_sync`` sets the phase. When it arrives misaligned, both enables are held low for the next edge and the counter is set so that ``clk_fe`` rises two edges later and ``clk_q`` four edges later. A realignment can therefore stretch a divided cycle (a ``clk_fe`` cycle to three ``clk_mc`` cycles, a ``clk_q`` cycle to up to seven) but never shortens one. The gates stay closed while ``div_sync`` is high, so a train of back-to-back pulses stretches the cycle further (a ``clk_fe`` cycle of four and a ``clk_q`` cycle of nine ``clk_mc`` cycles were seen in ``make divided-clocks``). The phase counter has no reset, so a reset of one block never moves its phase away from the home agent and the ring, which divide the same PLL clock. ``fe_edge`` and ``q_edge`` tell ``clk_mc`` logic which of its edges are divided-clock edges.
 
 Paths among ``clk_mc``, ``clk_fe`` and ``clk_q`` are timed as synchronous, with no false path or clock group between them. ``hclk`` is asynchronous to the three. Its crossings use two-flop synchronizers, and configuration data is held stable while a synchronized handshake copies it into the ``clk_mc`` and ``clk_q`` shadows.
 
