@@ -218,12 +218,25 @@ proc stitch_scan_chains { chain_file } {
   puts $out "# chain position kind instance tree"
   set lockups 0
 
+  lassign [list [[$block getCoreArea] xMin] [[$block getCoreArea] yMin] \
+    [[$block getCoreArea] xMax] [[$block getCoreArea] yMax]] core_x0 core_y0 core_x1 core_y1
+
   foreach chain $ordered_chains index {0 1 2 3 4 5 6 7} {
-    set previous_net [port_net "scan_in\[$index\]"]
-    if { $previous_net == "NULL" } {
-      set previous_net [new_net "scan_in\[$index\]"]
-      [$block findBTerm "scan_in\[$index\]"] connect $previous_net
+    set in_net [port_net "scan_in\[$index\]"]
+    if { $in_net == "NULL" } {
+      set in_net [new_net "scan_in\[$index\]"]
+      [$block findBTerm "scan_in\[$index\]"] connect $in_net
     }
+
+    # Buffer scan_in inside the core next to its pin, as the flow does for
+    # the other inputs before the chains exist
+    set pin_box [[$block findBTerm "scan_in\[$index\]"] getBBox]
+    set buffer_x [expr { min(max([$pin_box xMin], $core_x0), $core_x1 - [dbu 2]) }]
+    set buffer_y [expr { min(max([$pin_box yMin], $core_y0), $core_y1 - [dbu 2]) }]
+    set buffer [new_cell BUFx2_ASAP7_75t_L "scan_in_buffer_$index" [list $buffer_x $buffer_y]]
+    [$buffer findITerm A] connect $in_net
+    set previous_net [new_net "scan_in_buffer_${index}_out"]
+    [$buffer findITerm Y] connect $previous_net
     set previous_tree ""
     set position 0
     set segment_lockups 0
