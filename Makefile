@@ -33,7 +33,7 @@ OPENROAD = openroad -no_init -exit
 
 .PHONY: help synth floorplan place cts route finish units check-floorplan clock-report \
         scan-sim early ci-flow ci model results clean-flow final-clock-report \
-        final-scan-sim checks signoff four-state divided-clocks slvt-share \
+        final-scan-sim checks signoff eco four-state divided-clocks slvt-share \
         utilization crossing-report
 
 help:
@@ -48,6 +48,7 @@ help:
 	@echo "make four-state                         RTL in Icarus from X, no control output unknown after reset"
 	@echo "make divided-clocks                     clk_fe and clk_q in simulation against the generated clocks"
 	@echo "make slvt-share | utilization | crossing-report   reports of the routed database"
+	@echo "make eco                                timing ECO on the routed database, variant FLOW_VARIANT_eco"
 	@echo "make checks                             own checks of the routed design"
 	@echo "make signoff                            clean flow to GDS, sign-off command and own checks"
 	@echo "make model                              Murphi models, outside CI"
@@ -84,6 +85,20 @@ final-clock-report: finish
 
 final-scan-sim: finish
 	scripts/scan_sim.sh $(FINAL_ODB) $(PLATFORM_RESULTS)/scan_chains.txt $(BUILD)/scan_sim/$(FLOW_VARIANT)_final
+
+# Timing ECO on the routed database, as a variant of its own. Its results
+# folder starts from the routed variant's, and the ECO writes 6_1_fill.odb,
+# from which the final report and the GDS are made again.
+ECO_VARIANT := $(FLOW_VARIANT)_eco
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/twinspot_sched/$(ECO_VARIANT)
+
+eco: finish
+	rm -rf $(FLOW_WORK)/*/asap7/twinspot_sched/$(ECO_VARIANT)
+	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/twinspot_sched/$(ECO_VARIANT) \
+	  $(FLOW_WORK)/reports/asap7/twinspot_sched/$(ECO_VARIANT)
+	cp $(PLATFORM_RESULTS)/{1_2_yosys.v,2_floorplan.odb,scan_chains.txt,6_final.odb,6_final.sdc} $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 four-state:
 	scripts/four_state_sim.sh $(BUILD)/four_state

@@ -5,7 +5,6 @@ source $::env(FLOW_DIR)/scan.tcl
 
 # Swap in scan flops first, so the outline is sized with them
 swap_scan_flops
-connect_clock_gate_test_enable
 
 # Keep an outline given in DIE_AREA and CORE_AREA, as after RTL freeze
 if { [env_var_exists_and_non_empty DIE_AREA] } {

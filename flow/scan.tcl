@@ -5,10 +5,10 @@ source $::env(FLOW_DIR)/setup.tcl
 # Swap every DFFHQN for its SDFH twin of the same drive and Vt. scan_replace
 # fails on ASAP7, so the swap is done in odb. SI takes the D net until the
 # chains are stitched, which keeps the pin driven without a tie cell per flop.
+# SE stays open until the scan_en tree is built after global placement.
 proc swap_scan_flops { } {
   set block [ord::get_db_block]
   set db [ord::get_db]
-  set scan_enable [port_net scan_en]
   set swapped 0
 
   foreach inst [$block getInsts] {
@@ -31,7 +31,6 @@ proc swap_scan_flops { } {
     [$flop findITerm CLK] connect $clock
     [$flop findITerm D] connect $data
     [$flop findITerm SI] connect $data
-    [$flop findITerm SE] connect $scan_enable
     if { $output != "NULL" } {
       [$flop findITerm QN] connect $output
     }
@@ -40,14 +39,11 @@ proc swap_scan_flops { } {
   utl::info FLW 911 "Swapped $swapped flops for scan flops"
 }
 
-# Drive the test enable of every leaf clock gate from scan_en. Synthesis ties
-# it low, while the root gates of clk_fe and clk_q keep test_mode.
-proc connect_clock_gate_test_enable { } {
-  set block [ord::get_db_block]
-  set scan_enable [port_net scan_en]
-  set connected 0
-
-  foreach inst [$block getInsts] {
+# Find the test enables of the leaf clock gates. Synthesis ties them low,
+# while the root gates of clk_fe and clk_q keep test_mode.
+proc clock_gate_test_enables { } {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
     if { ![string match ICG* [[$inst getMaster] getName]] } {
       continue
     }
@@ -59,17 +55,109 @@ proc connect_clock_gate_test_enable { } {
     set driver ""
     foreach iterm [$tie_net getITerms] {
       if { [$iterm isOutputSignal] } {
-        set driver [[$iterm getInst] getMaster]
+        set driver [$iterm getInst]
       }
     }
-    if { $driver == "" || ![string match TIELO* [$driver getName]] } {
-      continue
+    if { $driver != "" && [string match TIELO* [[$driver getMaster] getName]] } {
+      lappend pins $test_pin
     }
-    $test_pin disconnect
-    $test_pin connect $scan_enable
-    incr connected
   }
-  utl::info FLW 912 "Connected $connected leaf clock gates to scan_en"
+  return $pins
+}
+
+# Halve a group of sinks along its longer side until every part is small
+proc split_sinks { sinks max_count max_span } {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $sinks] <= $max_count && $width + $height <= $max_span } {
+    return [list $sinks]
+  }
+  set axis [expr { $width >= $height ? 1 : 2 }]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [split_sinks [lrange $sorted 0 [expr { $half - 1 }]] $max_count $max_span] \
+                 [split_sinks [lrange $sorted $half end] $max_count $max_span]]
+}
+
+# Drive scan_en to every scan flop and leaf clock gate through a buffer tree
+# built by location. On one net its 11,000 loads stalled the resizer's
+# Steiner trees for over 20 minutes in the first repair of global placement.
+# A leaf buffer takes at most 24 loads within 30 um, an upper one 16 buffers.
+proc build_scan_enable_tree { } {
+  set block [ord::get_db_block]
+  set sinks {}
+  foreach inst [$block getInsts] {
+    if { [string match SDFH* [[$inst getMaster] getName]] } {
+      lassign [$inst getLocation] x y
+      lappend sinks [list [$inst findITerm SE] $x $y]
+    }
+  }
+  foreach pin [clock_gate_test_enables] {
+    lassign [[$pin getInst] getLocation] x y
+    set tie_net [$pin getNet]
+    $pin disconnect
+    lappend sinks [list $pin $x $y]
+
+    # Remove the tie cell that drove the pin alone
+    if { [llength [$tie_net getITerms]] == 1 } {
+      odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+      odb::dbNet_destroy $tie_net
+    }
+  }
+  set load_count [llength $sinks]
+
+  set level 0
+  set max_count 24
+  set max_span [dbu 30]
+  set buffer_count 0
+  while { [llength $sinks] > 16 } {
+    set next {}
+    set index 0
+    foreach group [split_sinks $sinks $max_count $max_span] {
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        incr sum_x [lindex $sink 1]
+        incr sum_y [lindex $sink 2]
+      }
+      set x [expr { $sum_x / [llength $group] }]
+      set y [expr { $sum_y / [llength $group] }]
+      set name "scan_en_tree_${level}_$index"
+      set buffer [new_cell BUFx4_ASAP7_75t_L $name [list $x $y]]
+      set net [new_net "${name}_out"]
+      [$buffer findITerm Y] connect $net
+      foreach sink $group {
+        set pin [lindex $sink 0]
+        if { [$pin getNet] != "NULL" } {
+          $pin disconnect
+        }
+        $pin connect $net
+      }
+      lappend next [list [$buffer findITerm A] $x $y]
+      incr index
+      incr buffer_count
+    }
+    set sinks $next
+    set max_count 16
+    set max_span [dbu 100000]
+    incr level
+  }
+
+  set root [port_net scan_en]
+  if { $root == "NULL" } {
+    set root [new_net scan_en]
+    [$block findBTerm scan_en] connect $root
+  }
+  foreach sink $sinks {
+    [lindex $sink 0] connect $root
+  }
+  utl::info FLW 912 "scan_en drives $load_count loads through $buffer_count buffers in $level levels"
 }
 
 # Clock tree of a scan flop: the port or root clock gate that its clock net
@@ -308,5 +396,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 if { $scan_placed } {
+  build_scan_enable_tree
   stitch_scan_chains $::env(RESULTS_DIR)/scan_chains.txt
 }

@@ -67,3 +67,57 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.555]
 output_ns = [0.0, 0.555]
+
+# Resets
+# Each raw reset reaches only the two-flop synchronizers of the domains it
+# clears, and every register resets synchronously behind them.
+[[crossing]]
+scheme = "reset"
+from = ["rst_mc_n"]
+to = ["u_clock_gen.u_mc_reset_sync.stage"]
+modes = ["func"]
+reason = "rst_mc_n is asserted asynchronously at its port and enters clk_mc through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fe_n"]
+to = ["u_clock_gen.u_fe_reset_mc_sync.stage"]
+modes = ["func"]
+reason = "rst_fe_n is asserted asynchronously at its port and enters through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_q_n"]
+to = ["u_clock_gen.u_q_reset_sync.stage"]
+modes = ["func"]
+reason = "rst_q_n is asserted asynchronously at its port and enters clk_q through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_clock_gen.u_h_reset_sync.stage"]
+modes = ["func"]
+reason = "hresetn is asserted asynchronously at its port and enters hclk through a two-flop synchronizer"
+
+# hclk handshakes
+# Copy and snapshot requests go one way and their acknowledges and the
+# domains' alive flags the other, each through a two-flop synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.mc_copy_ack", "u_ahb_regs.mc_copy_request", "u_ahb_regs.mc_snapshot_ack", "u_ahb_regs.mc_snapshot_request", "u_ahb_regs.mc_want_copy", "u_ahb_regs.mc_alive", "u_ahb_regs.q_copy_ack", "u_ahb_regs.q_copy_request", "u_ahb_regs.q_snapshot_ack", "u_ahb_regs.q_snapshot_request", "u_ahb_regs.q_want_copy", "u_rank_engine.read_valid"]
+reason = "level handshakes between hclk and the clk_mc and clk_q sides of the configuration copy and the status snapshot, each bit on its own two-flop synchronizer"
+
+# Configuration and status data
+# The data is held while a handshake is open, and the receiving side loads
+# it only on the synchronized request or acknowledge.
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.timing_regs", "u_ahb_regs.rank_regs"]
+to = ["timing_cfg", "rank_cfg"]
+reason = "configuration copies, held in hclk until the synchronized acknowledge, loaded on the synchronized copy request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["timing_cfg", "rank_cfg", "u_ahb_regs.mc_hold", "u_ahb_regs.q_hold_valid", "u_ahb_regs.q_hold_quanta"]
+to = ["u_ahb_regs.timing_regs", "u_ahb_regs.rank_regs", "u_ahb_regs.mc_status", "u_ahb_regs.q_status_valid", "u_ahb_regs.q_status_quanta"]
+reason = "snapshots of the shadows and the status, held on the clk_mc and clk_q side until the synchronized acknowledge, loaded in hclk on it"
