@@ -149,6 +149,27 @@ Credits
 
 Each bank holds 16 queued requests and ``WINDOW_DEPTH`` window entries, so it has 16 + ``WINDOW_DEPTH`` credits. After a request-path reset the 32 banks return 32 x (16 + ``WINDOW_DEPTH``) credits at one per ``clk_fe`` beat, 576 beats (1.28 us) at the implemented ``WINDOW_DEPTH`` of 2. The block accepts requests from the first beat, so the home agent is not held for that time.
 
+Outline
+~~~~~~~
+
+The outline follows from the synthesized netlist with scan flops swapped in, at the floorplan of run ``f1`` (``make utilization``):
+
+==============================  ==========================
+Item                            Value
+==============================  ==========================
+Standard cells                  10,489.6 um2
+Tap cells                       108.0 um2
+Macros (10 x fakeregfile_64x64) 2,340.8 um2
+Sum                             12,938.4 um2
+Core at 54%                     23,960.0 um2
+Core at 1.4:1                   183.150 x 130.822 um
+Core on whole sites and rows    183.114 x 130.950 um
+Core margin                     1.080 um each side
+Die                             185.274 x 133.110 um (24,662 um2)
+==============================  ==========================
+
+The core width is rounded to the 0.054 um site and the height to the 0.270 um row, so the die is 1.392:1. This outline is fixed from RTL freeze on.
+
 Count fields
 ~~~~~~~~~~~~
 

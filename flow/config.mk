@@ -46,6 +46,11 @@ export ADDITIONAL_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # Floorplan
+# The outline is fixed at RTL freeze. It is the one that floorplan.tcl
+# derives at 54% from the frozen netlist (run f1), kept here so that later
+# netlist changes do not move it.
+export DIE_AREA              = 0 0 185.274 133.110
+export CORE_AREA             = 1.080 1.080 184.194 132.030
 export FLOORPLAN_UTILIZATION = 0.54
 export FLOORPLAN_ASPECT      = 1.4
 export CORE_MARGIN_UM        = 1.08

@@ -12,6 +12,27 @@ synth = "build/flow/results/asap7/twinspot_sched/$variant/1_2_yosys.v"
 odb = "build/flow/results/asap7/twinspot_sched/$variant/$final.odb"
 gds = "build/flow/results/asap7/twinspot_sched/$variant/6_final.gds"
 
+# Unused port bits
+[[allow]]
+what = "constant_output"
+names = ["dfi_address_p0[11]", "dfi_address_p0[12]", "dfi_address_p0[13]"]
+reason = "CA11 to CA13 of a command's first cycle carry the chip ID, which is 0 for the single-die DRAM of this subchannel"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "every register access completes with OKAY, so HRESP is tied low"
+
+[[allow]]
+what = "unread_input"
+names = ["req_addr[29]", "req_addr[3*]"]
+reason = "the bank mapping uses address bits 28 to 0, and the fabric selects the channel with the upper bits before the request arrives"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
+reason = "registers are 32-bit words accessed as words, and a transfer is taken on HTRANS[1] alone (NONSEQ or SEQ)"
+
 # Scan
 # The flow swaps every flop for a scan flop, stitches the chains after
 # placement and wires the leaf clock gates' test enables to scan_en. The RTL
