@@ -85,15 +85,15 @@ Bank mapping
 
 The home agent computes the bank of a request with the same fixed mapping as the block.
 
-==================  ============================================
-Address bits        Use
-==================  ============================================
-``req_addr[2:0]``   Bank group BG[2:0]
-``req_addr[8:3]``   Column C[9:4] (C[3:0] are 0 for BL16)
-``req_addr[10:9]``  Bank address BA[1:0]
-``req_addr[28:11]`` Row R[17:0]
-``req_addr[38:29]`` Not used; the upstream fabric selects the channel with them
-==================  ============================================
+====================  ==========================================================
+Address bits          Use
+====================  ==========================================================
+``req_addr[2:0]``     Bank group BG[2:0]
+``req_addr[8:3]``     Column C[9:4] (C[3:0] are 0 for BL16)
+``req_addr[10:9]``    Bank address BA[1:0]
+``req_addr[28:11]``   Row R[17:0]
+``req_addr[38:29]``   Not used, since the upstream fabric selects the channel with them
+====================  ==========================================================
 
 The bank index is 4 × BG + BA, so bank *b* is in bank group *b* / 4. Two requests are to the same line when their bank, row and column are equal. Consecutive line addresses go to consecutive bank groups, so a streaming source spreads over all eight groups.
 

@@ -134,7 +134,37 @@ Signals route on M1 to M7. M8 and M9 carry only the power grid, and the block's 
 Test
 ----
 
-Every functional register is a scan register. Chains are stitched by location after placement: seven on ``clk_mc`` (with ``clk_fe`` and ``clk_q`` bypassed onto it by ``test_mode``) and one on ``hclk``. A lockup latch is placed wherever a chain passes between clock trees, and no chain ends on a synchronizer's first stage. The scan ports are declared in the RTL, with the outputs tied low until stitching.
+Every functional register is a scan register. Chains are stitched by location after placement: seven on ``clk_mc`` (with ``clk_fe`` and ``clk_q`` bypassed onto it by ``test_mode``) and one on ``hclk``. A lockup latch is placed wherever a chain passes between clock trees, and no chain ends on a synchronizer's first stage. The scan ports are declared in the RTL, with the outputs tied low until stitching. After global placement the flow builds the ``scan_en`` tree by location (at most 24 loads a leaf buffer) and then stitches the chains.
+
+Sign-off
+--------
+
+The block is signed off by the ``signoff`` command with ``signoff/twinspot_sched.toml``, in the ``func`` and ``shift`` modes at the slow and fast corners, and only SIGNOFF PASS counts. The project's own checks cover the targets that the command does not measure. Each prints its progress, fails when it cannot run, and was seen to fail on the bad input named in the table.
+
+==========================  ============================================================  ============================================
+Check (make target)         What it judges                                                Bad input it fails on
+==========================  ============================================================  ============================================
+``four-state``              RTL from X in Icarus: no control output unknown in the        ``tests/cases/clock_gen_phase_no_reset.sv``
+                            1000 ``clk_mc`` cycles after reset
+``divided-clocks``          Acceptance test 2: ``clk_fe`` and ``clk_q`` in simulation     ``tests/cases/func_fe_edges_1_3_5.sdc``,
+                            after reset and ``div_sync`` pulses, against STA's            ``tests/cases/clock_gate_no_latch.sv``
+                            generated clocks
+``final-scan-sim``          A pattern shifted through every chain of the routed netlist   A database with one chain cut
+                                                                                          (``runs/scan_stitching.rst``)
+``final-clock-report``      Insertion delay and skew in each domain and at the            Trial tree ``cts4``
+                            crossings, on the routed parasitics                           (``runs/clock_tree_split_gates.rst``)
+``slvt-share``              SLVT at most 25% of cells                                     ``tests/cases/slvt_fault.tcl``
+``utilization``             Outline 1.4:1, long edge south, 54% at the floorplan, and     ``tests/cases/utilization_fault.tcl``
+                            the outline's derivation
+``crossing-report``         Acceptance test 1: exceptions among ``clk_mc``, ``clk_fe``    ``tests/cases/crossing_false_path.sdc``,
+                            and ``clk_q`` against the constraints and the RTL, and the    ``tests/cases/crossing_multicycle.sdc``
+                            skew at the registers of every crossing
+``check-floorplan``         Placed design against the floorplan and scan plan (in CI)     ``tests/cases/floorplan_fault.tcl``
+==========================  ============================================================  ============================================
+
+The block is one flat level, so flat timing across a hierarchy does not apply. The command's timing already reads the whole block flat.
+
+``make signoff`` rebuilds the design from a clean flow folder to GDS, then runs the command and the own checks (``make checks``).
 
 Sizes and margins
 -----------------
@@ -154,19 +184,19 @@ Outline
 
 The outline follows from the synthesized netlist with scan flops swapped in, at the floorplan of run ``f1`` (``make utilization``):
 
-==============================  ==========================
-Item                            Value
-==============================  ==========================
-Standard cells                  10,489.6 um2
-Tap cells                       108.0 um2
-Macros (10 x fakeregfile_64x64) 2,340.8 um2
-Sum                             12,938.4 um2
-Core at 54%                     23,960.0 um2
-Core at 1.4:1                   183.150 x 130.822 um
-Core on whole sites and rows    183.114 x 130.950 um
-Core margin                     1.080 um each side
-Die                             185.274 x 133.110 um (24,662 um2)
-==============================  ==========================
+================================  ==========================
+Item                              Value
+================================  ==========================
+Standard cells                    10,489.6 um2
+Tap cells                         108.0 um2
+Macros (10 x fakeregfile_64x64)   2,340.8 um2
+Sum                               12,938.4 um2
+Core at 54%                       23,960.0 um2
+Core at 1.4:1                     183.150 x 130.822 um
+Core on whole sites and rows      183.114 x 130.950 um
+Core margin                       1.080 um each side
+Die                               185.274 x 133.110 um (24,662 um2)
+================================  ==========================
 
 The core width is rounded to the 0.054 um site and the height to the 0.270 um row, so the die is 1.392:1. This outline is fixed from RTL freeze on.
 
@@ -211,14 +241,14 @@ Size
 
 The plan expected about 61,000 placed cells at ``WINDOW_DEPTH`` 2 and aimed at 50,000. The first synthesis gave 71,073 flat cells at depth 2 and 85,183 at depth 3, so one window entry per bank costs about 14,100 cells, and depth 2 is the setting nearest 50,000 (``runs/first_synthesis.rst``). The CI flow run ``p2`` placed 70,154 cells at depth 2, without taps and macros (``runs/placement_p2.rst``).
 
-===================  ===========================  =========================
-Part                 Cells at depth 2 (synthesis)  Estimate of the plan
-===================  ===========================  =========================
-Bank windows (32)    36,872                       about 24,000
-Rank engine          16,473                       8,000 with ring and AHB
-Picker               13,270                       13,000
-Bank timing          9,701                        6,000 with refresh and encoder
-Front end            3,438                        3,000 with queue control
-===================  ===========================  =========================
+===================  =============================  ==============================
+Part                 Cells at depth 2 (synthesis)   Estimate of the plan
+===================  =============================  ==============================
+Bank windows (32)    36,872                         about 24,000
+Rank engine          16,473                         8,000 with ring and AHB
+Picker               13,270                         13,000
+Bank timing          9,701                          6,000 with refresh and encoder
+Front end            3,438                          3,000 with queue control
+===================  =============================  ==============================
 
 The hierarchical figures include each unit's buffers before flattening, so they add up to more than the flat count. The block is therefore planned at about 70,000 placed cells, not 50,000. The windows carry a 64-way rank lookup per bank, the rank engine holds the staged and live rank vectors with the insertion shuffle, and bank timing holds the per-bank, per-group and rank-wide timers for every DDR5 rule that the interface names. Nothing was cut or added to move the count.
