@@ -79,6 +79,17 @@ dict for {clock limits} $targets {
 }
 close $report
 
+# Clock gates capture their enables like registers, so their clock pins
+# count as capturing sinks at the crossings
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == CLK"] {
+  foreach clock [get_property $pin clocks] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival ne "" } {
+      set sink_arrival([get_name $clock],[get_full_name $pin]) $arrival
+    }
+  }
+}
+
 # Check the skew between clk_mc and each divided clock on every crossing,
 # taking up to ten launching registers for each capturing one. The skew is
 # the difference of the two sinks' late arrivals, as for the insertion delay.
@@ -88,9 +99,24 @@ foreach {launch capture} {clk_mc clk_fe clk_fe clk_mc clk_mc clk_q clk_q clk_mc}
   set worst 0.0
   set count 0
   set unmatched 0
+  set port_paths 0
   foreach path_end [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
                       -path_delay max -group_path_count 1000000 -endpoint_path_count 10] {
     set capture_pin [get_full_name [[$path_end target_clk_path] pin]]
+
+    # Skip port paths, such as scan_in to the first flop of a chain. The
+    # path's pins include the clock ports of the tree, which do not count.
+    set port_path 0
+    foreach pin [[$path_end path] pins] {
+      set name [get_full_name $pin]
+      if { $name ni {clk_mc hclk} && [get_ports -quiet [string map {[ \[ ] \]} $name]] ne "" } {
+        set port_path 1
+      }
+    }
+    if { $port_path } {
+      incr port_paths
+      continue
+    }
     set launch_pin ""
     foreach pin [[$path_end path] pins] {
       if { [info exists sink_arrival($launch,[get_full_name $pin])] } {
@@ -99,6 +125,9 @@ foreach {launch capture} {clk_mc clk_fe clk_fe clk_mc clk_mc clk_q clk_q clk_mc}
       }
     }
     if { $launch_pin eq "" || ![info exists sink_arrival($capture,$capture_pin)] } {
+      if { $unmatched < 3 } {
+        puts "      no sink pair: [get_full_name $start_pin] to $capture_pin"
+      }
       incr unmatched
       continue
     }
@@ -107,7 +136,8 @@ foreach {launch capture} {clk_mc clk_fe clk_fe clk_mc clk_mc clk_q clk_q clk_mc}
     incr count
   }
   result [expr { $count > 0 && $unmatched == 0 && $worst <= 80 }] "$launch to $capture skew" \
-    [format "%.0f ps worst over %d paths, %d paths without both sinks, limit 80 ps" $worst $count $unmatched]
+    [format "%.0f ps worst over %d paths, %d paths without both sinks, %d port paths left out, limit 80 ps" \
+      $worst $count $unmatched $port_paths]
 }
 
 if { $failures > 0 } {
