@@ -347,3 +347,8 @@ Port                      Dir    Bits  Meaning
 ========================  =====  ====  ==============================================================
 
 In functional use ``scan_en`` and ``test_mode`` must be 0. Shift runs at up to 100 MHz on ``clk_mc`` and ``hclk``.
+
+Revision
+--------
+
+The RTL is frozen at commit 5930e33, whose RTL files are those of commit 1d27831. The ports, registers and rules above describe that RTL. A later change to the RTL, and to this document with it, needs a reason from a report, a review or a failing test, and comes with the test that shows it.

@@ -236,6 +236,11 @@ The request messages (request, credit, issue, bank state change, same-bank refre
 
 The models also confirm review rows R1 and R2 (without the bank-index tie-break or the same-line hazard check they fail), the credit count, that each tag issues at most once, the recovery after ``rst_mc_n`` with a row left open, and that some command can always issue while work is pending. They leave out more than one bank set, timers other than ``t_rcd``, ``t_rp``, ``t_ccd_s`` and ``t_rfcsb``, the age count between banks, ``div_sync``, the ring and AHB, and any bound on how long a low-ranked request waits. Each counterexample that the models produced is a case of the testbench.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 5930e33, whose RTL files are unchanged since commit 1d27831. At that point the bench passes all twelve runs, coverage is 99.7% of lines and 99.0% of branches, and the mutant runs catch 27 of 30 and 15 of 20 (sign-off ``--only lock,design,bench,coverage,mutants`` on a clean clone of commit 5930e33). The outline derived above is fixed with it. A later RTL change needs a reason from a report, a review or a failing test, and comes with the test that shows it. The mutants that survive are listed in the README.
+
 Size
 ----
 
