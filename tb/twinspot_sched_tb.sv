@@ -425,6 +425,21 @@ module twinspot_sched_tb;
     note($sformatf("%s: %0d requests served in %0d cycles", what, list.size(), cycle - start));
   endtask
 
+  // Open every bank on row base + bank with one read each
+  task automatic open_rows(int base, string what);
+    longint start;
+    for (int b = 0; b < NUM_BANKS; b++)
+      send(b, 1'b0, make_addr(b, base + b, 0));
+    start = cycle;
+    while (unfinished() > 0 && cycle - start < 2000)
+      mc(1);
+    if (unfinished() > 0)
+      fail($sformatf("%s: %0d reads left after 2000 cycles", what, unfinished()));
+    for (int b = 0; b < NUM_BANKS; b++)
+      if (!dram.open_bank[b] || dram.open_row[b] != base + b)
+        fail($sformatf("%s: bank %0d is not open on row %0d", what, b, base + b));
+  endtask
+
   // Requests whose order flips between the reset ranks and a ranking that puts high source numbers on top
   function automatic void flip_set(ref pick_t list [$]);
     list.delete();
@@ -476,26 +491,32 @@ module twinspot_sched_tb;
   endtask
 
   // Send one request and return its tag once the block has sampled it
-  task automatic send_tagged(int source, int bank, int row, output int tag);
-    tag = new_request(source, 1'b0, make_addr(bank, row, bank));
+  task automatic send_tagged(int source, int bank, int row, output int tag, input int column = -1);
+    if (column < 0)
+      column = bank;
+    tag = new_request(source, 1'b0, make_addr(bank, row, column));
     while (tag < 0) begin
       mc(1);
-      tag = new_request(source, 1'b0, make_addr(bank, row, bank));
+      tag = new_request(source, 1'b0, make_addr(bank, row, column));
     end
     while (requests[tag].state == TAG_WAITING)
       mc(1);
   endtask
 
   // Load two pairs of one source each, the younger bank a gap later, and release them together
+  // Each older request takes the second window slot, behind a lower-ranked read of the same row.
   task automatic age_pairs(int source [2], int older_bank [2], int younger_bank [2], int gap, int settle,
                            string what);
     int     older [2];
     int     younger [2];
     int     first [2];
+    int     filler;
     longint start;
     longint refreshes;
     @(negedge clk_mc);
     dfi_init_complete = 1'b0;
+    for (int i = 0; i < 2; i++)
+      send_tagged(62 + i, older_bank[i], 60 + older_bank[i], filler, older_bank[i] + 1);
     for (int i = 0; i < 2; i++)
       send_tagged(source[i], older_bank[i], 60 + older_bank[i], older[i]);
     until_cycle(requests[older[1]].accepted + gap);
@@ -1014,12 +1035,29 @@ module twinspot_sched_tb;
     set_node_counts(8, 20, 5);
     for (int s = 0; s < 4; s++)
       node_counts[12][s] = {MAX_REQUESTS - 20'd1, MAX_ROW_HITS, MAX_BUSY - 24'd1};
-    until_q(s1 + r.quantum + 100);
-    rst_q_n = 1'b0;
-    note("rst_q_n asserted during the TOTAL lap");
-    until_q(s1 + r.quantum + 112);
-    rst_q_n = 1'b1;
-    note("rst_q_n released");
+    open_rows(500, "rows opened before quantum 2");
+
+    // Row hits wait in every bank across rst_q_n, so each column candidate must take up its reset rank
+    begin
+      pick_t list [$];
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        pick_t p;
+        p = '{source: 32 + b, bank: b, row: 500 + b, column: 1, write: 1'b0};
+        list.push_back(p);
+      end
+      until_q(s1 + r.quantum + 40);
+      fork
+        contention(list, cycle + 4 * (s1 + r.quantum + 124 - q_count), "row hits across rst_q_n");
+        begin
+          until_q(s1 + r.quantum + 100);
+          rst_q_n = 1'b0;
+          note("rst_q_n asserted during the TOTAL lap");
+          until_q(s1 + r.quantum + 112);
+          rst_q_n = 1'b1;
+          note("rst_q_n released");
+        end
+      join
+    end
 
     // The reset ranks are back in the picks
     begin
@@ -1089,8 +1127,9 @@ module twinspot_sched_tb;
 
     // Compare equal ranks in two banks at ages below saturation
     // Two settle times put the younger request on both an odd and an even age step.
-    age_pairs('{9, 20}, '{5, 20}, '{2, 17}, 96, 40, "age steps, short settle");
-    age_pairs('{9, 20}, '{5, 20}, '{2, 17}, 96, 56, "age steps, long settle");
+    age_pairs('{9, 20}, '{5, 28}, '{2, 17}, 96, 40, "age steps, short settle");
+    age_pairs('{9, 20}, '{5, 28}, '{2, 17}, 96, 56, "age steps, long settle");
+    age_pairs('{9, 20}, '{5, 28}, '{2, 17}, 96, 57, "age steps, long settle and one cycle");
 
     // Write then read of one line, the read's source ranked higher
     list.delete();
