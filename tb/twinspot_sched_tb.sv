@@ -475,6 +475,20 @@ module twinspot_sched_tb;
     end
   endfunction
 
+  // Use every source once with banks and load order mirrored, so every tie breaks the other way
+  function automatic void mirrored_sources_set(ref pick_t list [$]);
+    list.delete();
+    for (int s = NUM_SOURCES - 1; s >= 0; s--) begin
+      pick_t p;
+      p.bank   = 31 - s % 32;
+      p.row    = 300 + 10 * (s / 32) + p.bank;
+      p.column = p.bank;
+      p.write  = 1'b0;
+      p.source = s;
+      list.push_back(p);
+    end
+  endfunction
+
   // Poll STATUS until the quanta count shows, because the hclk copy lags the clk_q count
   task automatic check_quanta(int expected, string what);
     logic [31:0] data;
@@ -1004,6 +1018,7 @@ module twinspot_sched_tb;
   task automatic run_ring();
     rank_config_t r;
     longint       s1;
+    longint       applied_q;
     int           locality_zero [4] = '{1, 6, 11, 40};
     power_on(ring_timing(), reset_rank_config(), 1'b1);
     wait_ready();
@@ -1081,6 +1096,9 @@ module twinspot_sched_tb;
     // Give a few bandwidth sources as many row hits as requests, so locality 0 meets negative ones
     foreach (locality_zero[i])
       node_counts[8][locality_zero[i]][43:24] = node_counts[8][locality_zero[i]][63:44];
+
+    // Make one upper source the heaviest, so the bandwidth cluster is not a range of low sources
+    node_counts[8][51][63:44] = 20'd2000;
     until_q(s1 + 2 * r.quantum + 400);
     if (commits_seen < 2) begin
       fail("no COMMIT in the third quantum");
@@ -1091,12 +1109,23 @@ module twinspot_sched_tb;
     flip_at_apply("apply 3");
     if (applies != 2)
       fail($sformatf("%0d rankings applied, expected 2", applies));
+    applied_q = apply_q;
+
+    // Late in the shuffle round nearly every member has moved, so compare every source there in both bank orders
+    begin
+      pick_t list [$];
+      until_q(applied_q + (u_ring.live_ranking.members - 14) * r.shuffle_interval);
+      all_sources_set(list);
+      contention(list, cycle + 200, "late shuffle steps");
+      mirrored_sources_set(list);
+      contention(list, cycle + 200, "late shuffle steps, mirrored");
+    end
 
     // Pick again once the shuffle counter has wrapped at the cluster size
     begin
       pick_t  list [$];
       longint wrapped;
-      wrapped = apply_q + (u_ring.live_ranking.members + 2) * r.shuffle_interval;
+      wrapped = applied_q + (u_ring.live_ranking.members + 2) * r.shuffle_interval;
       note($sformatf("shuffle wraps after %0d steps, picks resume at clk_q %0d", u_ring.live_ranking.members,
                      wrapped));
       until_q(wrapped);
