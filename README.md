@@ -15,7 +15,7 @@ Placement of run `p2` (flops coloured by unit, window flops by bank group, other
 | Sustained rate, `cycles_per_column` | at most 2.0 | 2.00 | bench `test=workload`, sign-off `--only lock,design,bench,coverage,mutants` on a clean clone of commit 1d27831 |
 | Idle-bank latency, `idle_activate_latency` | at most 14 `clk_mc` cycles | 7 | bench `test=latency`, same run |
 | RTL coverage, lines and branches | at least 90% | passed (3 of 3 items) | same run |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 15 of 20 | same run |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 18 of 20 | sign-off `--only lock,design,bench,coverage,mutants` on commit 4150206 |
 | Setup slack at SS, placed, `clk_mc` | within 55 ps at placement | -45.9 ps (AHB reload crossing) | flow run `p2` |
 | Minimum period at SS, placed, `clk_fe` / `clk_q` / `hclk` | 2222 / 4444 / 4000 ps | 1295 / 3459 / 2421 ps | flow run `p2` |
 | Insertion delay `clk_mc` | at most 350 ps | 363 ps | trial tree, run `cts4` |
