@@ -1155,7 +1155,7 @@ module twinspot_sched_tb;
     contention(list, cycle + 400, "equal keys in banks 2 and 6");
 
     // Compare equal ranks in two banks at ages below saturation
-    // Two settle times put the younger request on both an odd and an even age step.
+    // The first two settle times put the younger request on an odd and an even age step, the last two differ by one cycle.
     age_pairs('{9, 20}, '{5, 28}, '{2, 17}, 96, 40, "age steps, short settle");
     age_pairs('{9, 20}, '{5, 28}, '{2, 17}, 96, 56, "age steps, long settle");
     age_pairs('{9, 20}, '{5, 28}, '{2, 17}, 96, 57, "age steps, long settle and one cycle");
