@@ -239,7 +239,7 @@ The models also confirm review rows R1 and R2 (without the bank-index tie-break 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 5930e33, whose RTL files are unchanged since commit 1d27831. At that point the bench passes all twelve runs, coverage is 99.7% of lines and 99.0% of branches, and the mutant runs catch 27 of 30 and 15 of 20 (sign-off ``--only lock,design,bench,coverage,mutants`` on a clean clone of commit 5930e33). The outline derived above is fixed with it. A later RTL change needs a reason from a report, a review or a failing test, and comes with the test that shows it. Bench checks added after the freeze catch 30 of 30 and 18 of 20 mutants on the same RTL, and the two that survive cannot be seen at the ports (the test plan's section on mutants).
+The RTL is frozen at commit 5930e33, whose RTL files are unchanged since commit 1d27831. At that point the bench passes all twelve runs, coverage is 99.7% of lines and 99.0% of branches, and the mutant runs catch 27 of 30 and 15 of 20 (sign-off ``--only lock,design,bench,coverage,mutants`` on a clean clone of commit 5930e33). The outline derived above is fixed with it. A later RTL change needs a reason from a report, a review or a failing test, and comes with the test that shows it. Bench checks added after the freeze catch 30 of 30 and 18 of 20 mutants on the same RTL, and the two that survive cannot be seen at the ports (Twinspot-SCHED testbench and test plan, section "Mutants of the sign-off").
 
 Size
 ----
