@@ -34,7 +34,7 @@ OPENROAD = openroad -no_init -exit
 .PHONY: help synth floorplan place cts route finish units check-floorplan clock-report \
         scan-sim early ci-flow ci model results clean-flow final-clock-report \
         final-scan-sim checks signoff eco four-state divided-clocks slvt-share \
-        utilization crossing-report
+        utilization crossing-report pictures
 
 help:
 	@echo "make synth | floorplan | place | cts | route | finish   flow stages (ORFS, NUM_CORES=$(NUM_CORES))"
@@ -52,6 +52,7 @@ help:
 	@echo "make checks                             own checks of the routed design"
 	@echo "make signoff                            clean flow to GDS, sign-off command and own checks"
 	@echo "make model                              Murphi models, outside CI"
+	@echo "make pictures                           unit map and routed layout pictures for the documents"
 	@echo "make results                            every result above from a clean flow folder"
 
 # Flow stages
@@ -154,10 +155,24 @@ ci:
 model:
 	$(MAKE) -C model
 
-results: clean-flow
-	$(MAKE) --no-print-directory units
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory clock-report
+# Every result from a clean flow folder: the sign-off run, then the reports
+# and pictures of the stages that it built
+results:
+	status=0; \
+	$(MAKE) --no-print-directory signoff || status=1; \
+	for target in units check-floorplan clock-report early pictures; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+# Pictures of the routed design for the documents: the unit map, and the
+# flow's own picture of the routed layout from its final report
+pictures: finish
+	mkdir -p $(BUILD)/pictures
+	LAYOUT_ODB=$(FINAL_ODB) UNIT_MAP=$(BUILD)/pictures/unit_map.txt $(OPENROAD) scripts/unit_map.tcl
+	klayout -zz -r scripts/layout_picture.py -rd map=$(BUILD)/pictures/unit_map.txt \
+	  -rd out=doc/images/placement.png
+	cp $(PLATFORM_REPORTS)/final_all.webp.png doc/images/layout.png
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/*/asap7/twinspot_sched/$(FLOW_VARIANT)

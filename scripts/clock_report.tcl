@@ -126,7 +126,7 @@ foreach {launch capture} {clk_mc clk_fe clk_fe clk_mc clk_mc clk_q clk_q clk_mc}
     }
     if { $launch_pin eq "" || ![info exists sink_arrival($capture,$capture_pin)] } {
       if { $unmatched < 3 } {
-        puts "      no sink pair: [get_full_name $start_pin] to $capture_pin"
+        puts "      no sink pair: [get_full_name [lindex [[$path_end path] pins] 0]] to $capture_pin"
       }
       incr unmatched
       continue

@@ -370,7 +370,16 @@ foreach {launch capture} [concat $crossings clk_fe clk_q clk_q clk_fe] {
     set paths [lrange [split [string map {Startpoint: \x01} $text] \x01] 1 end]
     set odd {}
     set moved {}
+    set left_out 0
     foreach path $paths {
+
+      # Leave out port paths, which the port budgets bound, and paths from
+      # lockup latches, which carry only shift data into the next chain's SI
+      if { [regexp {^\s*(scan_lockup_\S+|\S+ \(input port)} $path]
+           || [regexp -line {^Endpoint: \S+ \(output port} $path] } {
+        incr left_out
+        continue
+      }
       set edges [regexp -all -inline -line {^\s*\S+\s+(-?[\d.]+)\s+clock (\S+) \(rise edge\)} $path]
       lassign $edges - launch_time launch_clock - capture_time capture_clock
       regexp -line {^Endpoint: (\S+)} $path -> endpoint
@@ -381,15 +390,20 @@ foreach {launch capture} [concat $crossings clk_fe clk_q clk_q clk_fe] {
         lappend moved $endpoint
       }
     }
+    set paths_judged [expr { [llength $paths] - $left_out }]
     if { [llength $paths] == 0 && [list $launch $capture] ni $crossing_pairs } {
       note "INFO  $mode  $launch to $capture $check  no paths"
       continue
     }
     set covered [expr { "$launch>$capture" in $multicycle_pairs }]
     set faults [concat $odd [expr { $covered ? {} : $moved }]]
-    result [expr { [llength $paths] > 0 && [llength $faults] == 0 }] "$launch to $capture $check" \
-      [format "%d worst paths, %d not a library %s check, %d not at %d ps%s (periods %d and %d ps) %s" \
-        [llength $paths] [llength $odd] $check [llength $moved] $expected \
+    if { $paths_judged == 0 && [list $launch $capture] ni $crossing_pairs } {
+      note "INFO  $mode  $launch to $capture $check  only $left_out scan or port paths"
+      continue
+    }
+    result [expr { $paths_judged > 0 && [llength $faults] == 0 }] "$launch to $capture $check" \
+      [format "%d worst paths, %d scan or port paths left out, %d not a library %s check, %d not at %d ps%s (periods %d and %d ps) %s" \
+        $paths_judged $left_out [llength $odd] $check [llength $moved] $expected \
         [expr { $covered ? " under a multicycle exception" : "" }] $launch_period $capture_period \
         [join [lrange $faults 0 2]]]
   }
@@ -417,6 +431,17 @@ foreach clock $sync_clocks {
   }
 }
 
+# Clock gates capture their enables like registers, so their clock pins
+# count as capturing sinks
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == CLK"] {
+  foreach clock [get_property $pin clocks] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival ne "" } {
+      set sink_arrival([get_name $clock],[get_full_name $pin]) $arrival
+    }
+  }
+}
+
 # Take up to ten launching registers for each capturing one. The skew is the
 # difference of the two sinks' late arrivals, as in the clock report.
 note [format "%-8s %-8s %6s %8s  %s" launch capture paths skew_ps "worst pair"]
@@ -425,9 +450,24 @@ foreach {launch capture} $crossings {
   set worst_pair none
   set count 0
   set unmatched 0
+  set port_paths 0
   foreach path_end [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
                       -path_delay max -group_path_count 1000000 -endpoint_path_count 10] {
     set capture_pin [get_full_name [[$path_end target_clk_path] pin]]
+
+    # Skip port paths. The path's pins include the clock ports of the tree,
+    # which do not count.
+    set port_path 0
+    foreach pin [[$path_end path] pins] {
+      set name [get_full_name $pin]
+      if { $name ni {clk_mc hclk} && [get_ports -quiet [string map {[ \[ ] \]} $name]] ne "" } {
+        set port_path 1
+      }
+    }
+    if { $port_path } {
+      incr port_paths
+      continue
+    }
     set launch_pin ""
     foreach pin [[$path_end path] pins] {
       if { [info exists sink_arrival($launch,[get_full_name $pin])] } {
@@ -436,6 +476,9 @@ foreach {launch capture} $crossings {
       }
     }
     if { $launch_pin eq "" || ![info exists sink_arrival($capture,$capture_pin)] } {
+      if { $unmatched < 3 } {
+        note "      no sink pair: [get_full_name [lindex [[$path_end path] pins] 0]] to $capture_pin"
+      }
       incr unmatched
       continue
     }
@@ -448,8 +491,8 @@ foreach {launch capture} $crossings {
   }
   note [format "%-8s %-8s %6d %8.1f  %s" $launch $capture $count $worst $worst_pair]
   result [expr { $count > 0 && $unmatched == 0 && $worst <= $skew_limit }] "$launch to $capture skew" \
-    [format "%.0f ps worst over %d paths, %d paths without both sinks, limit %d ps" \
-      $worst $count $unmatched $skew_limit]
+    [format "%.0f ps worst over %d paths, %d paths without both sinks, %d port paths left out, limit %d ps" \
+      $worst $count $unmatched $port_paths $skew_limit]
 }
 
 finish

@@ -34,7 +34,8 @@ openroad -no_init -exit "$work/netlist.tcl" > "$work/netlist.log" 2>&1 \
 
 # Build cell models from the slow-corner Liberty functions. Yosys leaves out
 # the clock gates, whose function is a state table, so their model is written
-# here as a latch on the low phase. Tap cells get an empty module.
+# here as a latch on the low phase. Tap, decap and filler cells get an empty
+# module.
 echo "== cell models from $liberty_dir"
 libraries=$(ls "$liberty_dir"/asap7sc7p5t_{AO,OA,INVBUF,SIMPLE,SEQ}_{L,R,SL}VT_SS_nldm_*.lib* 2>/dev/null || true)
 [ -n "$libraries" ] || { echo "SCAN SHIFT FAIL: no Liberty files in $liberty_dir" >&2; exit 1; }
@@ -48,7 +49,7 @@ yosys -q -s "$work/cells.ys" > "$work/cells.log" 2>&1 \
   || { tail "$work/cells.log"; echo "SCAN SHIFT FAIL: cell models not built" >&2; exit 1; }
 
 {
-  echo "// Clock gate and tap cell models, written by scripts/scan_sim.sh"
+  echo "// Clock gate and physical cell models, written by scripts/scan_sim.sh"
   for gate in $(grep -o '^ *ICG[A-Za-z0-9_]*' "$work/netlist.v" | sort -u); do
     cat <<EOF
 module $gate (input CLK, input ENA, input SE, output GCLK);
@@ -58,7 +59,7 @@ module $gate (input CLK, input ENA, input SE, output GCLK);
 endmodule
 EOF
   done
-  for tap in $(grep -o '^ *TAPCELL[A-Za-z0-9_]*' "$work/netlist.v" | sort -u); do
+  for tap in $(grep -oE "^ *(TAPCELL|DECAP|FILLER)[A-Za-z0-9_]*" "$work/netlist.v" | sort -u); do
     echo "module $tap; endmodule"
   done
 } > "$work/clock_gates.v"
