@@ -97,7 +97,7 @@ eco: finish
 	rm -rf $(FLOW_WORK)/*/asap7/twinspot_sched/$(ECO_VARIANT)
 	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/twinspot_sched/$(ECO_VARIANT) \
 	  $(FLOW_WORK)/reports/asap7/twinspot_sched/$(ECO_VARIANT)
-	cp $(PLATFORM_RESULTS)/{1_2_yosys.v,2_floorplan.odb,scan_chains.txt,6_final.odb,6_final.sdc} $(ECO_RESULTS)/
+	cp $(PLATFORM_RESULTS)/{1_2_yosys.v,2_floorplan.odb,scan_chains.txt,6_final.odb,6_final.sdc,6_final.spef} $(ECO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
