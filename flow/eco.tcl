@@ -68,10 +68,7 @@ utl::info FLW 980 "ECO touched [dict size $touched] nets"
 
 # Route the touched nets
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Fill and connect supplies
 filler_placement $::env(FILL_CELLS)
