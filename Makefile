@@ -172,6 +172,7 @@ pictures: finish
 	LAYOUT_ODB=$(FINAL_ODB) UNIT_MAP=$(BUILD)/pictures/unit_map.txt $(OPENROAD) scripts/unit_map.tcl
 	klayout -zz -r scripts/layout_picture.py -rd map=$(BUILD)/pictures/unit_map.txt \
 	  -rd out=doc/images/placement.png
+	rm -f doc/images/placement.png.oas
 	cp $(PLATFORM_REPORTS)/final_all.webp.png doc/images/layout.png
 
 clean-flow:

@@ -10,3 +10,4 @@ cts4,clock_tree_split_gates.rst,2,clock tree,71459,10825,-,2.5,0,-18.9,-,-
 r1,first_full_pass_r1.rst,2,global route,72303,-,-,-316.7,-220887,-,0,-
 p2,placement_p2.rst,2,placement,70154,-,54,-45.9,-564,-,-,-
 f1a,scan_enable_tree.rst,2,global placement (stopped),-,-,-,-,-,-,-,-
+f1,full_pass_f1.rst,2,sign-off (routed),76136,11262,57.2,-23.7,-222.2,4.3,0,0

@@ -2,32 +2,43 @@
 
 Twinspot-SCHED is the fairness-aware DRAM command scheduler of one DDR5-7200 subchannel, built in ASAP7 at 900 MHz. It takes 64-byte requests from the home agent on a credit-based port, holds them per bank in eight two-clock queue RAMs and 32 bank windows, and issues one DDR5 command per `clk_mc` cycle on a 1:4 DFI command interface. Requests are ordered by source rank, then row hit, then age, as in Thread Cluster Memory Scheduling, and the ranking is agreed among sixteen schedulers over a ring. The block is one flat level with ten fakeregfile_64x64 macros.
 
-![Placement by unit, run p2](doc/images/placement.png)
+![Routed layout, run f1](doc/images/layout.png)
 
-Placement of run `p2` (flops coloured by unit, window flops by bank group, other cells light grey, macros dark grey): queue RAMs along the north edge, rank RAMs on the west edge, the picker band (blue) and bank timing (green) towards the south, the rank engine (brown) on the west side and the command encoder and issue port (red) to the south-east.
+Routed layout of run `f1` from the flow's final report: the ten register files are the blocks along the north edge (queue RAMs) and on the west edge (rank RAMs), with the M5 to M9 power grid over the whole block. `doc/images/placement.png` shows the same run's cells by unit.
 
-**Status: not signed off.** The design is at the trial-netlist stage: RTL at full size, a testbench that passes every run, constraints for both modes, the flow through placement with scan chains, and a split-gate trial clock tree. Routing, GDS and the full sign-off run are the next stage. Open items are listed in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen, and the design has been taken through the whole flow to GDS once (run `f1`) and judged by the full sign-off run in both modes at both corners. That run gave SIGNOFF FAIL on two checks, whose misses now stand in `signoff/pending`: setup at the slow corner misses by 23.7 ps on 22 endpoints, and 108 clock-gate enable pins exceed their slew limit. Everything else that the run judged passed. A timing ECO on the routed database (`make eco`) is the next step.
+
+## RTL freeze
+
+The RTL is frozen at commit 5930e33, whose RTL files are unchanged since commit 1d27831. A later RTL change needs a reason from a report, a review or a failing test, and comes with the test that shows it. The outline, 185.274 x 133.110 um, is fixed with it. The design plan gives its derivation.
 
 ## Targets and results
 
+Figures of run `f1` come from the flow run on commit 5930e33 and from `signoff run signoff/twinspot_sched.toml -D variant=f1` on commit fa298f1 (testbench of commit fe70a61, same RTL), and from the own checks of commit 85dab5f on the routed database, unless the row says otherwise.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate, `cycles_per_column` | at most 2.0 | 2.00 | bench `test=workload`, sign-off `--only lock,design,bench,coverage,mutants` on a clean clone of commit 1d27831 |
-| Idle-bank latency, `idle_activate_latency` | at most 14 `clk_mc` cycles | 7 | bench `test=latency`, same run |
-| RTL coverage, lines and branches | at least 90% | passed (3 of 3 items) | same run |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 18 of 20 | sign-off `--only lock,design,bench,coverage,mutants` on commit 4150206 |
-| Setup slack at SS, placed, `clk_mc` | within 55 ps at placement | -45.9 ps (AHB reload crossing) | flow run `p2` |
-| Minimum period at SS, placed, `clk_fe` / `clk_q` / `hclk` | 2222 / 4444 / 4000 ps | 1295 / 3459 / 2421 ps | flow run `p2` |
-| Insertion delay `clk_mc` | at most 350 ps | 363 ps | trial tree, run `cts4` |
-| Insertion delay `clk_fe` / `clk_q` | at most 420 ps | 340 / 339 ps | trial tree, run `cts4` |
-| Skew within `clk_mc` / `clk_fe` / `clk_q` / `hclk` | at most 80 ps | 97 / 87 / 49 / 27 ps | trial tree, run `cts4` |
-| Skew at crossings, `clk_mc` with `clk_fe` / `clk_q` | at most 80 ps | 54 / 31 ps at worst | trial tree, run `cts4` |
-| Outline | 1.4:1, long edge south, 54% | 185.17 x 133.11 um, 54% | flow run `p2` |
-| Placed cells | about 50,000 (plan) | 70,154 at `WINDOW_DEPTH` 2 | flow run `p2` |
-| SLVT share | at most 25% | 6.5% | flow run `p2` |
-| Global route overflow | none | 0 | flow run `r1` (older netlist, trial tree) |
+| Sustained rate, `cycles_per_column` | at most 2.0 | 2.00 | sign-off of run `f1`, bench `test=workload` |
+| Idle-bank latency, `idle_activate_latency` | at most 14 `clk_mc` cycles | 7 | sign-off of run `f1`, bench `test=latency` |
+| RTL coverage, lines / branches | at least 90% | 99.7% / 99.0% | sign-off of run `f1` |
+| Mutants caught, all / control | 85% / 70% | 30 of 30 / 18 of 20 | sign-off of run `f1` |
+| Setup slack, `func`, slow corner | at least 0 | -23.7 ps, 22 of 23,265 endpoints, TNS -0.22 ns | sign-off of run `f1` |
+| Setup slack, `shift`, and hold slack, both modes, both corners | at least 0 | met | sign-off of run `f1` |
+| Slew | Liberty's limits | 108 clock-gate enable pins over, worst 366 ps against 320 ps | sign-off of run `f1` |
+| Insertion delay `clk_mc` | at most 350 ps | 218 to 274 ps | `final-clock-report`, run `f1`, routed parasitics, slow corner |
+| Insertion delay `clk_fe` / `clk_q` | at most 420 ps | 212 to 259 / 216 to 255 ps | same run |
+| Skew within `clk_mc` / `clk_fe` / `clk_q` / `hclk` | at most 80 ps | 56 / 46 / 39 / 25 ps | same run |
+| Skew at crossings, `clk_mc` with `clk_fe` / `clk_q` | at most 80 ps | 36 / 12 ps at worst | same run |
+| Static IR drop | at most 3% | passed | sign-off of run `f1` |
+| DRC, LVS, routing, grid, placement | clean | passed | sign-off of run `f1` |
+| Outline | 1.4:1, long edge south, 54% | 185.274 x 133.110 um (1.392:1), 53.99% at the floorplan | `utilization`, run `f1` |
+| Placed cells | about 50,000 (plan) | 70,631 and 3,703 taps | flow run `f1` |
+| SLVT share | at most 25% | 8.8% | `slvt-share`, run `f1` |
+| Global route overflow | none | 0 | flow run `f1` |
+| Detailed route violations | none | 0 | flow run `f1` |
+| Scan shift through every chain | passes | 8 chains | `final-scan-sim`, run `f1` |
 
-Run records are in `runs/`, with the run table in `runs/runs.csv`. Routed timing, IR drop, power, DRC and LVS have not been measured yet.
+Run records are in `runs/`, with the run table in `runs/runs.csv` and the main sign-off figures in `runs/signoff.csv`. `runs/full_pass_f1.rst` describes run `f1`.
 
 ## Layout of the repository
 
@@ -55,15 +66,37 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It runs `signoff run signoff/twinspot_sched.toml --only lock,design,bench,coverage,mutants`, then the flow through placement on eight threads, the floorplan and scan check of the placed design (`make check-floorplan`) and `signoff run --early` on the placed database. It takes about 90 minutes.
+It runs `signoff run signoff/twinspot_sched.toml --only lock,design,bench,coverage,mutants`, then the flow through placement on eight threads, the floorplan and scan check of the placed design (`make check-floorplan`) and `signoff run --early` on the placed database. It took 56 minutes on a clean clone of commit 5930e33, against the 20 minutes that CI aims at.
 
 | Command | Does |
 |---|---|
-| `make synth`, `make floorplan`, `make place`, `make cts` | Flow stages, database saved after each |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | Flow stages to GDS, database saved after each |
+| `make signoff` | Clean flow to GDS, the full sign-off run, then `make checks` (about four hours on eight threads) |
+| `make checks` | The project's own checks of the routed design, listed below |
+| `make eco` | Timing ECO on the routed database, as variant `FLOW_VARIANT_eco` |
 | `make units` | Cells by unit from the synthesis |
 | `make check-floorplan` | Placed design against the floorplan and scan targets |
-| `make clock-report` | Insertion delay and skew of the clock tree |
+| `make clock-report` | Insertion delay and skew of the clock tree on placement parasitics |
 | `make scan-sim` | Shift a pattern through every scan chain of the placed netlist |
 | `make early` | `signoff run --early` on the placed database |
+| `make pictures` | The pictures of the routed design in `doc/images` |
 | `make model` | Murphi models, outside CI |
 | `make results` | Every result above from a clean flow folder |
+
+Set `FLOW_VARIANT` to keep runs apart (run `f1` was `make FLOW_VARIANT=f1 NUM_CORES=8 finish`), and `NUM_CORES` to pin the thread count, since runs repeat exactly at a fixed count.
+
+## Sign-off
+
+Only SIGNOFF PASS from the `signoff` command signs the block off. The project's own checks cover what the command does not measure, and each was seen to fail on a bad input (the design plan, section Sign-off):
+
+| Check | Judges | Run `f1` |
+|---|---|---|
+| `four-state` | No control output unknown after reset, RTL from X in Icarus | PASS |
+| `divided-clocks` | `clk_fe` and `clk_q` in simulation against STA's generated clocks | PASS |
+| `final-scan-sim` | A pattern shifted through every chain of the routed netlist | PASS |
+| `final-clock-report` | Insertion delay and skew in each domain and at the crossings | PASS |
+| `slvt-share` | SLVT at most 25% of cells | PASS, 8.8% |
+| `utilization` | Outline, aspect, long edge and 54% at the floorplan | PASS |
+| `crossing-report` | Exceptions among `clk_mc`, `clk_fe` and `clk_q` against the constraints and the RTL, and the skew at every crossing | PASS |
+
+The block is one flat level, so flat timing across a hierarchy does not apply. Items that are not met stand in `signoff/pending` with their figures, under the command's keys, or under keys without a colon for the project's own targets.
