@@ -43,18 +43,54 @@ repair_timing -hold -hold_margin 2 -verbose
 detailed_placement
 check_placement -verbose
 
-# Take the wires off every net of a new, resized or moved cell
-set touched [dict create]
+# Find every new, resized or moved cell
+set changed {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if { [dict exists $before $name] && [dict get $before $name] == $now } {
+  if { ![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] != $now } {
+    lappend changed $inst
+  }
+}
+
+# Bin the cells by 5 um, to find the neighbours of each changed one
+set bin_size [dbu 5.0]
+array set bins {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isFiller] } {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
+  set box [$inst getBBox]
+  lappend bins([expr { [$box xMin] / $bin_size }],[expr { [$box yMin] / $bin_size }]) $inst
+}
+
+# Take the wires off every net of a changed cell and of the cells within
+# 1 um of it. The router finds no access point on an untouched pin whose
+# neighbour has changed while that pin's own wires stay (DRT-1231).
+set reach [dbu 1.0]
+set touched [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr { [$box xMin] - $reach }]
+  set y0 [expr { [$box yMin] - $reach }]
+  set x1 [expr { [$box xMax] + $reach }]
+  set y1 [expr { [$box yMax] + $reach }]
+  for { set bx [expr { $x0 / $bin_size - 1 }] } { $bx <= $x1 / $bin_size } { incr bx } {
+    for { set by [expr { $y0 / $bin_size - 1 }] } { $by <= $y1 / $bin_size } { incr by } {
+      if { ![info exists bins($bx,$by)] } {
+        continue
+      }
+      foreach other $bins($bx,$by) {
+        set near [$other getBBox]
+        if { [$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1 } {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if { $net != "NULL" && ![$net isSpecial] } {
+            dict set touched [$net getName] $net
+          }
+        }
+      }
     }
   }
 }
@@ -64,7 +100,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 980 "ECO touched [dict size $touched] nets"
+utl::info FLW 980 "ECO changed [llength $changed] cells and takes the wires off [dict size $touched] nets"
 
 # Route the touched nets
 global_route -end_incremental
