@@ -19,96 +19,81 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# Record every cell's master and place, to find the nets that change
+# Only swap data path cells for their SLVT twins, which have the same outline and pins,
+# so that the routing stays as it is. A repair that moved or resized cells
+# stopped the router at DRT-1231 on an untouched pin beside a changed cell.
+set db [ord::get_db]
+set swapped [dict create]
+proc swap_to_slvt { inst } {
+  global db swapped
+  set master [$inst getMaster]
+  if { [string match clkbuf* [$inst getName]] || [string match ICG* [$master getName]] } {
+    return 0
+  }
+  if { ![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem] } {
+    return 0
+  }
+  set twin [$db findMaster ${stem}SL]
+  if { $twin == "NULL" || [$twin getWidth] != [$master getWidth]
+       || [$twin getHeight] != [$master getHeight] } {
+    return 0
+  }
+  $inst swapMaster $twin
+  dict set swapped [$inst getName] [$master getName]
+  return 1
+}
+
+# Speed up the drivers of pins over their slew limit
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-# Repair on the routed parasitics
-remove_fillers
-global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
-
-# Repair slew first. The split clock gates' enable nets were built after the
-# placement repair and drive up to a dozen gates each.
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
-
-# Mend only hold misses that the repair makes. The flow's hold margin would
-# add buffers on hundreds of nets that sign-off passes, and each touched net
-# must be routed again.
-repair_timing -hold -hold_margin 2 -verbose
-detailed_placement
-check_placement -verbose
-
-# Find every new, resized or moved cell
-set changed {}
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if { ![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] != $now } {
-    lappend changed $inst
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set slew_pins [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $text]
+set drivers [dict create]
+foreach {- pin} $slew_pins {
+  set net [get_nets -of_objects [get_pins $pin]]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
   }
 }
-
-# Bin the cells by 5 um, to find the neighbours of each changed one
-set bin_size [dbu 5.0]
-array set bins {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isFiller] } {
-    continue
-  }
-  set box [$inst getBBox]
-  lappend bins([expr { [$box xMin] / $bin_size }],[expr { [$box yMin] / $bin_size }]) $inst
+foreach name [dict keys $drivers] {
+  swap_to_slvt [$block findInst $name]
 }
+utl::info FLW 981 "[expr { [llength $slew_pins] / 2 }] slew violations, [dict size $drivers] drivers"
 
-# Take the wires off every net of a changed cell and of the cells within
-# 1 um of it. The router finds no access point on an untouched pin whose
-# neighbour has changed while that pin's own wires stay (DRT-1231).
-set reach [dbu 1.0]
-set touched [dict create]
-foreach inst $changed {
-  set box [$inst getBBox]
-  set x0 [expr { [$box xMin] - $reach }]
-  set y0 [expr { [$box yMin] - $reach }]
-  set x1 [expr { [$box xMax] + $reach }]
-  set y1 [expr { [$box yMax] + $reach }]
-  for { set bx [expr { $x0 / $bin_size - 1 }] } { $bx <= $x1 / $bin_size } { incr bx } {
-    for { set by [expr { $y0 / $bin_size - 1 }] } { $by <= $y1 / $bin_size } { incr by } {
-      if { ![info exists bins($bx,$by)] } {
-        continue
-      }
-      foreach other $bins($bx,$by) {
-        set near [$other getBBox]
-        if { [$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1 } {
-          continue
-        }
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if { $net != "NULL" && ![$net isSpecial] } {
-            dict set touched [$net getName] $net
-          }
-        }
+# Swap the cells of each failing path until setup clears the margin
+set margin [expr { $::env(SETUP_SLACK_MARGIN) }]
+for { set round 1 } { $round <= 8 } { incr round } {
+  set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+               -slack_max $margin]
+  if { [llength $paths] == 0 } {
+    break
+  }
+  set count 0
+  foreach path_end $paths {
+    foreach pin [[$path_end path] pins] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if { $cell ne "" } {
+        incr count [swap_to_slvt [$block findInst [get_full_name $cell]]]
       }
     }
   }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
+  utl::info FLW 982 "Round $round: [llength $paths] endpoints under $margin ps, $count cells swapped"
+  if { $count == 0 } {
+    break
   }
 }
-utl::info FLW 980 "ECO changed [llength $changed] cells and takes the wires off [dict size $touched] nets"
+utl::info FLW 983 "Swapped [dict size $swapped] cells to SLVT"
 
-# Route the touched nets
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
-
-# Fill and connect supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
+# Report the result on the same wires
+puts "After the ECO"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -violators
+if { [sta::time_sta_ui [sta::worst_slack_cmd "min"]] < 0 } {
+  utl::error FLW 984 "The ECO leaves a hold miss"
+}
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
