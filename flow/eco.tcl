@@ -44,7 +44,6 @@ proc swap_to_slvt { inst } {
 }
 
 # Speed up the drivers of pins over their slew limit
-set block [ord::get_db_block]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set text [sta::redirect_string_end]
@@ -53,11 +52,11 @@ set drivers [dict create]
 foreach {- pin} $slew_pins {
   set net [get_nets -of_objects [get_pins $pin]]
   foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    dict set drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] 1
   }
 }
-foreach name [dict keys $drivers] {
-  swap_to_slvt [$block findInst $name]
+foreach inst [dict keys $drivers] {
+  swap_to_slvt $inst
 }
 utl::info FLW 981 "[expr { [llength $slew_pins] / 2 }] slew violations, [dict size $drivers] drivers"
 
@@ -74,7 +73,7 @@ for { set round 1 } { $round <= 8 } { incr round } {
     foreach pin [[$path_end path] pins] {
       set cell [get_cells -quiet -of_objects $pin]
       if { $cell ne "" } {
-        incr count [swap_to_slvt [$block findInst [get_full_name $cell]]]
+        incr count [swap_to_slvt [sta::sta_to_db_inst $cell]]
       }
     }
   }
