@@ -52,7 +52,7 @@ set drivers [dict create]
 foreach {- pin} $slew_pins {
   set net [get_nets -of_objects [get_pins $pin]]
   foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-    dict set drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] 1
+    dict set drivers [[sta::sta_to_db_pin $driver] getInst] 1
   }
 }
 foreach inst [dict keys $drivers] {
@@ -71,9 +71,9 @@ for { set round 1 } { $round <= 8 } { incr round } {
   set count 0
   foreach path_end $paths {
     foreach pin [[$path_end path] pins] {
-      set cell [get_cells -quiet -of_objects $pin]
-      if { $cell ne "" } {
-        incr count [swap_to_slvt [sta::sta_to_db_inst $cell]]
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm ne "" && $iterm != "NULL" } {
+        incr count [swap_to_slvt [$iterm getInst]]
       }
     }
   }
