@@ -6,7 +6,7 @@ SHELL := /bin/bash
 BUILD        := build
 FLOW_WORK    := $(CURDIR)/$(BUILD)/flow
 FLOW_VARIANT ?= base
-NUM_CORES    ?= 4
+NUM_CORES    ?= 8
 
 PLATFORM_RESULTS := $(FLOW_WORK)/results/asap7/twinspot_sched/$(FLOW_VARIANT)
 PLATFORM_REPORTS := $(FLOW_WORK)/reports/asap7/twinspot_sched/$(FLOW_VARIANT)
@@ -64,6 +64,14 @@ synth floorplan place cts route finish:
 orfs-%:
 	$(ORFS) $*
 
+# Checks of a routed database build it only when it is missing, so that they
+# also serve the ECO variant, whose database the ECO writes
+$(FINAL_ODB):
+	$(ORFS) finish
+
+$(PLATFORM_RESULTS)/1_2_yosys.v:
+	$(ORFS) synth
+
 units: synth
 	python3 scripts/unit_cells.py $(PLATFORM_REPORTS)/synth_units.txt
 
@@ -80,11 +88,11 @@ clock-report: cts
 scan-sim: place
 	scripts/scan_sim.sh $(PLACED_ODB) $(PLATFORM_RESULTS)/scan_chains.txt $(BUILD)/scan_sim/$(FLOW_VARIANT)
 
-final-clock-report: finish
+final-clock-report: $(FINAL_ODB)
 	CTS_ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) REPORT_DIR=$(PLATFORM_REPORTS) FUNC_SDC=constraints/func.sdc \
 	  $(OPENROAD) scripts/clock_report.tcl
 
-final-scan-sim: finish
+final-scan-sim: $(FINAL_ODB)
 	scripts/scan_sim.sh $(FINAL_ODB) $(PLATFORM_RESULTS)/scan_chains.txt $(BUILD)/scan_sim/$(FLOW_VARIANT)_final
 
 # Timing ECO on the routed database, as a variant of its own. Its results
@@ -104,17 +112,17 @@ eco: finish
 four-state:
 	scripts/four_state_sim.sh $(BUILD)/four_state
 
-divided-clocks: synth
+divided-clocks: $(PLATFORM_RESULTS)/1_2_yosys.v
 	scripts/divided_clocks.sh $(PLATFORM_RESULTS)/1_2_yosys.v $(BUILD)/divided_clocks/$(FLOW_VARIANT)
 
-slvt-share: finish
+slvt-share: $(FINAL_ODB)
 	DESIGN_ODB=$(FINAL_ODB) $(OPENROAD) scripts/slvt_share.tcl
 
-utilization: finish
+utilization: $(FINAL_ODB)
 	DESIGN_ODB=$(FINAL_ODB) FLOORPLAN_ODB=$(PLATFORM_RESULTS)/2_floorplan.odb \
 	  FLOW_CONFIG=flow/config.mk $(OPENROAD) scripts/utilization.tcl
 
-crossing-report: finish
+crossing-report: $(FINAL_ODB)
 	ROUTED_ODB=$(FINAL_ODB) FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc \
 	  REPORT_FILE=$(PLATFORM_REPORTS)/crossing_report.txt $(OPENROAD) scripts/crossing_report.tcl
 
@@ -122,7 +130,7 @@ crossing-report: finish
 CHECKS := four-state divided-clocks final-scan-sim final-clock-report slvt-share utilization \
           crossing-report
 
-checks: finish
+checks: $(FINAL_ODB)
 	@failed=""; \
 	for check in $(CHECKS); do \
 	  echo "== $$check"; \
@@ -131,13 +139,15 @@ checks: finish
 	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi; \
 	echo "Own checks passed"
 
-# Full sign-off from a clean flow folder: the flow to GDS, the sign-off
-# command and the own checks
+# Full sign-off from a clean flow folder: the flow to GDS, the timing ECO,
+# then the sign-off command and the own checks on the ECO's database
 signoff: clean-flow
 	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory eco
 	status=0; \
-	signoff run signoff/twinspot_sched.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	signoff run signoff/twinspot_sched.toml -D variant=$(ECO_VARIANT) \
+	  --out $(BUILD)/signoff/twinspot_sched.$(ECO_VARIANT) -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) checks || status=1; \
 	exit $$status
 
 early: place
@@ -167,7 +177,7 @@ results:
 
 # Pictures of the routed design for the documents: the unit map, and the
 # flow's own picture of the routed layout from its final report
-pictures: finish
+pictures: $(FINAL_ODB)
 	mkdir -p $(BUILD)/pictures
 	LAYOUT_ODB=$(FINAL_ODB) UNIT_MAP=$(BUILD)/pictures/unit_map.txt $(OPENROAD) scripts/unit_map.tcl
 	klayout -zz -r scripts/layout_picture.py -rd map=$(BUILD)/pictures/unit_map.txt \
@@ -176,4 +186,5 @@ pictures: finish
 	cp $(PLATFORM_REPORTS)/final_all.webp.png doc/images/layout.png
 
 clean-flow:
-	rm -rf $(FLOW_WORK)/*/asap7/twinspot_sched/$(FLOW_VARIANT)
+	rm -rf $(FLOW_WORK)/*/asap7/twinspot_sched/$(FLOW_VARIANT) \
+	  $(FLOW_WORK)/*/asap7/twinspot_sched/$(FLOW_VARIANT)_eco
