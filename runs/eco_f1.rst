@@ -72,3 +72,22 @@ miss by up to 20 ps. Enable nets of 20 split gates on one BUFx2 need a
 stronger driver or a split net, which means placing new cells, and with that
 the access point fault above. The next clock-tree run can repair the gates'
 enable nets for slew in ``cts_pre.tcl``, where the split gates are built.
+
+Sign-off
+--------
+
+``signoff run signoff/twinspot_sched.toml -D variant=f1_eco`` on commit
+3229767, with the pending list that no longer holds the setup row, took
+41 minutes:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 941 s
+   OPEN  electrical   11 of 13 items passed, 938 s
+           fail slew/func/SS: 59 pins over; worst _130279__split_7/ENA 0.3519 ns (at most 0.32), ...
+   SIGNOFF OPEN twinspot_sched (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +10.2 ps at the slow corner and hold +3.5 ps at worst (shift mode,
+fast corner), as the ECO's own STA gave. Every other check passed again on
+the ECO's database, gate-level simulation, DRC and LVS included, and
+``make FLOW_VARIANT=f1_eco checks`` passed.

@@ -144,9 +144,9 @@ on its estimated parasitics. The extracted parasitics cost the loop about
 enable pins of the split leaf clock gates, which ``cts_pre.tcl`` builds after
 the repair at placement, so no repair ever saw their enable nets.
 
-The timing ECO (``make eco``) is written for both. On this run's parasitics
-it starts from the same -23.7 ps and TNS -0.22 ns that sign-off reports,
-which shows that the ECO reads timing as sign-off does.
+The timing ECO of ``runs/eco_f1.rst`` (variant ``f1_eco``) starts from the
+same -23.7 ps and TNS -0.22 ns that sign-off reports, repairs setup by SLVT
+swaps and leaves 59 slew misses.
 
 Not done in this run: routing was not tuned, the DRC deck ran on a sample of
 windows (the command's default), and the power and IR figures rest on the

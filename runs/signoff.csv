@@ -6,11 +6,11 @@ twinspot_sched,core_area_um2,23978.8
 twinspot_sched,die_area_um2,24661.8
 twinspot_sched,excepted_endpoints,1492
 twinspot_sched,exceptions,20
-twinspot_sched,hold_slack_ns,0.004347
+twinspot_sched,hold_slack_ns,0.003485
 twinspot_sched,max_delays_ns,19.555
 twinspot_sched,period_ns,1.111
-twinspot_sched,power_mw,69.6651
-twinspot_sched,setup_slack_ns,-0.023652
+twinspot_sched,power_mw,69.6918
+twinspot_sched,setup_slack_ns,0.010214
 twinspot_sched,synth_cells,71676
 twinspot_sched,timed_endpoints,46852
 twinspot_sched,wire_length_um,601834

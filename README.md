@@ -6,7 +6,7 @@ Twinspot-SCHED is the fairness-aware DRAM command scheduler of one DDR5-7200 sub
 
 Routed layout of run `f1` from the flow's final report: the ten register files are the blocks along the north edge (queue RAMs) and on the west edge (rank RAMs), with the M5 to M9 power grid over the whole block. `doc/images/placement.png` shows the same run's cells by unit.
 
-**Status: not signed off.** The RTL is frozen, and the design has been taken through the whole flow to GDS once (run `f1`) and judged by the full sign-off run in both modes at both corners. That run gave SIGNOFF FAIL on two checks, whose misses now stand in `signoff/pending`: setup at the slow corner misses by 23.7 ps on 22 endpoints, and 108 clock-gate enable pins exceed their slew limit. Everything else that the run judged passed. A timing ECO on the routed database (`make eco`) is the next step.
+**Status: not signed off.** The RTL is frozen, and the design has been taken through the whole flow to GDS (run `f1`) and through a timing ECO on the routed database (run `f1_eco`), each judged by a full sign-off run in both modes at the slow, typical and fast corners. In the ECO's run every check but one passes, setup and hold included. The open item is slew at the slow corner: 59 pins, mostly enables of split clock gates, are up to 32 ps over their 320 ps limit. It stands in `signoff/pending` with the project's own open items.
 
 ## RTL freeze
 
@@ -14,31 +14,34 @@ The RTL is frozen at commit 5930e33, whose RTL files are unchanged since commit 
 
 ## Targets and results
 
-Figures of run `f1` come from the flow run on commit 5930e33 and from `signoff run signoff/twinspot_sched.toml -D variant=f1` on commit fa298f1 (testbench of commit fe70a61, same RTL), and from the own checks of commit 85dab5f on the routed database, unless the row says otherwise.
+Figures of run `f1_eco` come from the flow run `f1` on commit 5930e33, its ECO (`make FLOW_VARIANT=f1 eco`, `flow/eco.tcl` of commit 3229767), `signoff run signoff/twinspot_sched.toml -D variant=f1_eco` on commit 3229767 with the pending list of this landing, and `make FLOW_VARIANT=f1_eco checks` on commit 71c0148. Rows marked `f1` come from the run before the ECO (sign-off on commit fa298f1).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate, `cycles_per_column` | at most 2.0 | 2.00 | sign-off of run `f1`, bench `test=workload` |
-| Idle-bank latency, `idle_activate_latency` | at most 14 `clk_mc` cycles | 7 | sign-off of run `f1`, bench `test=latency` |
-| RTL coverage, lines / branches | at least 90% | 99.7% / 99.0% | sign-off of run `f1` |
-| Mutants caught, all / control | 85% / 70% | 30 of 30 / 18 of 20 | sign-off of run `f1` |
-| Setup slack, `func`, slow corner | at least 0 | -23.7 ps, 22 of 23,265 endpoints, TNS -0.22 ns | sign-off of run `f1` |
-| Setup slack, `shift`, and hold slack, both modes, both corners | at least 0 | met | sign-off of run `f1` |
-| Slew | Liberty's limits | 108 clock-gate enable pins over, worst 366 ps against 320 ps | sign-off of run `f1` |
-| Insertion delay `clk_mc` | at most 350 ps | 218 to 274 ps | `final-clock-report`, run `f1`, routed parasitics, slow corner |
+| Sustained rate, `cycles_per_column` | at most 2.0 | 2.00 | sign-off of `f1_eco`, bench `test=workload` |
+| Idle-bank latency, `idle_activate_latency` | at most 14 `clk_mc` cycles | 7 | sign-off of `f1_eco`, bench `test=latency` |
+| RTL coverage, lines / branches | at least 90% | 99.7% / 99.0% | sign-off of `f1_eco` |
+| Mutants caught, all / control | 85% / 70% | 30 of 30 / 18 of 20 | sign-off of `f1` |
+| Setup slack, `func`, slow corner | at least 0 | +10.2 ps | sign-off of `f1_eco` (-23.7 ps in `f1`) |
+| Hold slack, both modes, all corners | at least 0 | +3.5 ps (shift mode, fast corner, `req_tag[7]` input) | sign-off of `f1_eco` |
+| Slew, slow corner | Liberty's limits | 59 pins over, worst 352 ps against 320 ps | sign-off of `f1_eco` (108 pins, 366 ps in `f1`) |
+| Slew, typical and fast corners; capacitance | Liberty's limits | met | sign-off of `f1_eco` |
+| Insertion delay `clk_mc` | at most 350 ps | 218 to 274 ps | `final-clock-report`, `f1_eco`, routed parasitics, slow corner |
 | Insertion delay `clk_fe` / `clk_q` | at most 420 ps | 212 to 259 / 216 to 255 ps | same run |
 | Skew within `clk_mc` / `clk_fe` / `clk_q` / `hclk` | at most 80 ps | 56 / 46 / 39 / 25 ps | same run |
 | Skew at crossings, `clk_mc` with `clk_fe` / `clk_q` | at most 80 ps | 36 / 12 ps at worst | same run |
-| Static IR drop | at most 3% | passed | sign-off of run `f1` |
-| DRC, LVS, routing, grid, placement | clean | passed | sign-off of run `f1` |
-| Outline | 1.4:1, long edge south, 54% | 185.274 x 133.110 um (1.392:1), 53.99% at the floorplan | `utilization`, run `f1` |
+| Port skew at port registers | at most 5% of the period | 15 ps at worst on `clk_mc` (limit 56 ps) | sign-off of `f1` |
+| Static IR drop, VDD / VSS | at most 3% | 2.14% / 2.55% | sign-off of `f1_eco` |
+| Power, workload at the typical corner | none stated | 69.7 mW (register files at their Liberty figures, an estimate) | sign-off of `f1_eco` |
+| DRC, LVS, routing, grid, placement | clean | passed (DRC on 54 of 266 windows, the command's sample) | sign-off of `f1_eco` |
+| Outline | 1.4:1, long edge south, 54% | 185.274 x 133.110 um (1.392:1), 53.99% at the floorplan | `utilization`, `f1_eco` |
 | Placed cells | about 50,000 (plan) | 70,631 and 3,703 taps | flow run `f1` |
-| SLVT share | at most 25% | 8.8% | `slvt-share`, run `f1` |
+| SLVT share | at most 25% | 9.4% | `slvt-share`, `f1_eco` (8.8% in `f1`) |
 | Global route overflow | none | 0 | flow run `f1` |
 | Detailed route violations | none | 0 | flow run `f1` |
-| Scan shift through every chain | passes | 8 chains | `final-scan-sim`, run `f1` |
+| Scan shift through every chain | passes | 8 chains | `final-scan-sim`, `f1_eco` |
 
-Run records are in `runs/`, with the run table in `runs/runs.csv` and the main sign-off figures in `runs/signoff.csv`. `runs/full_pass_f1.rst` describes run `f1`.
+Run records are in `runs/`, with the run table in `runs/runs.csv` and the main sign-off figures in `runs/signoff.csv`. `runs/full_pass_f1.rst` describes run `f1` and `runs/eco_f1.rst` its ECO.
 
 ## Layout of the repository
 
@@ -71,9 +74,9 @@ It runs `signoff run signoff/twinspot_sched.toml --only lock,design,bench,covera
 | Command | Does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | Flow stages to GDS, database saved after each |
-| `make signoff` | Clean flow to GDS, the full sign-off run, then `make checks` (about four hours on eight threads) |
+| `make signoff` | Clean flow to GDS, the timing ECO, the full sign-off run on the ECO's database, then `make checks` on it (about four and a half hours on eight threads) |
 | `make checks` | The project's own checks of the routed design, listed below |
-| `make eco` | Timing ECO on the routed database, as variant `FLOW_VARIANT_eco` |
+| `make eco` | Timing ECO on the routed database (SLVT swaps only, so the routing stands), as variant `FLOW_VARIANT_eco` |
 | `make units` | Cells by unit from the synthesis |
 | `make check-floorplan` | Placed design against the floorplan and scan targets |
 | `make clock-report` | Insertion delay and skew of the clock tree on placement parasitics |
@@ -89,13 +92,13 @@ Set `FLOW_VARIANT` to keep runs apart (run `f1` was `make FLOW_VARIANT=f1 NUM_CO
 
 Only SIGNOFF PASS from the `signoff` command signs the block off. The project's own checks cover what the command does not measure, and each was seen to fail on a bad input (the design plan, section Sign-off):
 
-| Check | Judges | Run `f1` |
+| Check | Judges | Run `f1_eco` |
 |---|---|---|
 | `four-state` | No control output unknown after reset, RTL from X in Icarus | PASS |
 | `divided-clocks` | `clk_fe` and `clk_q` in simulation against STA's generated clocks | PASS |
 | `final-scan-sim` | A pattern shifted through every chain of the routed netlist | PASS |
 | `final-clock-report` | Insertion delay and skew in each domain and at the crossings | PASS |
-| `slvt-share` | SLVT at most 25% of cells | PASS, 8.8% |
+| `slvt-share` | SLVT at most 25% of cells | PASS, 9.4% |
 | `utilization` | Outline, aspect, long edge and 54% at the floorplan | PASS |
 | `crossing-report` | Exceptions among `clk_mc`, `clk_fe` and `clk_q` against the constraints and the RTL, and the skew at every crossing | PASS |
 
