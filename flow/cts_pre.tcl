@@ -126,3 +126,10 @@ foreach gate $leaf_gates {
   }
 }
 utl::info FLW 974 "Split [llength $leaf_gates] leaf clock gates into [expr { [llength $leaf_gates] + $copies }]"
+
+# Repair the enable nets that the split copies now share. Each copy joins its
+# gate's enable net, so one enable driver can reach twenty gates across a
+# bank window, and no placement repair has seen those nets yet.
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design_helper
