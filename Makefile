@@ -175,13 +175,17 @@ results:
 	done; \
 	exit $$status
 
-# Pictures of the routed design for the documents: the unit map, and the
-# flow's own picture of the routed layout from its final report
+# Pictures of the routed design for the documents: cells by unit, and the
+# flow's own picture of the routed layout from its final report. Another
+# run's folder can be given as FLOW_WORK, which is only read.
 pictures: $(FINAL_ODB)
 	mkdir -p $(BUILD)/pictures
-	LAYOUT_ODB=$(FINAL_ODB) UNIT_MAP=$(BUILD)/pictures/unit_map.txt $(OPENROAD) scripts/unit_map.tcl
+	LAYOUT_ODB=$(FINAL_ODB) CELL_LIST=$(BUILD)/pictures/cells.txt \
+	  $(OPENROAD) -threads 2 scripts/unit_map.tcl
+	python3 scripts/unit_attribution.py $(BUILD)/pictures/cells.txt $(BUILD)/pictures/unit_map.txt \
+	  --summary $(BUILD)/pictures/unit_summary.txt
 	klayout -zz -r scripts/layout_picture.py -rd map=$(BUILD)/pictures/unit_map.txt \
-	  -rd out=doc/images/placement.png
+	  -rd out=doc/images/placement.png -rd run=$(FLOW_VARIANT)
 	rm -f doc/images/placement.png.oas
 	cp $(PLATFORM_REPORTS)/final_all.webp.png doc/images/layout.png
 

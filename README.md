@@ -4,7 +4,7 @@ Twinspot-SCHED is the fairness-aware DRAM command scheduler of one DDR5-7200 sub
 
 ![Routed layout, run f1](doc/images/layout.png)
 
-Routed layout of run `f1` from the flow's final report: the ten register files are the blocks along the north edge (queue RAMs) and on the west edge (rank RAMs), with the M5 to M9 power grid over the whole block. `doc/images/placement.png` shows the same run's cells by unit.
+Routed layout of run `f1` from the flow's final report: the ten register files are the blocks along the north edge (queue RAMs) and on the west edge (rank RAMs), with the M5 to M9 power grid over the whole block. `doc/images/placement.png` shows the same run's cells by unit, made by `make pictures` from run `f1`'s `6_final.odb`. Flattening keeps the instance path only on flops, so 15.4% of the 73,775 logic cells are attributed by name (10,231 by their path, 1,135 by the unit output net that a top-level flop is named after) and 84.6% by connectivity: in each round, an unattributed cell takes the unit held by most of its attributed neighbours on signal nets, and eight rounds reach every cell. Clock nets are left out of the vote, and clock tree cells (2,361), taps and fillers are drawn as classes of their own. A combinational cell on a path between two units goes to the one with more cells next to it, so unit borders in the picture are approximate.
 
 **Status: not signed off.** The RTL is frozen, and the design has been taken through the whole flow to GDS (run `f1`) and through a timing ECO on the routed database (run `f1_eco`), each judged by a full sign-off run in both modes at the slow, typical and fast corners. In the ECO's run every check but one passes, setup and hold included. The open item is slew at the slow corner: 59 pins, mostly enables of split clock gates, are up to 32 ps over their 320 ps limit. It stands in `signoff/pending` with the project's own open items.
 
