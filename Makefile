@@ -34,7 +34,7 @@ OPENROAD = openroad -no_init -exit
 .PHONY: help synth floorplan place cts route finish units check-floorplan clock-report \
         scan-sim early ci-flow ci model results clean-flow final-clock-report \
         final-scan-sim checks signoff eco four-state divided-clocks slvt-share \
-        utilization crossing-report pictures
+        utilization crossing-report pictures excerpts
 
 help:
 	@echo "make synth | floorplan | place | cts | route | finish   flow stages (ORFS, NUM_CORES=$(NUM_CORES))"
@@ -53,6 +53,7 @@ help:
 	@echo "make signoff                            clean flow to GDS, sign-off command and own checks"
 	@echo "make model                              Murphi models, outside CI"
 	@echo "make pictures                           unit map and routed layout pictures for the documents"
+	@echo "make excerpts                           worst paths and congestion for runs/excerpts (EXCERPTS, SIGNOFF_DIR)"
 	@echo "make results                            every result above from a clean flow folder"
 
 # Flow stages
@@ -188,6 +189,16 @@ pictures: $(FINAL_ODB)
 	  -rd out=doc/images/placement.png -rd run=$(FLOW_VARIANT)
 	rm -f doc/images/placement.png.oas
 	cp $(PLATFORM_REPORTS)/final_all.webp.png doc/images/layout.png
+
+# Report excerpts for the run records: the worst paths of a sign-off run,
+# the global route's congestion of a flow run, or both (EXCERPTS)
+EXCERPTS    ?= paths congestion
+SIGNOFF_DIR ?= $(SIGNOFF_OUT)
+
+excerpts:
+	python3 scripts/path_excerpts.py runs/excerpts/$(FLOW_VARIANT).txt --run $(FLOW_VARIANT) \
+	  $(if $(filter paths,$(EXCERPTS)),--signoff $(SIGNOFF_DIR)) \
+	  $(if $(filter congestion,$(EXCERPTS)),--grt-log $(PLATFORM_LOGS)/5_1_grt.log --reports $(PLATFORM_REPORTS))
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/*/asap7/twinspot_sched/$(FLOW_VARIANT) \

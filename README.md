@@ -103,3 +103,14 @@ Only SIGNOFF PASS from the `signoff` command signs the block off. The project's 
 | `crossing-report` | Exceptions among `clk_mc`, `clk_fe` and `clk_q` against the constraints and the RTL, and the skew at every crossing | PASS |
 
 The block is one flat level, so flat timing across a hierarchy does not apply. Items that are not met stand in `signoff/pending` with their figures, under the command's keys, or under keys without a colon for the project's own targets.
+
+## Report excerpts
+
+`make excerpts` writes short excerpts of a run's reports to `runs/excerpts/<variant>.txt` for the run records. With `EXCERPTS=paths` it reads the sign-off reports in `SIGNOFF_DIR` and keeps the worst setup path at SS and the worst hold path at FF of each mode, cut to start, end, slack and the four largest delays on the data path. With `EXCERPTS=congestion` it copies the per-layer table of the first global route from the flow log and counts the hot spots in `congestion.rpt`. A line that the script does not understand stops it, and a missing report fails the target after the excerpt has been written.
+
+| File | Run | Read | Result |
+|------|-----|------|--------|
+| `runs/excerpts/f1_eco.txt` | `f1_eco` | sign-off timing reports, both modes | worst setup +10.2 ps (func), worst hold +3.5 ps (shift) |
+| `runs/excerpts/f1.txt` | `f1` | `5_1_grt.log` | 30.99% usage, no overflow on any layer, M2 highest at 50.93% |
+
+The hot spots of run `f1` are not counted, because its reports folder contains no `congestion.rpt`, so `make excerpts EXCERPTS=congestion FLOW_VARIANT=f1` ends with an error. The flow passed `-congestion_report_file` to `global_route`, and the log shows zero overflow, but the missing file was not taken as a count of zero.
