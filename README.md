@@ -4,7 +4,7 @@ Twinspot-SCHED is the fairness-aware DRAM command scheduler of one DDR5-7200 sub
 
 ![Routed layout, run f1](doc/images/layout.png)
 
-Routed layout of run `f1` from the flow's final report: the ten register files are the blocks along the north edge (queue RAMs) and on the west edge (rank RAMs), with the M5 to M9 power grid over the whole block. `doc/images/placement.png` shows the same run's cells by unit.
+Routed layout of run `f1` from the flow's final report: the ten register files are the blocks along the north edge (queue RAMs) and on the west edge (rank RAMs), with the M5 to M9 power grid over the whole block. `doc/images/placement.png` shows the same run's cells by unit, made by `make pictures` from run `f1`'s `6_final.odb`. Flattening keeps the instance path only on flops, so 15.4% of the 73,775 logic cells are attributed by name (10,231 by their path, 1,135 by the unit output net that a top-level flop is named after) and 84.6% by connectivity: in each round, an unattributed cell takes the unit held by most of its attributed neighbours on signal nets, and eight rounds reach every cell. Clock nets are left out of the vote, and clock tree cells (2,361), taps and fillers are drawn as classes of their own. A combinational cell on a path between two units goes to the one with more cells next to it, so unit borders in the picture are approximate.
 
 **Status: not signed off.** The RTL is frozen, and the design has been taken through the whole flow to GDS (run `f1`) and through a timing ECO on the routed database (run `f1_eco`), each judged by a full sign-off run in both modes at the slow, typical and fast corners. In the ECO's run every check but one passes, setup and hold included. The open item is slew at the slow corner: 59 pins, mostly enables of split clock gates, are up to 32 ps over their 320 ps limit. It stands in `signoff/pending` with the project's own open items.
 
@@ -103,3 +103,14 @@ Only SIGNOFF PASS from the `signoff` command signs the block off. The project's 
 | `crossing-report` | Exceptions among `clk_mc`, `clk_fe` and `clk_q` against the constraints and the RTL, and the skew at every crossing | PASS |
 
 The block is one flat level, so flat timing across a hierarchy does not apply. Items that are not met stand in `signoff/pending` with their figures, under the command's keys, or under keys without a colon for the project's own targets.
+
+## Report excerpts
+
+`make excerpts` writes short excerpts of a run's reports to `runs/excerpts/<variant>.txt` for the run records. With `EXCERPTS=paths` it reads the sign-off reports in `SIGNOFF_DIR` and keeps the worst setup path at SS and the worst hold path at FF of each mode, cut to start, end, slack and the four largest delays on the data path. With `EXCERPTS=congestion` it copies the per-layer table of the first global route from the flow log and counts the hot spots in `congestion.rpt`. A line that the script does not understand stops it, and a missing report fails the target after the excerpt has been written.
+
+| File | Run | Read | Result |
+|------|-----|------|--------|
+| `runs/excerpts/f1_eco.txt` | `f1_eco` | sign-off timing reports, both modes | worst setup +10.2 ps (func), worst hold +3.5 ps (shift) |
+| `runs/excerpts/f1.txt` | `f1` | `5_1_grt.log` | 30.99% usage, no overflow on any layer, M2 highest at 50.93% |
+
+The hot spots of run `f1` are not counted, because its reports folder contains no `congestion.rpt`, so `make excerpts EXCERPTS=congestion FLOW_VARIANT=f1` ends with an error. The flow passed `-congestion_report_file` to `global_route`, and the log shows zero overflow, but the missing file was not taken as a count of zero.
