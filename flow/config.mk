@@ -36,8 +36,17 @@ export CLOCK_GATE_MIN_FLOPS = 8
 export CORNERS           = slow fast
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN  = 12
+
+# Repair margins
+# Run f1 lost up to 29.8 ps of setup slack, 13.6% of slew and 20% of wire
+# capacitance from the scaled estimate to the extraction
+# (runs/parasitic_correlation.rst). Hold was not measured, and its margin
+# stays a little above run f1's, which left 3.5 ps at sign-off.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+export SETUP_SLACK_MARGIN = 30
+export HOLD_SLACK_MARGIN  = 15
+export SLEW_MARGIN        = 15
+export CAP_MARGIN         = 20
 export SKIP_REPORT_METRICS = 1
 
 # Register files
