@@ -219,6 +219,20 @@ AHB-Lite (west)     4000 ps    1600 ps          2400 ps
 
 Port delays count from the mean clock arrival at the port registers, so clock insertion delay does not eat into these budgets, but the port registers must sit near the mean arrival. Every output of these interfaces is driven straight from a register and every input goes straight into one.
 
+Repair margins
+~~~~~~~~~~~~~~
+
+The flow repairs timing on estimated wires, and sign-off times the extracted ones, so each repair aims past the limit by the spread between the two. Run ``f1`` measured that spread at the slow corner (``runs/parasitic_correlation.rst``). On nets of 10 um and more, extraction gave 0 to 11% more capacitance and up to 12% more resistance than the platform's per-layer figures, so the flow scales those figures by the measured medians before every estimate (``flow/layer_rc.tcl``). With the factors, the 100 worst endpoints still lost up to 29.8 ps of setup slack, the slew of pins near the limit rose by up to 13.6%, and long nets gained up to 20% of capacitance.
+
+=============  ===========  ===================================================
+Margin         Setting      Spread it covers (run ``f1``, scaled estimate)
+=============  ===========  ===================================================
+Setup          30 ps        worst endpoint loss 29.8 ps, pick loop 17.9 ps (p90)
+Hold           15 ps        not measured; run ``f1`` left 3.5 ps at 12 ps
+Slew           15%          worst ratio 1.136 on pins over 256 ps
+Capacitance    20%          p90 ratio 1.20 on nets over 100 um
+=============  ===========  ===================================================
+
 Request path rules
 ------------------
 
