@@ -122,9 +122,15 @@ utilization: $(FINAL_ODB)
 	DESIGN_ODB=$(FINAL_ODB) FLOORPLAN_ODB=$(PLATFORM_RESULTS)/2_floorplan.odb \
 	  FLOW_CONFIG=flow/config.mk $(OPENROAD) scripts/utilization.tcl
 
+# The crossing report reads the routed parasitics. FUNC_SDC and CROSSING_REPORT
+# let a test case take the place of the functional constraints.
+FUNC_SDC        ?= constraints/func.sdc
+CROSSING_REPORT ?= $(PLATFORM_REPORTS)/crossing_report.txt
+
 crossing-report: $(FINAL_ODB)
-	ROUTED_ODB=$(FINAL_ODB) FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc \
-	  REPORT_FILE=$(PLATFORM_REPORTS)/crossing_report.txt $(OPENROAD) scripts/crossing_report.tcl
+	mkdir -p $(dir $(CROSSING_REPORT))
+	ROUTED_ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=constraints/shift.sdc \
+	  REPORT_FILE=$(CROSSING_REPORT) $(OPENROAD) -threads 4 scripts/crossing_report.tcl
 
 # Own checks of the routed design. Each runs even when an earlier one fails.
 CHECKS := four-state divided-clocks final-scan-sim final-clock-report slvt-share utilization \

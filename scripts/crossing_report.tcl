@@ -17,12 +17,22 @@ if { ![info exists ::env(CROSSING_MODE)] } {
   if { ![info exists ::env(CTS_ODB)] && ![info exists ::env(ROUTED_ODB)] } {
     lappend problems "crossing skew needs CTS_ODB or ROUTED_ODB"
   }
+
+  # Refuse a routed database without its extracted parasitics, so that the
+  # report never falls back to placement estimates on a routed block
+  if { [info exists ::env(ROUTED_ODB)] } {
+    if { ![info exists ::env(SPEF)] || $::env(SPEF) eq "" } {
+      lappend problems "ROUTED_ODB needs SPEF"
+    } elseif { ![file readable $::env(SPEF)] } {
+      lappend problems "$::env(SPEF) not readable"
+    }
+  }
   if { [llength $problems] == 0 } {
     close [open $::env(REPORT_FILE) w]
     foreach mode {func shift} {
       puts "Running $mode mode"
       set ::env(CROSSING_MODE) $mode
-      if { [catch { exec [info nameofexecutable] -no_init -exit [info script] >@ stdout 2>@ stderr }] } {
+      if { [catch { exec [info nameofexecutable] -no_init -threads 4 -exit [info script] >@ stdout 2>@ stderr }] } {
         lappend problems "$mode mode"
       }
     }
@@ -100,11 +110,22 @@ if { [catch { source $sdc_file } message] } {
 set mode_clocks [lmap clock [all_clocks] { get_name $clock }]
 note "Clocks: $mode_clocks"
 
-# Time the tree with propagated clocks and placement parasitics
+# Time the tree with propagated clocks, on the routed parasitics when SPEF
+# names them, else on placement parasitics as the flow estimates them
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if { [info exists ::env(SPEF)] && $::env(SPEF) ne "" } {
+  note "Reading $::env(SPEF)"
+  if { [catch { read_spef $::env(SPEF) } message] } {
+    result 0 parasitics "cannot read $::env(SPEF): $message"
+    finish
+  }
+  set parasitics "routed parasitics"
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "placement parasitics"
+}
 
 # Read the comment block above a line, past the code of its paragraph
 proc comment_above { file line } {
@@ -216,6 +237,99 @@ proc holds_signal { instance module signal } {
   return [regexp $placement $::rtl_text]
 }
 
+# Name the RTL signal of a register instance as path.signal, or return an
+# empty string when the netlist name does not lead to a declared signal
+proc rtl_signal { instance } {
+  regsub {\$.*$} [get_full_name $instance] {} name
+  set parts [lmap part [split $name .] { regsub -all {\[[^\]]*\]} $part {} }]
+  set module twinspot_sched
+  foreach part [lrange $parts 0 end-1] {
+    if { [dict exists $::modules $module]
+         && [regexp "\\mbegin\\s*:\\s*$part\\M" [dict get $::modules $module]] } {
+      continue
+    }
+    set placement "\\m(\\w+)\\s*(?:#\\s*\\((?:\[^()\]|\\(\[^()\]*\\))*\\)\\s*)?$part\\s*\[\\\[(\]"
+    if { ![dict exists $::modules $module]
+         || ![regexp $placement [dict get $::modules $module] -> module] } {
+      return ""
+    }
+  }
+  set signal [lindex $parts end]
+  set declaration "\\m(logic|reg|wire|bit|input|output|\\w+_t)\\M\[^;\]*\\m${signal}\\M"
+  if { ![dict exists $::modules $module] || ![regexp $declaration [dict get $::modules $module]] } {
+    return ""
+  }
+  return [join $parts .]
+}
+
+# Name what holds the data of the paths under an exception: the RTL signal of
+# each launching register, or the port. The paths are found in the check
+# that the exception leaves timed, so a hold false path shows its setup paths.
+proc check_data { item command arguments } {
+  set ends [exception_ends $arguments]
+  set options {}
+  foreach key {from through to} {
+    if { [llength [dict get $ends $key]] } {
+      lappend options -$key [dict get $ends $key]
+    }
+  }
+  if { $command eq "set_min_delay" || "-setup" in $arguments } {
+    set delay min
+  } else {
+    set delay max
+  }
+  if { $command eq "set_false_path" && "-setup" ni $arguments && "-hold" ni $arguments } {
+    lappend options -unconstrained
+  }
+  set holders {}
+  set captures {}
+  set unnamed {}
+  set count 0
+  foreach path_end [find_timing_paths {*}$options -path_delay $delay \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+    incr count
+
+    # Walk back from the endpoint to the first register output or port. The
+    # path's pins run from the endpoint to the clock port of the launch.
+    set start ""
+    foreach pin [lrange [[$path_end path] pins] 1 end] {
+      if { [$pin is_top_level_port] } {
+        set start $pin
+        break
+      }
+      if { [$pin is_driver] && [[[sta::sta_to_db_inst [$pin instance]] getMaster] isSequential] } {
+        set start $pin
+        break
+      }
+    }
+    if { $start eq "" } {
+      lappend unnamed [get_full_name [$path_end pin]]
+    } elseif { [$start is_top_level_port] } {
+      dict set holders "port [regsub {\[.*$} [get_full_name $start] {}]" 1
+    } else {
+      set signal [rtl_signal [$start instance]]
+      if { $signal eq "" } {
+        lappend unnamed [get_full_name $start]
+      } else {
+        dict set holders $signal 1
+      }
+    }
+    set end [$path_end pin]
+    if { ![$end is_top_level_port] } {
+      set signal [rtl_signal [$end instance]]
+      dict set captures [expr { $signal eq "" ? [get_full_name $end] : $signal }] 1
+    }
+  }
+  set names [dict keys $holders]
+  note "    Data held in [expr { [llength $names] ? [join $names {, }] : {nothing found} }]"
+  if { [dict size $captures] } {
+    set targets [dict keys $captures]
+    note "    Captured in [join [lrange $targets 0 11] {, }][expr { [llength $targets] > 12 ? ", and [expr { [llength $targets] - 12 }] more" : "" }]"
+  }
+  result [expr { $count > 0 && [llength $unnamed] == 0 }] "$item data" \
+    "$count paths from [llength $names] RTL signals or ports, [llength $unnamed] starts without an RTL signal [join [lrange $unnamed 0 2]]"
+}
+
 # Check a multicycle exception against the RTL signal that its comment names
 proc check_multicycle { item comment arguments } {
   set declared {}
@@ -323,6 +437,7 @@ foreach exception $exceptions {
   } else {
     result [expr { [llength $pairs] == 0 }] "$item clocks" \
       [expr { [llength $pairs] ? "applies between [join $pairs {, }]" : "not between two of $sync_clocks" }]
+    check_data $item $command $arguments
   }
 }
 note "$multicycles multicycle exceptions"
@@ -416,7 +531,7 @@ if { "clk_fe" ni $mode_clocks || "clk_q" ni $mode_clocks } {
 
 # Collect the late arrival at each sink: register clock pins and register
 # file clocks
-note "\nCrossing skew at the sinks, propagated clocks, placement parasitics"
+note "\nCrossing skew at the sinks, propagated clocks, $parasitics"
 set register_file_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_64x64"] \
   -filter "name == rclk || name == wclk"]
 foreach clock $sync_clocks {
