@@ -112,8 +112,11 @@ eco: finish
 four-state:
 	scripts/four_state_sim.sh $(BUILD)/four_state
 
-divided-clocks: $(PLATFORM_RESULTS)/1_2_yosys.v
-	scripts/divided_clocks.sh $(PLATFORM_RESULTS)/1_2_yosys.v $(BUILD)/divided_clocks/$(FLOW_VARIANT)
+# The RTL clock generation against the synthesized netlist's generated
+# clocks, then the routed clock generation with its SDF against routed STA
+divided-clocks: $(PLATFORM_RESULTS)/1_2_yosys.v $(FINAL_ODB)
+	scripts/divided_clocks.sh --routed $(FINAL_ODB) $(FINAL_SPEF) \
+	  $(PLATFORM_RESULTS)/1_2_yosys.v $(BUILD)/divided_clocks/$(FLOW_VARIANT)
 
 slvt-share: $(FINAL_ODB)
 	DESIGN_ODB=$(FINAL_ODB) $(OPENROAD) scripts/slvt_share.tcl

@@ -4,9 +4,11 @@
 set -uo pipefail
 
 usage() {
-  echo "usage: $0 [--rtl FILE]... [--sdc FILE] NETLIST WORK_DIR" >&2
-  echo "  --rtl FILE  simulate FILE in place of the rtl/ file that declares the same module" >&2
-  echo "  --sdc FILE  read FILE in STA instead of constraints/func.sdc" >&2
+  echo "usage: $0 [--rtl FILE]... [--sdc FILE] [--routed ODB SPEF [--edit FILE]] NETLIST WORK_DIR" >&2
+  echo "  --rtl FILE         simulate FILE in place of the rtl/ file that declares the same module" >&2
+  echo "  --sdc FILE         read FILE in STA instead of constraints/func.sdc" >&2
+  echo "  --routed ODB SPEF  also simulate the clock generation cut of the routed database with its delays" >&2
+  echo "  --edit FILE        change the routed database with the OpenROAD script FILE before the cut" >&2
   exit 2
 }
 
@@ -18,6 +20,9 @@ fail() {
 project=$(realpath "$(dirname "$0")/..")
 substitutes=()
 sdc=$project/constraints/func.sdc
+routed_odb=""
+routed_spef=""
+edit=""
 arguments=()
 while [ $# -gt 0 ]; do
   case $1 in
@@ -31,6 +36,17 @@ while [ $# -gt 0 ]; do
       sdc=$2
       shift 2
       ;;
+    --routed)
+      [ $# -ge 3 ] || usage
+      routed_odb=$2
+      routed_spef=$3
+      shift 3
+      ;;
+    --edit)
+      [ $# -ge 2 ] || usage
+      edit=$2
+      shift 2
+      ;;
     -*)
       usage
       ;;
@@ -41,6 +57,7 @@ while [ $# -gt 0 ]; do
   esac
 done
 [ ${#arguments[@]} -eq 2 ] || usage
+[ -z "$edit" ] || [ -n "$routed_odb" ] || usage
 netlist=${arguments[0]}
 work=${arguments[1]}
 
@@ -96,10 +113,83 @@ cat "$work/simulation.log"
 simulation=$(grep -E "^SIMULATION (PASS|FAIL)" "$work/simulation.log" | tail -1)
 [ -n "$simulation" ] || fail "simulation ended without a result line (exit $status)"
 
+# Simulate the routed clock generation
+gate_simulation=""
+if [ -n "$routed_odb" ]; then
+  gate_simulation="SIMULATION FAIL: routed cut not simulated"
+  kit_models=$FLOW_HOME/platforms/asap7/verilog/stdcell
+  for tool in openroad python3; do
+    command -v "$tool" >/dev/null || fail "$tool not found"
+  done
+  for file in "$routed_odb" "$routed_spef" "$project/scripts/divided_clocks_routed.tcl" \
+              "$project/scripts/sdf_cut.py" ${edit:+"$edit"}; do
+    [ -r "$file" ] || fail "$file not readable"
+  done
+  ls "$kit_models"/asap7sc7p5t_{AO,OA,INVBUF,SIMPLE,SEQ}_RVT_TT_*.v >/dev/null 2>&1 \
+    || fail "no ASAP7 cell models in $kit_models"
+  rm -f "$work/clock_gen_cut.v" "$work/routed.sdf" "$work/routed_sta.txt" "$work/gate_simulation.txt"
+
+  # Cut the clock generation out of the routed database, with its SDF
+  echo "== clock generation cut of $routed_odb"
+  [ -z "$edit" ] || echo "== database edited by $edit"
+  ROUTED_ODB=$(realpath "$routed_odb") SPEF=$(realpath "$routed_spef") SDC=$sdc WORK_DIR=$work \
+    EDIT=${edit:+$(realpath "$edit")} \
+    timeout 1800 openroad -no_init -threads 4 -exit "$project/scripts/divided_clocks_routed.tcl" \
+    > "$work/routed.log" 2>&1
+  status=$?
+  grep -E "^(Reading|Editing|Cut:|Wrote|clk_fe at|clk_q at|ROUTED CUT)" "$work/routed.log"
+  [ $status -ne 124 ] || fail "routed cut timed out after 1800 s"
+  grep -q "^ROUTED CUT DONE" "$work/routed.log" \
+    || fail "routed cut ended without a result (exit $status), see $work/routed.log"
+
+  # Take the kit's models of the cut's cells. The kit has RVT models only,
+  # which serve the LVT and SLVT cells of the same name. Icarus scales the
+  # SDF's delays by the models' time unit and rounds them to its precision,
+  # so the models take the SDF's unit of 1 ps and a precision of 1 fs.
+  echo "== cell models from $kit_models"
+  {
+    echo '`timescale 1ps/1fs'
+    awk '/^primitive /,/^endprimitive/' "$kit_models"/asap7sc7p5t_SEQ_RVT_TT_*.v
+    for master in $(awk '/^  [A-Za-z]/ && $2 ~ /^cell_/ { print $1 }' "$work/clock_gen_cut.v" | sort -u); do
+      model=${master%_*}_R
+      text=$(awk -v name="$model" '$1 == "module" && $2 ~ "^" name "[ (]*$" { copy = 1 } copy { print } copy && /^endmodule/ { exit }' \
+        "$kit_models"/asap7sc7p5t_{AO,OA,INVBUF,SIMPLE,SEQ}_RVT_TT_*.v)
+      [ -n "$text" ] || { echo "no model $model" >&2; exit 1; }
+      echo "$text" | sed "1s/$model/$master/"
+    done
+  } > "$work/cell_models.v" || fail "no kit model for a cell of the cut"
+  echo "models: $(grep -c '^module ' "$work/cell_models.v") cells"
+
+  # Cut the SDF down to the cut's cells
+  python3 "$project/scripts/sdf_cut.py" "$work/routed.sdf" "$work/cut_cells.txt" clock_gen \
+    "$work/clock_gen_cut.sdf" || fail "SDF of the cut not written"
+
+  echo "== compiling the routed cut"
+  iverilog -g2012 -gspecify -ginterconnect -DGATE_LEVEL -o "$work/divided_clocks_gate.vvp" -s divided_clocks_tb \
+    "$testbench" "$work/clock_gen_cut.v" "$work/cell_models.v" > "$work/gate_compile.log" 2>&1
+  status=$?
+  grep -v -E "UDP primitive already exists|Timing checks are not supported" "$work/gate_compile.log"
+  [ $status -eq 0 ] || fail "iverilog compile of the routed cut failed"
+
+  echo "== simulating the routed cut with $work/clock_gen_cut.sdf"
+  timeout 600 vvp -n "$work/divided_clocks_gate.vvp" +sdf="$work/clock_gen_cut.sdf" \
+    +result="$work/gate_simulation.txt" > "$work/gate_simulation.log" 2>&1
+  status=$?
+  cat "$work/gate_simulation.log"
+  grep -q -E "SDF ERROR|VPI error" "$work/gate_simulation.log" && fail "the SDF was not applied in full"
+  [ $status -ne 124 ] || fail "simulation of the routed cut timed out after 600 s"
+  gate_simulation=$(grep -E "^SIMULATION (PASS|FAIL)" "$work/gate_simulation.log" | tail -1)
+  [ -n "$gate_simulation" ] || fail "simulation of the routed cut ended without a result line (exit $status)"
+fi
+
 # Compare with the generated clocks in STA, also after a failed simulation
 if [ -s "$work/simulation.txt" ]; then
   echo "== STA of $netlist with $sdc"
-  SIM_RESULT=$work/simulation.txt NETLIST=$netlist SDC=$sdc WORK_DIR=$work \
+  routed_figures=()
+  if [ -n "$routed_odb" ]; then
+    routed_figures=(GATE_RESULT="$work/gate_simulation.txt" ROUTED_STA="$work/routed_sta.txt")
+  fi
+  env SIM_RESULT="$work/simulation.txt" NETLIST="$netlist" SDC="$sdc" WORK_DIR="$work" "${routed_figures[@]}" \
     timeout 600 sta -no_init -exit "$sta_script" > "$work/sta.log" 2>&1
   status=$?
   [ $status -ne 124 ] || fail "STA timed out after 600 s"
@@ -115,6 +205,9 @@ fi
 
 if [ "$simulation" != "SIMULATION PASS" ]; then
   fail "${simulation#SIMULATION FAIL: }"
+fi
+if [ -n "$routed_odb" ] && [ "$gate_simulation" != "SIMULATION PASS" ]; then
+  fail "routed cut: ${gate_simulation#SIMULATION FAIL: }"
 fi
 if [ "$comparison" != "STA COMPARISON PASS" ]; then
   fail "${comparison#STA COMPARISON FAIL: }"

@@ -143,6 +143,63 @@ foreach {clock gate} {clk_fe u_clock_gen.u_fe_gate.u_icg clk_q u_clock_gen.u_q_g
   row $clock "clock at gate CLK" clk_mc [join $gate_clocks]
 }
 
+# Routed cut: its simulated edges against STA's arrivals on the routed
+# parasitics, with 2 ps for the rounding of the SDF and the cell models
+proc read_figures { file_name } {
+  set figures {}
+  set file [open $file_name]
+  foreach line [split [read $file] "\n"] {
+    if { [string trim $line] eq "" } {
+      continue
+    }
+    set words [lassign $line clock]
+    if { [llength $words] % 2 != 0 } {
+      puts "STA COMPARISON FAIL: cannot parse $file_name: $line"
+      exit 1
+    }
+    dict for {key value} $words {
+      dict set figures $clock $key $value
+    }
+  }
+  close $file
+  return $figures
+}
+
+if { [info exists ::env(ROUTED_STA)] } {
+  foreach variable {GATE_RESULT ROUTED_STA} {
+    if { ![file readable $::env($variable)] } {
+      puts "STA COMPARISON FAIL: $::env($variable) not readable"
+      exit 1
+    }
+  }
+  puts "Reading routed simulation figures from $::env(GATE_RESULT)"
+  set gate [read_figures $::env(GATE_RESULT)]
+  puts "Reading routed STA figures from $::env(ROUTED_STA)"
+  set routed [read_figures $::env(ROUTED_STA)]
+  foreach clock {clk_fe clk_q} {
+    foreach {figures source} [list $gate "routed simulation" $routed "routed STA"] {
+      if { ![dict exists $figures $clock] } {
+        puts "STA COMPARISON FAIL: no $source figures for $clock"
+        exit 1
+      }
+    }
+    set simulated [dict get $gate $clock]
+    set timed [dict get $routed $clock]
+    set high [dict get $simulated high_ps]
+    set cycles [dict get $simulated period_cycles]
+    if { [string is integer -strict $cycles] && [string is double -strict $high] } {
+      set implied [list 1 [expr { 1 + round($high / ($mc_period / 2.0)) }] [expr { 1 + 2 * $cycles }]]
+    } else {
+      set implied "none"
+    }
+    row $clock "routed: period (clk_mc cycles)" $cycles [dict get $timed period_cycles]
+    row $clock "routed: edges of clk_mc" $implied [dict get $timed edges]
+    row $clock "routed: rise latency (ps)" [dict get $simulated rise_offset_ps] [dict get $timed rise_latency_ps] 2.0
+    row $clock "routed: fall latency (ps)" [dict get $simulated fall_offset_ps] [dict get $timed fall_latency_ps] 2.0
+    row $clock "routed: high time (ps)" $high [dict get $timed high_ps] 2.0
+  }
+}
+
 # Table
 puts ""
 set widths {5 6 10 3}

@@ -11,6 +11,18 @@ module divided_clocks_tb;
   localparam real    H_HALF          = 2000.0;
   localparam real    H_OFFSET        = 700.0;
 
+  // A netlist with delays lags clk_mc at the port. Its divided edges are
+  // sampled later and judged against their own latency.
+`ifdef GATE_LEVEL
+  localparam real    SAMPLE_DELAY    = 450.0;
+  localparam longint LATENCY_TICKS   = 4500;
+  localparam longint WIDTH_TICKS     = 500;
+`else
+  localparam real    SAMPLE_DELAY    = 1.0;
+  localparam longint LATENCY_TICKS   = 0;
+  localparam longint WIDTH_TICKS     = 0;
+`endif
+
   logic clk_mc = 1'b0;
   logic hclk = 1'b0;
   logic div_sync = 1'b0;
@@ -33,6 +45,17 @@ module divided_clocks_tb;
   logic ring_phase;
 
   clock_gen dut (.*);
+
+`ifdef GATE_LEVEL
+  // Annotate the routed delays when an SDF is given
+  initial begin
+    string sdf_name;
+    if ($value$plusargs("sdf=%s", sdf_name)) begin
+      $display("annotating %s", sdf_name);
+      $sdf_annotate(sdf_name, dut);
+    end
+  end
+`endif
 
   // Clocks
   always #(MC_HALF) clk_mc = ~clk_mc;
@@ -62,6 +85,9 @@ module divided_clocks_tb;
   longint high_max [2];
   longint low_min [2];
   longint rise_offset_max [2];
+  longint rise_offset_min [2];
+  longint fall_offset_max [2];
+  longint fall_offset_min [2];
   int     steady_min [2];
   int     steady_max [2];
   int     stretch_max [2];
@@ -82,6 +108,9 @@ module divided_clocks_tb;
       high_max[which]        = 0;
       low_min[which]         = 64'd1 << 40;
       rise_offset_max[which] = 0;
+      rise_offset_min[which] = 64'd1 << 40;
+      fall_offset_max[which] = 0;
+      fall_offset_min[which] = 64'd1 << 40;
       steady_min[which]      = 1 << 20;
       steady_max[which]      = 0;
       stretch_max[which]     = 0;
@@ -120,7 +149,7 @@ module divided_clocks_tb;
     sync_sampled = div_sync;
     for (int which = 0; which < 2; which++)
       expected[which] = expect_rise(which, edge_count, last_sync, test_enable);
-    #1;
+    #(SAMPLE_DELAY);
     if (first_sync >= 0 && edge_count > first_sync)
       for (int which = 0; which < 2; which++) begin
         logic value;
@@ -165,14 +194,19 @@ module divided_clocks_tb;
       offset = (ticks - MC_HALF_TICKS) % MC_PERIOD_TICKS;
       if (offset > rise_offset_max[which])
         rise_offset_max[which] = offset;
-      if (offset != 0 || clk_mc !== 1'b1)
+      if (offset < rise_offset_min[which])
+        rise_offset_min[which] = offset;
+      if (offset > LATENCY_TICKS || clk_mc !== 1'b1)
         error($sformatf("%s rose at %0.1f ps, not at a clk_mc rising edge", clock_names[which],
                         $realtime));
+      if (rise_offset_max[which] - rise_offset_min[which] > 1)
+        error($sformatf("%s rose at %0.1f ps, %0.1f ps off its other rises", clock_names[which],
+                        $realtime, (rise_offset_max[which] - rise_offset_min[which]) / 10.0));
       if (last_fall_ticks[which] >= 0) begin
         width = ticks - last_fall_ticks[which];
         if (width < low_min[which])
           low_min[which] = width;
-        if (width < MC_HALF_TICKS)
+        if (width < MC_HALF_TICKS - WIDTH_TICKS)
           error($sformatf("%s low for %0.1f ps", clock_names[which], width / 10.0));
       end
       in_test = test_since_rise[which] | test_mode | scan_en;
@@ -202,7 +236,11 @@ module divided_clocks_tb;
       rises[which]++;
     end else begin
       offset = ticks % MC_PERIOD_TICKS;
-      if (offset != 0 || clk_mc !== 1'b0)
+      if (offset > fall_offset_max[which])
+        fall_offset_max[which] = offset;
+      if (offset < fall_offset_min[which])
+        fall_offset_min[which] = offset;
+      if (offset > LATENCY_TICKS || clk_mc !== 1'b0)
         error($sformatf("%s fell at %0.1f ps, not at a clk_mc falling edge", clock_names[which],
                         $realtime));
       if (last_rise_ticks[which] >= 0) begin
@@ -211,7 +249,7 @@ module divided_clocks_tb;
           high_min[which] = width;
         if (width > high_max[which])
           high_max[which] = width;
-        if (width != MC_HALF_TICKS)
+        if (width < MC_HALF_TICKS - WIDTH_TICKS || width > MC_HALF_TICKS + WIDTH_TICKS)
           error($sformatf("%s high for %0.1f ps, not one clk_mc high phase", clock_names[which],
                           width / 10.0));
       end
@@ -363,19 +401,25 @@ module divided_clocks_tb;
     cycles(16);
 
     // Shift mode and scan enable open both gates
+    // A scan_en pulse in the netlist also shifts the phase flops from their
+    // scan inputs, which a netlist cut ties low, so only test_mode runs there
     test_pulse("test_mode", 9);
+`ifndef GATE_LEVEL
     test_pulse("scan_en", 6);
+`endif
     sync_pulse(1, "pulse after shift");
     cycles(40);
 
     // Results
     $display("");
-    $display("%-7s %6s %6s %11s %11s %10s %10s %12s %13s", "clock", "rises", "steady", "longest",
-             "shortest", "high min", "high max", "low min", "rise offset");
+    $display("%-7s %6s %6s %8s %9s %9s %9s %8s %12s %12s", "clock", "rises", "steady", "longest",
+             "shortest", "high min", "high max", "low min", "rise offset", "fall offset");
     for (int which = 0; which < 2; which++)
-      $display("%-7s %6d %6s %11d %11d %10.1f %10.1f %12.1f %13.1f", clock_names[which], rises[which],
+      $display("%-7s %6d %6s %8d %9d %9.1f %9.1f %8.1f %12s %12s", clock_names[which], rises[which],
                steady_text(which), stretch_max[which], shortest[which], high_min[which] / 10.0,
-               high_max[which] / 10.0, low_min[which] / 10.0, rise_offset_max[which] / 10.0);
+               high_max[which] / 10.0, low_min[which] / 10.0,
+               range_text(rise_offset_min[which], rise_offset_max[which]),
+               range_text(fall_offset_min[which], fall_offset_max[which]));
     $display("steady and longest cycles in clk_mc cycles, times in ps");
 
     for (int which = 0; which < 2; which++) begin
@@ -393,9 +437,10 @@ module divided_clocks_tb;
       result_file = $fopen(result_name, "w");
       $fdisplay(result_file, "clk_mc period_ps %0.1f high_ps %0.1f", 2 * MC_HALF, MC_HALF);
       for (int which = 0; which < 2; which++)
-        $fdisplay(result_file, "%s period_cycles %s high_ps %s rise_offset_ps %0.1f",
+        $fdisplay(result_file, "%s period_cycles %s high_ps %s rise_offset_ps %s fall_offset_ps %s",
                   clock_names[which], steady_text(which), high_text(which),
-                  rise_offset_max[which] / 10.0);
+                  range_text(rise_offset_min[which], rise_offset_max[which]),
+                  range_text(fall_offset_min[which], fall_offset_max[which]));
       $fclose(result_file);
     end
 
@@ -410,6 +455,12 @@ module divided_clocks_tb;
     if (steady_min[which] == steady_max[which])
       return $sformatf("%0d", steady_min[which]);
     return $sformatf("%0d-%0d", steady_min[which], steady_max[which]);
+  endfunction
+
+  function automatic string range_text(longint low, longint high);
+    if (low == high)
+      return $sformatf("%0.1f", high / 10.0);
+    return $sformatf("%0.1f-%0.1f", low / 10.0, high / 10.0);
   endfunction
 
   function automatic string high_text(int which);
