@@ -147,8 +147,9 @@ Check (make target)         What it judges                                      
 ``four-state``              RTL from X in Icarus: no control output unknown in the        ``tests/cases/clock_gen_phase_no_reset.sv``
                             1000 ``clk_mc`` cycles after reset
 ``divided-clocks``          Acceptance test 2: ``clk_fe`` and ``clk_q`` in simulation     ``tests/cases/func_fe_edges_1_3_5.sdc``,
-                            after reset and ``div_sync`` pulses, against STA's            ``tests/cases/clock_gate_no_latch.sv``
-                            generated clocks
+                            after reset and ``div_sync`` pulses, against STA's            ``tests/cases/clock_gate_no_latch.sv``,
+                            generated clocks, in the RTL and in the routed clock          ``tests/cases/routed_fe_enable_inverted.tcl``,
+                            generation with its SDF                                       ``tests/cases/routed_q_gate_on_fe_enable.tcl``
 ``final-scan-sim``          A pattern shifted through every chain of the routed netlist   A database with one chain cut
                                                                                           (``runs/scan_stitching.rst``)
 ``final-clock-report``      Insertion delay and skew in each domain and at the            Trial tree ``cts4``
@@ -161,6 +162,8 @@ Check (make target)         What it judges                                      
                             skew at the registers of every crossing
 ``check-floorplan``         Placed design against the floorplan and scan plan (in CI)     ``tests/cases/floorplan_fault.tcl``
 ==========================  ============================================================  ============================================
+
+Each check that has a bad input of its own is also a fault of the sign-off configuration, so that every sign-off run shows that the check still catches it. The faults that read the routed database are planted only for a release. ``final-scan-sim``, ``final-clock-report`` and ``check-floorplan`` have no fault there yet, because their bad inputs were databases that are not kept or a placed database that the ECO variant does not have.
 
 The block is one flat level, so flat timing across a hierarchy does not apply. The command's timing already reads the whole block flat.
 

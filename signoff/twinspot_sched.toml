@@ -142,3 +142,67 @@ scheme = "qualified"
 from = ["timing_cfg", "rank_cfg", "u_ahb_regs.mc_hold", "u_ahb_regs.q_hold_valid", "u_ahb_regs.q_hold_quanta"]
 to = ["u_ahb_regs.timing_regs", "u_ahb_regs.rank_regs", "u_ahb_regs.mc_status", "u_ahb_regs.q_status_valid", "u_ahb_regs.q_status_quanta"]
 reason = "snapshots of the shadows and the status, held on the clk_mc and clk_q side until the synchronized acknowledge, loaded in hclk on it"
+
+# Faults of the own checks
+# Each plants the bad input that its check was first seen to fail on. The
+# routed ones copy the ECO variant's database in the build before damaging
+# it, and read the routed parasitics, so they run only for a release.
+[[fault]]
+name = "four_state_phase_no_reset"
+patch = "tests/faults/clock_gen_phase_no_reset.patch"
+command = "make four-state"
+says = "FOUR-STATE FAIL"
+
+[[fault]]
+name = "divided_clocks_gate_no_latch"
+patch = "tests/faults/clock_gate_no_latch.patch"
+command = "scripts/divided_clocks.sh build/flow/results/asap7/twinspot_sched/$variant/1_2_yosys.v build/faults/divided_clocks_rtl"
+says = "DIVIDED CLOCKS FAIL"
+
+[[fault]]
+name = "divided_clocks_fe_edges_1_3_5"
+patch = "tests/faults/func_fe_edges_1_3_5.patch"
+command = "scripts/divided_clocks.sh build/flow/results/asap7/twinspot_sched/$variant/1_2_yosys.v build/faults/divided_clocks_rtl"
+says = "DIVIDED CLOCKS FAIL"
+
+[[fault]]
+name = "divided_clocks_routed_enable_inverted"
+build = "tests/cases/plant_routed_fault.sh $variant tests/cases/routed_fe_enable_inverted.tcl --edit"
+command = "make FLOW_VARIANT=$variant divided-clocks"
+says = "DIVIDED CLOCKS FAIL: routed cut"
+release = true
+
+[[fault]]
+name = "divided_clocks_routed_q_on_fe_enable"
+build = "tests/cases/plant_routed_fault.sh $variant tests/cases/routed_q_gate_on_fe_enable.tcl --edit"
+command = "make FLOW_VARIANT=$variant divided-clocks"
+says = "DIVIDED CLOCKS FAIL: routed cut"
+release = true
+
+[[fault]]
+name = "slvt_share_30_percent"
+build = "tests/cases/plant_routed_fault.sh $variant tests/cases/slvt_fault.tcl"
+command = "make FLOW_VARIANT=$variant slvt-share"
+says = "SLVT SHARE FAIL"
+release = true
+
+[[fault]]
+name = "utilization_turned_die"
+build = "tests/cases/plant_routed_fault.sh $variant tests/cases/utilization_fault.tcl"
+command = "make FLOW_VARIANT=$variant utilization"
+says = "UTILIZATION FAIL"
+release = true
+
+[[fault]]
+name = "crossing_false_path"
+patch = "tests/faults/crossing_false_path.patch"
+command = "make FLOW_VARIANT=$variant crossing-report"
+says = "CROSSING REPORT FAIL"
+release = true
+
+[[fault]]
+name = "crossing_multicycle"
+patch = "tests/faults/crossing_multicycle.patch"
+command = "make FLOW_VARIANT=$variant crossing-report"
+says = "CROSSING REPORT FAIL"
+release = true
