@@ -1,0 +1,113 @@
+Twinspot-SCHED integration
+==========================
+
+Twinspot-SCHED is the DDR5 command scheduler of one subchannel, a hard block of 185.274 x 133.110 um in ASAP7 with ten fakeregfile_64x64 register files. The chip places sixteen instances, each beside the memory PHY of its subchannel. This guide gives what you need to place, clock, reset, connect and time the block. Ports, protocols and registers are defined in the Twinspot-SCHED interface specification, and the structure behind them in the Twinspot-SCHED design plan.
+
+Every figure here comes from run ``f1_eco``, the timing ECO of the first full pass, and is marked with it. The final run will replace these figures.
+
+Placement
+---------
+
+The block is a rectangle with its long edge south, 1.392:1. Place it with the south edge facing the PHY, because the DFI pins, ``clk_mc`` and ``div_sync`` are on that edge.
+
+==========  =============================================================  =======
+Edge        Pins                                                           Layer
+==========  =============================================================  =======
+North       ``req_*``, ``rst_fe_n``                                        M5
+South       ``dfi_*``, ``clk_mc`` (at the middle of the edge), ``div_sync``,  M5
+            ``rst_mc_n``
+East        ``iss_*``                                                      M4
+West        ``ring_*``, ``ahb_*``, ``hclk``, ``hresetn``, ``rst_q_n``,       M4
+            ``scan_*``, ``test_mode``
+==========  =============================================================  =======
+
+Pins stay out of the stretch of an edge in front of a register file and its 2 um keep-out. Standard cells keep 2 um from every register file inside the block, so nothing of yours is needed there.
+
+Signals inside the block route on M2 to M7. M8 and M9 carry only the power grid: an M8 and M9 mesh of 1.6 um straps at a 21.6 um pitch, over M5 to M7 straps and M1 and M2 rails. The block's supply pins are its M9 straps (``VDD`` and ``VSS``). Connect the chip grid to them from above, and route nothing of the parent on M1 to M9 over the block. Parent wiring may cross the block only on layers above M9.
+
+Clocks
+------
+
+``clk_mc`` (1111 ps) comes from the PHY side and enters at the middle of the south edge. ``clk_fe`` (2222 ps) and ``clk_q`` (4444 ps) are divided inside the block by two clock gates at the clock entry. Each rises with ``clk_mc`` and is high for one ``clk_mc`` high phase. ``hclk`` (4000 ps) is asynchronous to the other three.
+
+The home agent and the ranking ring divide the same PLL clock. ``div_sync`` sets the phase of both divided clocks, and the block has no other way to align them. Drive ``div_sync`` from the PHY side on ``clk_mc`` for one cycle at the home agent's ``clk_q`` phase. An aligned pulse changes nothing. A misaligned pulse stretches one divided cycle and never shortens one, so ``clk_fe`` rises two ``clk_mc`` edges after the pulse and ``clk_q`` four edges after it. Resets do not move the phase. The interface specification gives the rule (section "Clocks and phase").
+
+Balance your tree to the block's insertion delays, which were measured on the routed parasitics at the slow corner (``final-clock-report``, run ``f1_eco``):
+
+=========  ========================  ==================  ==========
+Clock      Insertion delay (ps)      Skew inside (ps)    Limit (ps)
+=========  ========================  ==================  ==========
+``clk_mc``  218 to 274                56                  350
+``clk_fe``  212 to 259                46                  420
+``clk_q``   216 to 255                39                  420
+``hclk``    127 to 153                25                  none
+=========  ========================  ==================  ==========
+
+The divided clocks leave their gates 54.1 ps (``clk_fe``) and 58.9 ps (``clk_q``) after ``clk_mc`` at the port, and the routed netlist's simulation and STA agree on both to 0.1 ps (``divided-clocks``, run ``f1_eco``). The paths among ``clk_mc``, ``clk_fe`` and ``clk_q`` are timed as synchronous, and the worst skew between launching and capturing registers of a crossing is 10 ps from ``clk_mc`` to ``clk_fe``, 36 ps from ``clk_fe`` to ``clk_mc``, 5 ps from ``clk_mc`` to ``clk_q`` and 12 ps from ``clk_q`` to ``clk_mc``, against a limit of 80 ps (``crossing-report`` on the routed parasitics, run ``f1_eco``).
+
+Resets
+------
+
+Each clock domain has its own active-low reset, asserted asynchronously and synchronized inside the block by two flops, so every assertion and release acts at a clock edge of its domain. Keep every clock running while a reset is asserted, and hold each reset low for at least 8 ``clk_q`` cycles (8 ``hclk`` cycles for ``hresetn``).
+
+=============  ===========================================================
+Reset          Clears
+=============  ===========================================================
+``rst_mc_n``   All ``clk_mc`` logic and the request path in both domains
+``rst_fe_n``   The request path: front end, queues, windows, credits
+``rst_q_n``    Rank engine, ring node, rank vector
+``hresetn``    AHB interface, which then reloads from the shadows
+=============  ===========================================================
+
+The specification sets no order among the four resets. After ``rst_mc_n`` the block waits for a fresh copy of the configuration from the AHB registers, then for ``dfi_init_complete``, then runs its recovery sequence before the first activate, so program the registers before you expect traffic. ``req_ready`` rises only when the request path has left reset in both domains (interface specification, sections "Resets" and "Recovery after rst_mc_n").
+
+Request port and credits
+------------------------
+
+The home agent sends requests at ``clk_fe`` beats on the north edge. Each bank grants 18 credits at ``WINDOW_DEPTH`` 2 (16 queue entries and 2 window entries). After a request-path reset the 32 banks return 576 credits at one per ``clk_fe`` beat, which takes 1.28 us, and the block takes requests from the first beat. Send a request only while ``req_ready`` is high and you hold a credit for its bank. The interface specification gives the protocol (sections "Request port", "Bank mapping" and "Credits").
+
+Ranking ring
+------------
+
+The sixteen instances form one ring on ``clk_q`` on the west edge. Connect each ``ring_out_*`` to the next instance's ``ring_in_*``, and the last back to the first. A message takes one ``clk_q`` cycle per node.
+
+Set ``RANK_CTRL.master`` in exactly one instance. Any instance can be the master, because all sixteen apply a new ranking in one common cycle, 4096 ``clk_q`` cycles after the master sends COMMIT. Note that a node which leaves ``rst_q_n`` in the middle of a quantum forwards the hop count unchanged, so the nodes after it apply that quantum's ranking one cycle late. The messages and the timeout are in the interface specification (section "Ranking ring").
+
+Registers
+---------
+
+The registers sit on AHB-Lite on ``hclk`` and are 32-bit words, accessed as words. Every access completes with OKAY. The map, fields and reset values are in the interface specification (section "AHB-Lite registers").
+
+Port budgets and timing models
+------------------------------
+
+Port delays count from the mean clock arrival at the block's port registers, so the parent's insertion delay does not eat into them. Every output is driven straight from a register and every input goes straight into one.
+
+==================  =========  ===============  ===========================
+Interface           Period     Port delay       Left for the block
+==================  =========  ===============  ===========================
+DFI (south)         1111 ps    720 ps           391 ps
+Request (north)     2222 ps    1000 ps          1222 ps
+Issued tag (east)   1111 ps    500 ps           611 ps
+Ring (west)         4444 ps    2400 ps          2044 ps
+AHB-Lite (west)     4000 ps    1600 ps          2400 ps
+==================  =========  ===============  ===========================
+
+The worst port skew at the port registers is 15 ps on ``clk_mc`` against 56 ps (run ``f1``). The timing models are made with OpenSTA's ``write_timing_model`` from the routed parasitics, one corner per session, from the functional constraints without ``set_driving_cell``, so you set the drivers yourself. The Twinspot-SCHED hand-off views document will describe them.
+
+Power
+-----
+
+One instance takes 69.7 mW on the workload at the typical corner (run ``f1_eco``), with the register files at their Liberty figures, so the figure is an estimate. Sixteen instances therefore take about 1.1 W. The static IR drop inside the block is 2.14% on VDD and 2.55% on VSS against 3% (run ``f1_eco``), so the chip grid should keep its own drop at the M9 straps within the rest of your budget.
+
+Sign-off
+--------
+
+The block is judged by the project's sign-off command, in the ``func`` and ``shift`` modes at the slow, typical and fast corners. Run ``f1_eco`` is not signed off: it gives SIGNOFF OPEN, with setup +10.2 ps and hold +3.5 ps, and 59 pins over their slew limit at the slow corner (worst 352 ps against 320 ps).
+
+The sign-off leaves out the following, so you need to cover them at chip level:
+
+* DRC ran on 54 of 266 windows, the command's sample.
+* LVS treats the register files as black boxes.
+* The register files have typical views only. Timing uses a 10% derate on them, and power and IR use their typical figures.
+* Glitch power is not estimated.
