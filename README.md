@@ -95,11 +95,11 @@ Only SIGNOFF PASS from the `signoff` command signs the block off. The project's 
 | Check | Judges | Run `f1_eco` |
 |---|---|---|
 | `four-state` | No control output unknown after reset, RTL from X in Icarus | PASS |
-| `divided-clocks` | `clk_fe` and `clk_q` in simulation against STA's generated clocks | PASS |
+| `divided-clocks` | `clk_fe` and `clk_q` in simulation of the RTL and of the routed clock generation with its SDF, against STA's generated clocks | PASS, edges within 0.1 ps of routed STA |
 | `final-scan-sim` | A pattern shifted through every chain of the routed netlist | PASS |
 | `final-clock-report` | Insertion delay and skew in each domain and at the crossings | PASS |
 | `slvt-share` | SLVT at most 25% of cells | PASS, 9.4% |
 | `utilization` | Outline, aspect, long edge and 54% at the floorplan | PASS |
-| `crossing-report` | Exceptions among `clk_mc`, `clk_fe` and `clk_q` against the constraints and the RTL, and the skew at every crossing | PASS |
+| `crossing-report` | Exceptions among `clk_mc`, `clk_fe` and `clk_q` against the constraints and the RTL, and the skew at every crossing on the routed parasitics | PASS, 36 ps at worst |
 
 The block is one flat level, so flat timing across a hierarchy does not apply. Items that are not met stand in `signoff/pending` with their figures, under the command's keys, or under keys without a colon for the project's own targets.
