@@ -113,8 +113,11 @@ eco: finish
 four-state:
 	scripts/four_state_sim.sh $(BUILD)/four_state
 
-divided-clocks: $(PLATFORM_RESULTS)/1_2_yosys.v
-	scripts/divided_clocks.sh $(PLATFORM_RESULTS)/1_2_yosys.v $(BUILD)/divided_clocks/$(FLOW_VARIANT)
+# The RTL clock generation against the synthesized netlist's generated
+# clocks, then the routed clock generation with its SDF against routed STA
+divided-clocks: $(PLATFORM_RESULTS)/1_2_yosys.v $(FINAL_ODB)
+	scripts/divided_clocks.sh --routed $(FINAL_ODB) $(FINAL_SPEF) \
+	  $(PLATFORM_RESULTS)/1_2_yosys.v $(BUILD)/divided_clocks/$(FLOW_VARIANT)
 
 slvt-share: $(FINAL_ODB)
 	DESIGN_ODB=$(FINAL_ODB) $(OPENROAD) scripts/slvt_share.tcl
@@ -123,9 +126,15 @@ utilization: $(FINAL_ODB)
 	DESIGN_ODB=$(FINAL_ODB) FLOORPLAN_ODB=$(PLATFORM_RESULTS)/2_floorplan.odb \
 	  FLOW_CONFIG=flow/config.mk $(OPENROAD) scripts/utilization.tcl
 
+# The crossing report reads the routed parasitics. FUNC_SDC and CROSSING_REPORT
+# let a test case take the place of the functional constraints.
+FUNC_SDC        ?= constraints/func.sdc
+CROSSING_REPORT ?= $(PLATFORM_REPORTS)/crossing_report.txt
+
 crossing-report: $(FINAL_ODB)
-	ROUTED_ODB=$(FINAL_ODB) FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc \
-	  REPORT_FILE=$(PLATFORM_REPORTS)/crossing_report.txt $(OPENROAD) scripts/crossing_report.tcl
+	mkdir -p $(dir $(CROSSING_REPORT))
+	ROUTED_ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=constraints/shift.sdc \
+	  REPORT_FILE=$(CROSSING_REPORT) $(OPENROAD) -threads 4 scripts/crossing_report.tcl
 
 # Own checks of the routed design. Each runs even when an earlier one fails.
 CHECKS := four-state divided-clocks final-scan-sim final-clock-report slvt-share utilization \
