@@ -23,7 +23,7 @@ West        ``ring_*``, ``ahb_*``, ``hclk``, ``hresetn``, ``rst_q_n``,       M4
 
 Pins stay out of the stretch of an edge in front of a register file and its 2 um keep-out. Standard cells keep 2 um from every register file inside the block, so nothing of yours is needed there.
 
-Signals inside the block route on M2 to M7. M8 and M9 carry only the power grid: an M8 and M9 mesh of 1.6 um straps at a 21.6 um pitch, over M5 to M7 straps and M1 and M2 rails. The block's supply pins are its M9 straps (``VDD`` and ``VSS``). Connect the chip grid to them from above, and route nothing of the parent on M1 to M9 over the block. Parent wiring may cross the block only on layers above M9.
+Signals inside the block route on M2 to M7. M8 and M9 carry only the power grid: an M8 and M9 mesh of 1.6 um straps at a 21.6 um pitch, over M5 to M7 straps and M1 and M2 rails. The block's supply pins are its M9 straps (``VDD`` and ``VSS``). The block uses every layer of the stack up to M9, so the parent routes no signal over it and connects the chip grid to the M9 straps.
 
 Clocks
 ------
