@@ -97,11 +97,13 @@ final-scan-sim: $(FINAL_ODB)
 
 # Timing ECO on the routed database, as a variant of its own. Its results
 # folder starts from the routed variant's, and the ECO writes 6_1_fill.odb,
-# from which the final report and the GDS are made again.
+# from which the final report and the GDS are made again. Like the checks,
+# it builds the routed database only when it is missing, so that it can
+# start from a copy of another run's results.
 ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/twinspot_sched/$(ECO_VARIANT)
 
-eco: finish
+eco: $(FINAL_ODB)
 	rm -rf $(FLOW_WORK)/*/asap7/twinspot_sched/$(ECO_VARIANT)
 	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/twinspot_sched/$(ECO_VARIANT) \
 	  $(FLOW_WORK)/reports/asap7/twinspot_sched/$(ECO_VARIANT)
