@@ -19,13 +19,48 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# Only swap data path cells for their SLVT twins, which have the same outline and pins,
-# so that the routing stays as it is. A repair that moved or resized cells
-# stopped the router at DRT-1231 on an untouched pin beside a changed cell.
 set db [ord::get_db]
+set block [ord::get_db_block]
+set margin [expr { $::env(SETUP_SLACK_MARGIN) }]
+
+# Pins over their slew or capacitance limit. A violator line that does not
+# parse stops the ECO, so that no violator is passed over.
+proc electrical_violators { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins [dict create]
+  foreach line [split $text "\n"] {
+    if { ![string match *VIOLATED* $line] } {
+      continue
+    }
+    if { ![regexp {^\s*(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)\s*$} $line -> pin] } {
+      utl::error FLW 985 "Unparsed line in the slew and capacitance report: $line"
+    }
+    dict set pins $pin 1
+  }
+  return $pins
+}
+
+# Database net of a violator pin or port
+proc violator_net { name } {
+  set pin [get_pins -quiet $name]
+  if { $pin ne "" } {
+    return [[sta::sta_to_db_pin $pin] getNet]
+  }
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if { $bterm == "NULL" } {
+    utl::error FLW 986 "Violator $name is neither a pin nor a port"
+  }
+  return [$bterm getNet]
+}
+
+# Step 1: SLVT twins, which have the same outline and pins, so that every
+# wire stays valid
 set swapped [dict create]
+set round_swaps {}
 proc swap_to_slvt { inst } {
-  global db swapped
+  global db swapped round_swaps
   set master [$inst getMaster]
   if { [string match clkbuf* [$inst getName]] || [string match ICG* [$master getName]] } {
     return 0
@@ -40,34 +75,83 @@ proc swap_to_slvt { inst } {
   }
   $inst swapMaster $twin
   dict set swapped [$inst getName] [$master getName]
+  lappend round_swaps $inst
   return 1
 }
 
+# Undo the swaps of a round that make a pin newly miss its slew or
+# capacitance limit. An SLVT input loads its net more, so the culprit is a
+# swapped cell on the violator's net. When no swapped cell is on that net,
+# the whole round is undone.
+proc keep_clean_swaps { earlier } {
+  global db swapped round_swaps
+  set undone 0
+  while { 1 } {
+    set new {}
+    foreach pin [dict keys [electrical_violators]] {
+      if { ![dict exists $earlier $pin] } {
+        lappend new $pin
+      }
+    }
+    if { [llength $new] == 0 || [llength $round_swaps] == 0 } {
+      break
+    }
+    set culprits [dict create]
+    foreach pin $new {
+      foreach iterm [[violator_net $pin] getITerms] {
+        set inst [$iterm getInst]
+        if { [lsearch -exact $round_swaps $inst] >= 0 } {
+          dict set culprits $inst 1
+        }
+      }
+    }
+    if { [dict size $culprits] == 0 } {
+      foreach inst $round_swaps {
+        dict set culprits $inst 1
+      }
+    }
+    foreach inst [dict keys $culprits] {
+      $inst swapMaster [$db findMaster [dict get $swapped [$inst getName]]]
+      dict unset swapped [$inst getName]
+      set round_swaps [lsearch -all -inline -not -exact $round_swaps $inst]
+      incr undone
+    }
+    utl::info FLW 987 "[llength $new] new slew or capacitance violators, $undone swaps undone"
+  }
+  if { [llength $new] > 0 } {
+    utl::error FLW 988 "Swaps leave [llength $new] new slew or capacitance violators: [lrange $new 0 9]"
+  }
+  set round_swaps {}
+  return $undone
+}
+
+set start_violators [electrical_violators]
+utl::info FLW 981 "[dict size $start_violators] pins over their slew or capacitance limit"
+
 # Speed up the drivers of pins over their slew limit
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set text [sta::redirect_string_end]
-set slew_pins [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $text]
 set drivers [dict create]
-foreach {- pin} $slew_pins {
-  set net [get_nets -of_objects [get_pins $pin]]
-  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-    dict set drivers [[sta::sta_to_db_pin $driver] getInst] 1
+foreach pin [dict keys $start_violators] {
+  foreach iterm [[violator_net $pin] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      dict set drivers [$iterm getInst] 1
+    }
   }
 }
+set count 0
 foreach inst [dict keys $drivers] {
-  swap_to_slvt $inst
+  incr count [swap_to_slvt $inst]
 }
-utl::info FLW 981 "[expr { [llength $slew_pins] / 2 }] slew violations, [dict size $drivers] drivers"
+set undone [keep_clean_swaps $start_violators]
+utl::info FLW 982 "Slew drivers: [dict size $drivers] found, $count swapped, $undone undone"
 
 # Swap the cells of each failing path until setup clears the margin
-set margin [expr { $::env(SETUP_SLACK_MARGIN) }]
 for { set round 1 } { $round <= 8 } { incr round } {
   set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
                -slack_max $margin]
   if { [llength $paths] == 0 } {
     break
   }
+  set earlier [electrical_violators]
   set count 0
   foreach path_end $paths {
     foreach pin [[$path_end path] pins] {
@@ -77,21 +161,277 @@ for { set round 1 } { $round <= 8 } { incr round } {
       }
     }
   }
-  utl::info FLW 982 "Round $round: [llength $paths] endpoints under $margin ps, $count cells swapped"
-  if { $count == 0 } {
+  set undone [keep_clean_swaps $earlier]
+  utl::info FLW 982 "Round $round: [llength $paths] endpoints under $margin ps,\
+    $count cells swapped, $undone undone"
+  if { $count == $undone } {
     break
   }
 }
 utl::info FLW 983 "Swapped [dict size $swapped] cells to SLVT"
 
-# Report the result on the same wires
+puts "After the swaps"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set open_violators [electrical_violators]
+utl::info FLW 989 "Swaps leave setup at $setup_slack ps, hold at $hold_slack ps and\
+  [dict size $open_violators] slew or capacitance violators"
+
+# Step 2: buffers and sizing where the swaps fall short, then legalize and
+# reroute the changed nets
+set rerouted 0
+set violations 0
+if { $setup_slack < $margin || $hold_slack < 0 || [dict size $open_violators] > 0 } {
+  set rerouted 1
+
+  # Record every cell's master, place and orientation, and every net's pins
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] \
+      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set nets_before [dict create]
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set nets_before [$net getName] [lsort $pins]
+  }
+
+  # Repair on the routed parasitics
+  remove_fillers
+  global_route -start_incremental
+  set_dont_use $::env(DONT_USE_CELLS)
+  repair_design -verbose
+  repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose
+
+  # Mend only hold misses that the repair makes. The flow's hold margin would
+  # add buffers on hundreds of nets that sign-off passes, and each touched net
+  # must be routed again.
+  repair_timing -hold -hold_margin 2 -verbose
+
+  # Lock every unchanged cell while the new and resized ones are legalized.
+  # A free legalizer shifts and flips untouched cells whose wires stay, and
+  # the router then finds no access point on their pins (DRT-1231).
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before [$inst getName]] } {
+      continue
+    }
+    if { [lindex [dict get $cells_before [$inst getName]] 0] eq [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  set placement_violations [check_placement -verbose]
+  if { $placement_violations ne "" && $placement_violations != 0 } {
+    utl::error FLW 994 "Legalization leaves $placement_violations placement violations"
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Find the new, resized and moved cells
+  set changed [dict create]
+  set counts [dict create new 0 resized 0 moved 0]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $cells_before $name] } {
+      dict set changed $name $inst
+      dict incr counts new
+      continue
+    }
+    lassign [dict get $cells_before $name] master x y orient
+    if { $master ne [[$inst getMaster] getName] } {
+      dict set changed $name $inst
+      dict incr counts resized
+    }
+    if { [list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]] } {
+      dict set changed $name $inst
+      dict incr counts moved
+    }
+  }
+
+  # Take the wires off every net whose pins changed, moved or were reconnected
+  set touched [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set pins {}
+    set moved 0
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      lappend pins $name/[[$iterm getMTerm] getName]
+      if { [dict exists $changed $name] } {
+        set moved 1
+      }
+    }
+    if { $moved || ![dict exists $nets_before [$net getName]]
+         || [dict get $nets_before [$net getName]] ne [lsort $pins] } {
+      dict set touched [$net getName] $net
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 980 "ECO cells: [dict get $counts new] new, [dict get $counts resized] resized,\
+    [dict get $counts moved] moved; [dict size $touched] nets to route"
+  global_route -end_incremental
+
+  # Wait for 20 GB of free memory before routing, since the machine is
+  # shared with full flow runs that reach 28 GB in detailed routing
+  while { 1 } {
+    set meminfo [open /proc/meminfo]
+    set text [read $meminfo]
+    close $meminfo
+    if { ![regexp {MemAvailable:\s+(\d+) kB} $text -> available] } {
+      utl::error FLW 990 "No MemAvailable line in /proc/meminfo"
+    }
+    set available [expr { $available / 1048576 }]
+    if { $available >= 20 } {
+      break
+    }
+    utl::info FLW 991 "$available GB available, waiting for 20 GB before routing"
+    after 60000
+  }
+
+  # Take the wires off every net whose wire ends inside its own pin on a
+  # border of the router's first-pass tiles (seven gcells, no offset). The
+  # flow's router splits wires at those borders, and an incremental pass
+  # gives such a pin to the tile that holds the wire end but none of its
+  # access points, and stops (DRT-1231).
+  set gcells [$block getGCellGrid]
+  set grid_x [$gcells getGridX]
+  set grid_y [$gcells getGridY]
+  set tile_x [expr { 7 * ([lindex $grid_x 1] - [lindex $grid_x 0]) }]
+  set tile_y [expr { 7 * ([lindex $grid_y 1] - [lindex $grid_y 0]) }]
+  set decoder [odb::dbWireDecoder]
+  set split_pins 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { [$net isSpecial] || $wire == "NULL" } {
+      continue
+    }
+    $decoder begin $wire
+    set split 0
+    for { set op [$decoder next] } { $op != 12 && !$split } { set op [$decoder next] } {
+      # Opcodes 4 and 5 are wire points, 12 ends the wire
+      if { $op != 4 && $op != 5 } {
+        continue
+      }
+      lassign [$decoder getPoint] x y
+      if { ($x - [lindex $grid_x 0]) % $tile_x != 0 && ($y - [lindex $grid_y 0]) % $tile_y != 0 } {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        if { $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax] } {
+          utl::info FLW 996 "Wire of [$net getName] ends on a tile border inside\
+            [[$iterm getInst] getName]/[[$iterm getMTerm] getName], routed again"
+          set split 1
+          break
+        }
+      }
+    }
+    if { $split } {
+      odb::dbWire_destroy $wire
+      incr split_pins
+    }
+  }
+  utl::info FLW 997 "$split_pins nets with a wire split on a pin are routed again"
+
+  # Route the changed nets. When the router still names a pin without an
+  # access point, take the wires off that pin's net and route again.
+  for { set attempt 1 } { 1 } { incr attempt } {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    } message]
+    set text [utl::teeStringEnd]
+    if { !$failed } {
+      break
+    }
+    if { $attempt == 3 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text \
+                             -> name pin] } {
+      error $message
+    }
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if { $inst == "NULL" || [$inst findITerm $pin] == "NULL" } {
+      error $message
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::warn FLW 992 "Attempt $attempt: no access point on $name/$pin, [$net getName] is routed again"
+  }
+  set violations [drt::detailed_route_num_drvs]
+  utl::info FLW 993 "Detailed routing leaves $violations violations"
+
+  # Fill and connect supplies
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+
+  # Extract the new wires as the final report does
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_eco.spef
+  read_spef $::env(RESULTS_DIR)/6_eco.spef
+}
+
+# Report the result
 puts "After the ECO"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-report_check_types -max_slew -violators
-if { [sta::time_sta_ui [sta::worst_slack_cmd "min"]] < 0 } {
-  utl::error FLW 984 "The ECO leaves a hold miss"
+report_check_types -max_slew -max_capacitance -violators
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set end_violators [electrical_violators]
+set new_violators {}
+foreach pin [dict keys $end_violators] {
+  if { ![dict exists $start_violators $pin] } {
+    lappend new_violators $pin
+  }
+}
+if { [dict size $end_violators] > [llength $new_violators] } {
+  utl::warn FLW 995 "[expr { [dict size $end_violators] - [llength $new_violators] }]\
+    pins stay over their slew or capacitance limit from before the ECO"
+}
+
+# Stop on any miss that the ECO leaves, with the database kept for a look
+set misses {}
+if { $violations > 0 } {
+  lappend misses "$violations routing violations"
+}
+if { $rerouted && ![design_is_routed] } {
+  lappend misses "unrouted nets"
+}
+if { $hold_slack < 0 } {
+  lappend misses "hold slack $hold_slack ps"
+}
+if { $setup_slack < 0 } {
+  lappend misses "setup slack $setup_slack ps"
+}
+if { [llength $new_violators] > 0 } {
+  lappend misses "[llength $new_violators] new slew or capacitance violators"
+}
+if { [llength $misses] > 0 } {
+  orfs_write_db $::env(RESULTS_DIR)/6_eco-failed.odb
+  utl::error FLW 984 "The ECO leaves [join $misses {, }]"
 }
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
