@@ -41,7 +41,7 @@ Figures of run `f1_eco` come from the flow run `f1` on commit 5930e33, its ECO (
 | Detailed route violations | none | 0 | flow run `f1` |
 | Scan shift through every chain | passes | 8 chains | `final-scan-sim`, `f1_eco` |
 
-Run records are in `runs/`, with the run table in `runs/runs.csv` and the main sign-off figures in `runs/signoff.csv`. `runs/full_pass_f1.rst` describes run `f1` and `runs/eco_f1.rst` its ECO.
+Run records are in `runs/`, with the run table in `runs/runs.csv` and the main sign-off figures in `runs/signoff.csv`. `runs/full_pass_f1.rst` describes run `f1` and `runs/eco_f1.rst` its swap-only ECO. `runs/eco_reroute_f1.rst` gives the cause of the router's stop in the first rerouting ECO and the rerouting ECO that replaced it.
 
 ## Layout of the repository
 
@@ -76,7 +76,7 @@ It runs `signoff run signoff/twinspot_sched.toml --only lock,design,bench,covera
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | Flow stages to GDS, database saved after each |
 | `make signoff` | Clean flow to GDS, the timing ECO, the full sign-off run on the ECO's database, then `make checks` on it (about four and a half hours on eight threads) |
 | `make checks` | The project's own checks of the routed design, listed below |
-| `make eco` | Timing ECO on the routed database (SLVT swaps only, so the routing stands), as variant `FLOW_VARIANT_eco` |
+| `make eco` | Timing ECO on the routed database, as variant `FLOW_VARIANT_eco`: SLVT swaps first, then buffering, sizing and a reroute of the changed nets where the swaps fall short |
 | `make units` | Cells by unit from the synthesis |
 | `make check-floorplan` | Placed design against the floorplan and scan targets |
 | `make clock-report` | Insertion delay and skew of the clock tree on placement parasitics |
