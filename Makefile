@@ -34,7 +34,8 @@ OPENROAD = openroad -no_init -exit
 .PHONY: help synth floorplan place cts route finish units check-floorplan clock-report \
         scan-sim early ci-flow ci model results clean-flow final-clock-report \
         final-scan-sim checks signoff eco four-state divided-clocks slvt-share \
-        utilization crossing-report pictures
+        utilization crossing-report pictures handoff handoff-views handoff-crossing \
+        handoff-check handoff-update handoff-faults
 
 help:
 	@echo "make synth | floorplan | place | cts | route | finish   flow stages (ORFS, NUM_CORES=$(NUM_CORES))"
@@ -53,6 +54,9 @@ help:
 	@echo "make signoff                            clean flow to GDS, sign-off command and own checks"
 	@echo "make model                              Murphi models, outside CI"
 	@echo "make pictures                           unit map and routed layout pictures for the documents"
+	@echo "make handoff                            hand-off views of the routed database in $(BUILD)/handoff"
+	@echo "make handoff-check                      checks of the hand-off views against the routed design"
+	@echo "make handoff-update                     copy the built text views into handoff/ for a commit"
 	@echo "make results                            every result above from a clean flow folder"
 
 # Flow stages
@@ -188,3 +192,112 @@ pictures: $(FINAL_ODB)
 clean-flow:
 	rm -rf $(FLOW_WORK)/*/asap7/twinspot_sched/$(FLOW_VARIANT) \
 	  $(FLOW_WORK)/*/asap7/twinspot_sched/$(FLOW_VARIANT)_eco
+
+# Hand-off views of the database that sign-off judged. The Liberty lists
+# are the platform's, asked of the flow only when a hand-off target runs.
+HANDOFF_BUILD := $(BUILD)/handoff/$(FLOW_VARIANT)
+HANDOFF_VIEWS := $(foreach mode,func shift,$(foreach corner,slow fast,twinspot_sched_$(mode)_$(corner)))
+HANDOFF_THREADS ?= 4
+REGISTER_FILE_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
+
+ifneq ($(filter handoff%,$(MAKECMDGOALS)),)
+platform_libs = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+LIBS_slow := $(call platform_libs,WC_NLDM_LIB_FILES) $(REGISTER_FILE_LIB)
+LIBS_fast := $(call platform_libs,BC_NLDM_LIB_FILES) $(REGISTER_FILE_LIB)
+endif
+
+HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+HANDOFF_STA = sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+
+handoff: handoff-views handoff-crossing
+	python3 scripts/handoff_manifest.py $(HANDOFF_BUILD) $(FINAL_ODB:.odb=.gds) $(FINAL_SPEF) $(FLOW_VARIANT)
+
+handoff-views: $(HANDOFF_BUILD)/twinspot_sched.lef $(HANDOFF_BUILD)/twinspot_sched.v.gz \
+               $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_BUILD)/$(view).sdc $(HANDOFF_BUILD)/$(view).lib)
+
+$(HANDOFF_BUILD)/twinspot_sched.lef $(HANDOFF_BUILD)/twinspot_sched.v.gz &: $(FINAL_ODB) scripts/handoff_abstract.tcl
+	mkdir -p $(HANDOFF_BUILD)
+	DESIGN_ODB=$(FINAL_ODB) LEF_OUT=$(HANDOFF_BUILD)/twinspot_sched.lef \
+	  NETLIST_OUT=$(HANDOFF_BUILD)/twinspot_sched.v VARIANT=$(FLOW_VARIANT) \
+	  $(HANDOFF_OPENROAD) scripts/handoff_abstract.tcl
+	gzip -n -f $(HANDOFF_BUILD)/twinspot_sched.v
+
+$(HANDOFF_BUILD)/twinspot_sched_%.sdc: $(FINAL_ODB) scripts/handoff_timing.tcl constraints/func.sdc constraints/shift.sdc
+	mkdir -p $(HANDOFF_BUILD)
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	DESIGN_ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) MODE=$$mode MODE_SDC=constraints/$$mode.sdc \
+	  CORNER=$$corner LIBS="$(LIBS_$(word 2,$(subst _, ,$*)))" VIEW_STEP=sdc VIEW_OUT=$@ \
+	  VARIANT=$(FLOW_VARIANT) $(HANDOFF_OPENROAD) scripts/handoff_timing.tcl
+
+$(HANDOFF_BUILD)/twinspot_sched_%.lib: $(HANDOFF_BUILD)/twinspot_sched_%.sdc
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	DESIGN_ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) MODE=$$mode MODE_SDC=constraints/$$mode.sdc \
+	  CORNER=$$corner LIBS="$(LIBS_$(word 2,$(subst _, ,$*)))" VIEW_STEP=model VIEW_SDC=$< \
+	  VIEW_OUT=$@ VARIANT=$(FLOW_VARIANT) $(HANDOFF_OPENROAD) scripts/handoff_timing.tcl
+
+# The crossing report as make crossing-report writes it, with the checkout's
+# path taken out so that it repeats in any checkout
+handoff-crossing: crossing-report
+	mkdir -p $(HANDOFF_BUILD)
+	{ echo "Crossing report of run $(FLOW_VARIANT), written by scripts/crossing_report.tcl (make crossing-report)"; \
+	  sed 's|$(CURDIR)/||g' $(PLATFORM_REPORTS)/crossing_report.txt; } > $(HANDOFF_BUILD)/crossing_report.txt
+
+# Checks of the hand-off views. Each prints PASS or FAIL and runs even when
+# another fails (make -k).
+HANDOFF_CHECK_DIR := $(BUILD)/handoff_check/$(FLOW_VARIANT)
+LIBERTY_TOLERANCE_PS ?= 5
+SIGNOFF_CORNER_slow := SS
+SIGNOFF_CORNER_fast := FF
+HANDOFF_CHECKS := handoff-check-lef $(foreach view,$(HANDOFF_VIEWS),handoff-check-liberty-$(view) handoff-check-sdc-$(view))
+
+handoff-check:
+	$(MAKE) --no-print-directory -k $(HANDOFF_CHECKS)
+
+handoff-check-lef:
+	python3 scripts/handoff_check_lef.py $(HANDOFF_BUILD)/twinspot_sched.lef $(HANDOFF_BUILD)/twinspot_sched.v.gz \
+	  --platform $(FLOW_HOME)/platforms/asap7/config.mk
+
+handoff-check-liberty-twinspot_sched_%:
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	NETLIST=$(HANDOFF_BUILD)/twinspot_sched.v.gz SPEF=$(FINAL_SPEF) \
+	  VIEW_SDC=$(HANDOFF_BUILD)/twinspot_sched_$*.sdc MODEL_LIB=$(HANDOFF_BUILD)/twinspot_sched_$*.lib \
+	  LIBS="$(LIBS_$(word 2,$(subst _, ,$*)))" TOLERANCE_PS=$(LIBERTY_TOLERANCE_PS) \
+	  WORK_DIR=$(HANDOFF_CHECK_DIR)/liberty_$* $(HANDOFF_STA) scripts/handoff_check_liberty.tcl
+
+handoff-check-sdc-twinspot_sched_%:
+	NETLIST=$(HANDOFF_BUILD)/twinspot_sched.v.gz SPEF=$(FINAL_SPEF) \
+	  VIEW_SDC=$(HANDOFF_BUILD)/twinspot_sched_$*.sdc LIBS="$(LIBS_$(word 2,$(subst _, ,$*)))" \
+	  MODE=$(word 1,$(subst _, ,$*)) SIGNOFF_CORNER=$(SIGNOFF_CORNER_$(word 2,$(subst _, ,$*))) \
+	  SIGNOFF_REPORT=$(SIGNOFF_REPORT) $(HANDOFF_STA) scripts/handoff_check_sdc.tcl
+
+# Committed copies of the text views, for a commit after make handoff
+handoff-update:
+	mkdir -p handoff
+	cp $(HANDOFF_BUILD)/twinspot_sched.lef $(HANDOFF_BUILD)/twinspot_sched.v.gz \
+	  $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_BUILD)/$(view).sdc $(HANDOFF_BUILD)/$(view).lib) \
+	  $(HANDOFF_BUILD)/crossing_report.txt $(HANDOFF_BUILD)/MANIFEST.rst handoff/
+
+# Each hand-off check on its bad input from tests/cases. The target passes
+# only when every check fails there with the item that the fault breaks.
+HANDOFF_FAULTS := $(HANDOFF_CHECK_DIR)/faults
+
+handoff-faults:
+	mkdir -p $(HANDOFF_FAULTS)
+	cp $(HANDOFF_BUILD)/twinspot_sched.v.gz $(HANDOFF_BUILD)/twinspot_sched_func_slow.sdc $(HANDOFF_FAULTS)/
+	python3 tests/cases/abstract_fault.py $(HANDOFF_BUILD)/twinspot_sched.lef $(HANDOFF_FAULTS)/twinspot_sched.lef
+	python3 tests/cases/model_clock_driver.py $(HANDOFF_BUILD)/twinspot_sched_func_slow.lib \
+	  $(HANDOFF_FAULTS)/twinspot_sched_func_slow.lib 25
+	status=0; \
+	$(MAKE) --no-print-directory HANDOFF_BUILD=$(HANDOFF_FAULTS) handoff-check-lef \
+	  > $(HANDOFF_FAULTS)/lef.log 2>&1 && status=1; \
+	grep -E "^FAIL  (edges|obstruction)" $(HANDOFF_FAULTS)/lef.log || status=1; \
+	$(MAKE) --no-print-directory HANDOFF_BUILD=$(HANDOFF_FAULTS) handoff-check-liberty-twinspot_sched_func_slow \
+	  > $(HANDOFF_FAULTS)/liberty.log 2>&1 && status=1; \
+	grep -E "^FAIL  slack" $(HANDOFF_FAULTS)/liberty.log || status=1; \
+	cat tests/cases/handoff_no_uncertainty.sdc >> $(HANDOFF_FAULTS)/twinspot_sched_func_slow.sdc; \
+	$(MAKE) --no-print-directory HANDOFF_BUILD=$(HANDOFF_FAULTS) handoff-check-sdc-twinspot_sched_func_slow \
+	  > $(HANDOFF_FAULTS)/sdc.log 2>&1 && status=1; \
+	grep -E "^FAIL  setup" $(HANDOFF_FAULTS)/sdc.log || status=1; \
+	if [ $$status -ne 0 ]; then echo "HANDOFF FAULTS FAIL: a check passed a bad input"; exit 1; fi; \
+	echo "HANDOFF FAULTS PASS: every check failed on its bad input"

@@ -142,3 +142,30 @@ scheme = "qualified"
 from = ["timing_cfg", "rank_cfg", "u_ahb_regs.mc_hold", "u_ahb_regs.q_hold_valid", "u_ahb_regs.q_hold_quanta"]
 to = ["u_ahb_regs.timing_regs", "u_ahb_regs.rank_regs", "u_ahb_regs.mc_status", "u_ahb_regs.q_status_valid", "u_ahb_regs.q_status_quanta"]
 reason = "snapshots of the shadows and the status, held on the clk_mc and clk_q side until the synchronized acknowledge, loaded in hclk on it"
+
+# Hand-off views
+# make handoff writes them from the judged database into the build folder,
+# and make handoff-update copies the text views into handoff/ for a commit.
+[[rebuilt]]
+committed = "handoff/twinspot_sched.lef"
+built = "build/handoff/$variant/twinspot_sched.lef"
+
+[[rebuilt]]
+committed = "handoff/twinspot_sched_*.lib"
+built = "build/handoff/$variant/twinspot_sched_*.lib"
+
+[[rebuilt]]
+committed = "handoff/twinspot_sched_*.sdc"
+built = "build/handoff/$variant/twinspot_sched_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/twinspot_sched.v.gz"
+built = "build/handoff/$variant/twinspot_sched.v.gz"
+
+[[rebuilt]]
+committed = "handoff/crossing_report.txt"
+built = "build/handoff/$variant/crossing_report.txt"
+
+[[rebuilt]]
+committed = "handoff/MANIFEST.rst"
+built = "build/handoff/$variant/MANIFEST.rst"
