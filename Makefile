@@ -211,7 +211,10 @@ HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exi
 HANDOFF_STA = sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 
 handoff: handoff-views handoff-crossing
-	python3 scripts/handoff_manifest.py $(HANDOFF_BUILD) $(FINAL_ODB:.odb=.gds) $(FINAL_SPEF) $(FLOW_VARIANT)
+	cp $(FINAL_ODB:.odb=.gds) $(HANDOFF_BUILD)/twinspot_sched.gds
+	cp $(FINAL_SPEF) $(HANDOFF_BUILD)/twinspot_sched.spef
+	python3 scripts/handoff_manifest.py $(HANDOFF_BUILD) $(HANDOFF_BUILD)/twinspot_sched.gds \
+	  $(HANDOFF_BUILD)/twinspot_sched.spef $(FLOW_VARIANT)
 
 handoff-views: $(HANDOFF_BUILD)/twinspot_sched.lef $(HANDOFF_BUILD)/twinspot_sched.v.gz \
                $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_BUILD)/$(view).sdc $(HANDOFF_BUILD)/$(view).lib)
@@ -289,14 +292,14 @@ handoff-faults:
 	python3 tests/cases/model_clock_driver.py $(HANDOFF_BUILD)/twinspot_sched_func_slow.lib \
 	  $(HANDOFF_FAULTS)/twinspot_sched_func_slow.lib 25
 	status=0; \
-	$(MAKE) --no-print-directory HANDOFF_BUILD=$(HANDOFF_FAULTS) handoff-check-lef \
+	$(MAKE) --no-print-directory HANDOFF_BUILD=$(HANDOFF_FAULTS) HANDOFF_CHECK_DIR=$(HANDOFF_FAULTS) handoff-check-lef \
 	  > $(HANDOFF_FAULTS)/lef.log 2>&1 && status=1; \
 	grep -E "^FAIL  (edges|obstruction)" $(HANDOFF_FAULTS)/lef.log || status=1; \
-	$(MAKE) --no-print-directory HANDOFF_BUILD=$(HANDOFF_FAULTS) handoff-check-liberty-twinspot_sched_func_slow \
+	$(MAKE) --no-print-directory HANDOFF_BUILD=$(HANDOFF_FAULTS) HANDOFF_CHECK_DIR=$(HANDOFF_FAULTS) handoff-check-liberty-twinspot_sched_func_slow \
 	  > $(HANDOFF_FAULTS)/liberty.log 2>&1 && status=1; \
 	grep -E "^FAIL  slack" $(HANDOFF_FAULTS)/liberty.log || status=1; \
 	cat tests/cases/handoff_no_uncertainty.sdc >> $(HANDOFF_FAULTS)/twinspot_sched_func_slow.sdc; \
-	$(MAKE) --no-print-directory HANDOFF_BUILD=$(HANDOFF_FAULTS) handoff-check-sdc-twinspot_sched_func_slow \
+	$(MAKE) --no-print-directory HANDOFF_BUILD=$(HANDOFF_FAULTS) HANDOFF_CHECK_DIR=$(HANDOFF_FAULTS) handoff-check-sdc-twinspot_sched_func_slow \
 	  > $(HANDOFF_FAULTS)/sdc.log 2>&1 && status=1; \
 	grep -E "^FAIL  setup" $(HANDOFF_FAULTS)/sdc.log || status=1; \
 	if [ $$status -ne 0 ]; then echo "HANDOFF FAULTS FAIL: a check passed a bad input"; exit 1; fi; \
