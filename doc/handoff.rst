@@ -1,0 +1,147 @@
+Twinspot-SCHED hand-off views
+=============================
+
+Twinspot-SCHED is handed over as a hard block of 185.274 x 133.110 um in ASAP7, with 390 signal ports, ten fakeregfile_64x64 register files and its supply on the M8 and M9 straps of the grid. Every view is written from the routed database that sign-off judged (``6_final.odb`` of the flow variant, with its ``6_final.spef``, ``6_final.gds`` and constraints), so the views describe the same layout as the sign-off report.
+
+The text views are committed in ``handoff/``. The GDS and the SPEF are large build products, so ``handoff/MANIFEST.rst`` gives their sizes and sha256 checksums and the run that made them.
+
+Views
+-----
+
+======================================  ============================================================  ==================================================================
+File                                    Contents                                                      Made by
+======================================  ============================================================  ==================================================================
+``twinspot_sched.lef``                  Abstract: outline, signal pins, supply pins and obstructions  ``write_abstract_lef``, then ``scripts/handoff_abstract.tcl``
+``twinspot_sched_func_slow.lib``        Timing model, ``func`` mode, slow corner                      ``write_timing_model`` in ``scripts/handoff_timing.tcl``
+``twinspot_sched_func_fast.lib``        Timing model, ``func`` mode, fast corner                      as above
+``twinspot_sched_shift_slow.lib``       Timing model, ``shift`` mode, slow corner                     as above
+``twinspot_sched_shift_fast.lib``       Timing model, ``shift`` mode, fast corner                     as above
+``twinspot_sched_<mode>_<corner>.sdc``  Standalone constraints of each mode at each corner            ``write_sdc`` in ``scripts/handoff_timing.tcl``
+``twinspot_sched.v.gz``                 Routed netlist without tap, filler and decap cells            ``write_verilog`` in ``scripts/handoff_abstract.tcl``, ``gzip -n``
+``crossing_report.txt``                 Crossing report of the routed block (acceptance test 1)       ``make crossing-report``
+``MANIFEST.rst``                        Sizes and checksums of every view, the GDS and the SPEF       ``scripts/handoff_manifest.py``
+======================================  ============================================================  ==================================================================
+
+The slow corner is the platform's ``WC_NLDM_LIB_FILES`` and the fast corner its ``BC_NLDM_LIB_FILES``, each with the typical Liberty of the register file, which has no other corner.
+
+Building the views
+------------------
+
+You build the views from a finished variant with::
+
+   make FLOW_VARIANT=f1_eco handoff
+   make FLOW_VARIANT=f1_eco handoff-check
+
+``make handoff`` writes every view into ``build/handoff/<variant>/``, runs ``make crossing-report`` for the crossing report and writes the manifest last. The timing views take one OpenROAD session each, with one corner loaded and four threads, so ``make -j2 handoff`` builds them in about eight minutes. When the views are right, ``make handoff-update`` copies them into ``handoff/`` for a commit.
+
+The sign-off configuration names each committed view in a ``[[rebuilt]]`` entry against its build, so a sign-off run of the variant fails when a committed view is not the one just built. Every generated file names its generator and its run in a header.
+
+Abstract
+--------
+
+The abstract has the block's outline, each signal pin on the edge and layer that the floorplan gave it, and the supply pins ``VDD`` and ``VSS``.
+
+* Signal pins are those of ``write_abstract_lef``, on M4 on the west and east edges and on M5 on the north and south edges, with ``clk_mc`` on M5 at the middle of the south edge.
+* Supply pins are the grid's M9 straps, as the flow makes them, and its M8 straps, which ``scripts/handoff_abstract.tcl`` adds to the same pins. A top can therefore reach the grid on either layer.
+* M1 to M7 are each covered by one obstruction over the whole outline, cut back from every pin by the layer's minimum spacing. The signal routing of the block fills these layers, so the top must not route over the block on them.
+* M8 and M9 carry no obstruction. Only the supply straps are on these layers, and they are pins.
+
+The abstract leaves out the implant layers and the register files' own views, which the top does not need.
+
+Timing models
+-------------
+
+Each model describes the block as one cell ``twinspot_sched`` with:
+
+* the clock pins ``clk_mc`` and ``hclk``, with the minimum and maximum insertion delay of each tree,
+* a setup and a hold check of every timed input against the clock pin that captures it,
+* a clock-to-output arc of every output launched by a register, and a combinational arc of every path from an input to an output.
+
+The models are written with the budget ports' own drivers and loads taken out, because ``write_timing_model`` counts an input's driving cell into every arc. The top therefore times its own drivers against the input pin capacitance of the model. The divided clocks ``clk_fe`` and ``clk_q`` have no pin on the model. Their registers are timed through the divider gates from ``clk_mc``, which they rise with, so every arc of a ``req_*`` or ``ring_*`` port refers to ``clk_mc``. You must time these ports at the top against the ``clk_mc`` edge that ends their divided period, as the check below does with a virtual clock and a multicycle path.
+
+Note that the models carry no on-chip variation. ``write_timing_model`` sets the derates aside while it writes the model, so the top must apply its own derate to the model's arcs. The setup and hold checks are single values, independent of the input slew.
+
+Constraints
+-----------
+
+The project's mode constraints place the port budgets at each clock's mean arrival, through a helper of the sign-off command that picks a register near the mean at the loaded corner. The hand-off SDC is written by ``write_sdc`` after the mode's constraints are read with the routed parasitics, so the chosen register appears as a ``-reference_pin`` and the file needs nothing but OpenSTA. Because the register is chosen at each corner, every mode has one SDC for each corner.
+
+Each SDC contains the clocks, the generated clocks, the uncertainties, the budgets with their drivers and loads, the case settings, the derates and every exception. The reason written above each exception in the project's constraints is kept as its ``-comment``. Times are in ps and loads in fF, the units of the ASAP7 Liberty.
+
+Netlist and parasitics
+----------------------
+
+``twinspot_sched.v.gz`` is the routed netlist as ``write_verilog`` writes it from the database, without the tap, filler and decap cells, and compressed with ``gzip -n`` so that it repeats. The parasitics are the flow's ``6_final.spef``, which is not committed.
+
+Checks
+------
+
+``make handoff-check`` runs every check of the views. Each prints PASS or FAIL for every item and exits non-zero on a failure, and a missing file or a report that cannot be read fails. ``make handoff-faults`` runs each check on its bad input from ``tests/cases`` and passes only when each check fails there.
+
+===================  ===========================================================  ============================================
+Check                What it judges                                               Bad input it fails on
+===================  ===========================================================  ============================================
+LEF                  Outline against the die, pins against the netlist's ports    ``tests/cases/abstract_fault.py`` (moves
+                     and directions, each pin on the edge and layer of            ``iss_valid`` to the west edge and drops the
+                     ``flow/pins.tcl``, M8 and M9 straps of ``flow/pdn.tcl``'s    M3 obstruction)
+                     width in both supply pins, M1 to M7 covered and no pin
+                     under an obstruction
+Liberty              Worst slack of every port's setup and hold, timed on a top   ``tests/cases/model_clock_driver.py`` (a
+                     that holds only the model, against the flat routed block     model with 25 ps of clock driver counted
+                     with the same SDC budgets, within 5 ps without derates       into every ``clk_mc`` arc)
+SDC                  Worst setup and hold slack of the netlist with the SPEF and  ``tests/cases/handoff_no_uncertainty.sdc``
+                     the hand-off SDC in OpenSTA alone, against the figures of    (the ``clk_mc`` setup uncertainty dropped)
+                     the sign-off report, within 1 ps
+===================  ===========================================================  ============================================
+
+The Liberty check reads each budget's reference register in the flat block and adds its clock arrival to the budget on the model's top, since the model is timed at its own clock pin. It compares the slacks without derates, the condition under which the model is written, and reports the difference with the project's derates as well. The reset inputs and the output hold checks are reported but not judged. The resets are bounded by ``set_max_delay -ignore_clock_latency``, while the model's setup margins already count the clock's insertion delay. The model's clock-to-output is the late arrival only, so its output hold is optimistic wherever the earliest path to an output is shorter than the latest.
+
+Results of run f1_eco
+---------------------
+
+The views in ``handoff/`` were built from run ``f1_eco`` (database ``6_final.odb`` of the flow run ``f1`` and its ECO) with ``make -j2 FLOW_VARIANT=f1_eco handoff-views``, ``make handoff-crossing`` and the manifest script, and checked with ``make -k -j2 handoff-check`` and ``make handoff-faults`` against the sign-off report of the same run. A second build into another folder gave byte-identical text views. The GDS copy has the checksum that the sign-off report records for ``6_final.gds``. Whether the GDS itself repeats from a clean flow run was not measured.
+
+=================  ===============================================================  ==============
+Check              Result                                                           Verdict
+=================  ===============================================================  ==============
+LEF                390 pins on their planned edge and layer, 6 M8 and 8 or 9 M9     PASS
+                   straps in each supply pin, M1 to M7 covered except at the pins
+SDC, ``func``      Setup +10.214 ps and hold +18.848 ps at the slow corner,         PASS
+                   +237.073 ps and +4.347 ps at the fast corner, each equal to
+                   sign-off's within 0.001 ps
+SDC, ``shift``     Setup +3923.615 ps and hold +21.118 ps at the slow corner        FAIL
+                   (sign-off +3637.518 and +18.848 ps), +4309.222 ps and
+                   +6.705 ps at the fast corner (sign-off +4097.509 and +3.485 ps)
+Liberty            Inputs within 5 ps at both corners of both modes, except two     FAIL
+                   scan inputs and two hold checks in ``func`` mode, and outputs
+                   up to 33.7 ps optimistic (table below)
+Bad inputs         Each check failed on its bad input (``make handoff-faults``)     PASS
+=================  ===============================================================  ==============
+
+The Liberty check, without derates, gave these differences of model slack minus flat slack:
+
+==============  ======  =====================================  =====================================  =================
+View            Judged  Inputs, setup and hold                 Outputs, setup                         Over 5 ps
+==============  ======  =====================================  =====================================  =================
+``func`` slow   505     within 5 ps, but ``req_source[0]``     up to +33.7 ps (``scan_out[5]``)       165
+                        and ``req_addr[21]`` hold -5.6 and
+                        -5.1 ps, ``scan_in[0]`` and
+                        ``scan_in[1]`` setup +102.8 ps
+``func`` fast   505     within 3.9 ps, but ``scan_in[0]`` and  up to +32.7 ps (``scan_out[5]``)       23
+                        ``scan_in[1]`` setup +103.0 ps
+``shift`` slow  125     within 4.5 ps                          up to +32.0 ps (``scan_out[4]``)       81
+``shift`` fast  125     within 3.0 ps                          up to +31.0 ps (``scan_out[4]``)       13
+==============  ======  =====================================  =====================================  =================
+
+Reported but not judged: output hold, model minus flat, from -16.2 to +414.4 ps at the slow corner of ``func`` mode and from -23.4 to +223.8 ps at its fast corner, and the reset inputs from +23.8 to +202.5 ps over the four views. With the project's derates the largest judged difference grows from +102.8 to +124.6 ps (``scan_in[1]``, ``func`` slow).
+
+Open points
+-----------
+
+These are the known misses of the views and their checks on run ``f1_eco``. Each stays in the checks, so ``make handoff-check`` fails until it is resolved.
+
+* **Shift-mode constraints do not give sign-off's slacks.** The hand-off SDC of ``shift`` mode holds the same commands as the constraints that sign-off timed, but OpenSTA, in ``openroad`` on the database and in ``sta`` on the netlist, disables the rising clock arc of every clock gate once ``test_mode`` or ``scan_en`` holds its test enable at 1. That unconditional arc is taken as the default of the gate's conditional arcs, whose fall condition is then true. The registers behind the gates see only the falling clock and drop out of timing. Without the ``scan_en`` case, hold comes to +18.848 ps as in sign-off, and without both cases setup comes to +3633.9 ps (3.6 ps from sign-off). A top that times the block in OpenSTA with this SDC is therefore optimistic in shift mode. The ``shift`` models were written under the same conditions, so they lack the arcs of these registers. The Liberty check cannot see this, because its flat reference has the same gap.
+* **Outputs are optimistic in the models.** The clock-to-output tables of ``write_timing_model`` start from the delay at the block's own wire load and count only the top's load on the driver, and leave out the wire's resistance to that load. Outputs with long routes to their pins lose most (``scan_out[4]`` and ``scan_out[5]``, 32 to 34 ps). Re-reading every table at the top's load plus the pin's own capacitance brought 26 more checks within 5 ps at the ``func`` slow corner, but 139 stayed over and output hold grew more optimistic, so the tables are left as the tool writes them.
+* **Scan inputs into clk_q registers.** In ``func`` mode ``scan_in[0]`` and ``scan_in[1]`` reach scan inputs of ``clk_q`` registers (``rank_vec[81]``), which the flat block times with the 133.4 ps uncertainty of ``clk_q``. The model refers every register to ``clk_mc``, so these ports get the 33.4 ps of ``clk_mc`` and are 100 ps optimistic.
+* **Output hold and resets are not judged.** The model's clock-to-output is the late arrival, so output hold is optimistic by up to 414 ps, where an output has a short and a long path. The resets are bounded by ``set_max_delay -ignore_clock_latency``, which the model's clock-referred margins cannot express, and the model is optimistic there by the capture clock's insertion delay.
+* The GDS was not rebuilt from a clean flow run, so its exact repeat is not known.

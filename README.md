@@ -54,7 +54,8 @@ Run records are in `runs/`, with the run table in `runs/runs.csv` and the main s
 | `flow/` | Flow settings and Tcl hooks on OpenROAD-flow-scripts |
 | `scripts/` | The project's own checks and report scripts |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
-| `doc/` | Design plan, interface specification, design review |
+| `doc/` | Design plan, interface specification, design review, hand-off views |
+| `handoff/` | Hand-off views of the block: abstract, timing models, constraints, netlist, crossing report and manifest |
 | `runs/` | Run table and records |
 
 ## Tools
@@ -83,6 +84,7 @@ It runs `signoff run signoff/twinspot_sched.toml --only lock,design,bench,covera
 | `make scan-sim` | Shift a pattern through every scan chain of the placed netlist |
 | `make early` | `signoff run --early` on the placed database |
 | `make pictures` | The pictures of the routed design in `doc/images` |
+| `make handoff`, `make handoff-check`, `make handoff-update` | Hand-off views of the routed database, their checks, and their copy into `handoff/` (`doc/handoff.rst`) |
 | `make model` | Murphi models, outside CI |
 | `make results` | Every result above from a clean flow folder |
 
