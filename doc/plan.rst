@@ -160,6 +160,9 @@ Check (make target)         What it judges                                      
                             and ``clk_q`` against the constraints and the RTL, and the    ``tests/cases/crossing_multicycle.sdc``
                             skew at the registers of every crossing
 ``check-floorplan``         Placed design against the floorplan and scan plan (in CI)     ``tests/cases/floorplan_fault.tcl``
+``handoff-check``           Hand-off views: abstract against the ports and pin plan,      ``tests/cases/abstract_fault.py``,
+                            timing models against the flat routed block, constraints      ``tests/cases/model_clock_driver.py``,
+                            against the sign-off slacks                                   ``tests/cases/handoff_no_uncertainty.sdc``
 ==========================  ============================================================  ============================================
 
 The block is one flat level, so flat timing across a hierarchy does not apply. The command's timing already reads the whole block flat.

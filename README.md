@@ -103,5 +103,6 @@ Only SIGNOFF PASS from the `signoff` command signs the block off. The project's 
 | `slvt-share` | SLVT at most 25% of cells | PASS, 9.4% |
 | `utilization` | Outline, aspect, long edge and 54% at the floorplan | PASS |
 | `crossing-report` | Exceptions among `clk_mc`, `clk_fe` and `clk_q` against the constraints and the RTL, and the skew at every crossing | PASS |
+| `handoff-check` | Hand-off views: abstract against the ports and the pin plan, timing models against the flat block (5 ps), SDC against the sign-off slacks (1 ps) | Abstract PASS; SDC PASS in `func`, FAIL in `shift`; models FAIL on outputs (up to 33.7 ps), open points in `doc/handoff.rst` |
 
 The block is one flat level, so flat timing across a hierarchy does not apply. Items that are not met stand in `signoff/pending` with their figures, under the command's keys, or under keys without a colon for the project's own targets.
