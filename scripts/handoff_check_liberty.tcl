@@ -239,7 +239,7 @@ foreach way {derated plain} {
   puts "Timing the model with $top_sdc"
   set ::env(MODEL_TOP_SDC) $top_sdc
   set ::env(MODEL_TOP_SLACKS) $slack_file
-  if { [catch { exec [info nameofexecutable] -no_init -no_splash -exit [info script] >@ stdout 2>@ stderr }] \
+  if { [catch { exec [info nameofexecutable] -no_init -no_splash -threads 1 -exit [info script] >@ stdout 2>@ stderr }] \
          || ![file readable $slack_file] } {
     fail "the model's top could not be timed with $top_sdc"
   }
