@@ -99,7 +99,7 @@ The Liberty check reads each budget's reference register in the flat block and a
 Results of run f1_eco
 ---------------------
 
-The views in ``handoff/`` were built from run ``f1_eco`` (database ``6_final.odb`` of the flow run ``f1`` and its ECO) with ``make -j2 FLOW_VARIANT=f1_eco handoff-views``, ``make handoff-crossing`` and the manifest script, and checked with ``make -k -j2 handoff-check`` and ``make handoff-faults`` against the sign-off report of the same run. A second build into another folder gave byte-identical text views. The GDS copy has the checksum that the sign-off report records for ``6_final.gds``. Whether the GDS itself repeats from a clean flow run was not measured.
+The views in ``handoff/`` were built from run ``f1_eco`` (database ``6_final.odb`` of the flow run ``f1`` and its ECO) with ``make -j2 FLOW_VARIANT=f1_eco handoff`` and checked with ``make -j2 handoff-check`` and ``make handoff-faults`` against the sign-off report of the same run. A second build of the views into another folder, and a later full ``make handoff``, gave byte-identical files. On the shared machine ``make -j2 handoff`` took 7 min 52 s, ``make -j2 handoff-check`` 6 min 43 s to 7 min 25 s and ``make handoff-faults`` 3 to 4 min. The GDS copy has the checksum that the sign-off report records for ``6_final.gds``. Whether the GDS itself repeats from a clean flow run was not measured.
 
 =================  ===============================================================  ==============
 Check              Result                                                           Verdict
