@@ -283,6 +283,8 @@ handoff-update:
 
 # Each hand-off check on its bad input from tests/cases. The target passes
 # only when every check fails there with the item that the fault breaks.
+# The good models already fail on their outputs, so the model fault is
+# judged by dfi_init_complete, an input within 5 ps on the good model.
 HANDOFF_FAULTS := $(HANDOFF_CHECK_DIR)/faults
 
 handoff-faults:
@@ -297,7 +299,7 @@ handoff-faults:
 	grep -E "^FAIL  (edges|obstruction)" $(HANDOFF_FAULTS)/lef.log || status=1; \
 	$(MAKE) --no-print-directory HANDOFF_BUILD=$(HANDOFF_FAULTS) HANDOFF_CHECK_DIR=$(HANDOFF_FAULTS) handoff-check-liberty-twinspot_sched_func_slow \
 	  > $(HANDOFF_FAULTS)/liberty.log 2>&1 && status=1; \
-	grep -E "^FAIL  slack" $(HANDOFF_FAULTS)/liberty.log || status=1; \
+	grep -E "^FAIL  slack .*dfi_init_complete setup" $(HANDOFF_FAULTS)/liberty.log || status=1; \
 	cat tests/cases/handoff_no_uncertainty.sdc >> $(HANDOFF_FAULTS)/twinspot_sched_func_slow.sdc; \
 	$(MAKE) --no-print-directory HANDOFF_BUILD=$(HANDOFF_FAULTS) HANDOFF_CHECK_DIR=$(HANDOFF_FAULTS) handoff-check-sdc-twinspot_sched_func_slow \
 	  > $(HANDOFF_FAULTS)/sdc.log 2>&1 && status=1; \

@@ -76,7 +76,7 @@ Netlist and parasitics
 Checks
 ------
 
-``make handoff-check`` runs every check of the views. Each prints PASS or FAIL for every item and exits non-zero on a failure, and a missing file or a report that cannot be read fails. ``make handoff-faults`` runs each check on its bad input from ``tests/cases`` and passes only when each check fails there.
+``make handoff-check`` runs every check of the views. Each prints PASS or FAIL for every item and exits non-zero on a failure, and a missing file or a report that cannot be read fails. ``make handoff-faults`` runs each check on its bad input from ``tests/cases`` and passes only when each check fails there on an item that passes with the good views. The Liberty check already fails on the good models' outputs (see the open points), so its bad input is judged by ``dfi_init_complete``, which comes out 27.1 ps off with the bad model and within 5 ps with the good one.
 
 ===================  ===========================================================  ============================================
 Check                What it judges                                               Bad input it fails on
