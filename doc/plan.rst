@@ -161,6 +161,9 @@ Check (make target)         What it judges                                      
                             and ``clk_q`` against the constraints and the RTL, and the    ``tests/cases/crossing_multicycle.sdc``
                             skew at the registers of every crossing
 ``check-floorplan``         Placed design against the floorplan and scan plan (in CI)     ``tests/cases/floorplan_fault.tcl``
+``handoff-check``           Hand-off views: abstract against the ports and pin plan,      ``tests/cases/abstract_fault.py``,
+                            timing models against the flat routed block, constraints      ``tests/cases/model_clock_driver.py``,
+                            against the sign-off slacks                                   ``tests/cases/handoff_no_uncertainty.sdc``
 ==========================  ============================================================  ============================================
 
 Each check that has a bad input of its own is also a fault of the sign-off configuration, so that every sign-off run shows that the check still catches it. The faults that read the routed database are planted only for a release. ``final-scan-sim``, ``final-clock-report`` and ``check-floorplan`` have no fault there yet, because their bad inputs were databases that are not kept or a placed database that the ECO variant does not have.

@@ -206,3 +206,30 @@ patch = "tests/faults/crossing_multicycle.patch"
 command = "make FLOW_VARIANT=$variant crossing-report"
 says = "CROSSING REPORT FAIL"
 release = true
+
+# Hand-off views
+# make handoff writes them from the judged database into the build folder,
+# and make handoff-update copies the text views into handoff/ for a commit.
+[[rebuilt]]
+committed = "handoff/twinspot_sched.lef"
+built = "build/handoff/$variant/twinspot_sched.lef"
+
+[[rebuilt]]
+committed = "handoff/twinspot_sched_*.lib"
+built = "build/handoff/$variant/twinspot_sched_*.lib"
+
+[[rebuilt]]
+committed = "handoff/twinspot_sched_*.sdc"
+built = "build/handoff/$variant/twinspot_sched_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/twinspot_sched.v.gz"
+built = "build/handoff/$variant/twinspot_sched.v.gz"
+
+[[rebuilt]]
+committed = "handoff/crossing_report.txt"
+built = "build/handoff/$variant/crossing_report.txt"
+
+[[rebuilt]]
+committed = "handoff/MANIFEST.rst"
+built = "build/handoff/$variant/MANIFEST.rst"

@@ -54,7 +54,8 @@ Run records are in `runs/`, with the run table in `runs/runs.csv` and the main s
 | `flow/` | Flow settings and Tcl hooks on OpenROAD-flow-scripts |
 | `scripts/` | The project's own checks and report scripts |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
-| `doc/` | Design plan, interface specification, design review |
+| `doc/` | Design plan, interface specification, design review, hand-off views |
+| `handoff/` | Hand-off views of the block: abstract, timing models, constraints, netlist, crossing report and manifest |
 | `runs/` | Run table and records |
 
 ## Tools
@@ -83,6 +84,7 @@ It runs `signoff run signoff/twinspot_sched.toml --only lock,design,bench,covera
 | `make scan-sim` | Shift a pattern through every scan chain of the placed netlist |
 | `make early` | `signoff run --early` on the placed database |
 | `make pictures` | The pictures of the routed design in `doc/images` |
+| `make handoff`, `make handoff-check`, `make handoff-update` | Hand-off views of the routed database, their checks, and their copy into `handoff/` (`doc/handoff.rst`) |
 | `make model` | Murphi models, outside CI |
 | `make results` | Every result above from a clean flow folder |
 
@@ -101,6 +103,7 @@ Only SIGNOFF PASS from the `signoff` command signs the block off. The project's 
 | `slvt-share` | SLVT at most 25% of cells | PASS, 9.4% |
 | `utilization` | Outline, aspect, long edge and 54% at the floorplan | PASS |
 | `crossing-report` | Exceptions among `clk_mc`, `clk_fe` and `clk_q` against the constraints and the RTL, and the skew at every crossing on the routed parasitics | PASS, 36 ps at worst |
+| `handoff-check` | Hand-off views: abstract against the ports and the pin plan, timing models against the flat block (5 ps), SDC against the sign-off slacks (1 ps) | Abstract PASS; SDC PASS in `func`, FAIL in `shift`; models FAIL on outputs (up to 33.7 ps), open points in `doc/handoff.rst` |
 
 The block is one flat level, so flat timing across a hierarchy does not apply. Items that are not met stand in `signoff/pending` with their figures, under the command's keys, or under keys without a colon for the project's own targets.
 
