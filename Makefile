@@ -160,6 +160,7 @@ checks: $(FINAL_ODB)
 signoff: clean-flow
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) handoff
 	status=0; \
 	signoff run signoff/twinspot_sched.toml -D variant=$(ECO_VARIANT) \
 	  --out $(BUILD)/signoff/twinspot_sched.$(ECO_VARIANT) -j $(NUM_CORES) || status=1; \
