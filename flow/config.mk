@@ -69,6 +69,19 @@ export PLACE_DENSITY         = 0.62
 export PRE_IO_PLACEMENT_TCL  = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+
+# Bank-group slices, a placement trial that is off by default. Global
+# placement keeps each bank group's windows and queue logic in a region under
+# its queue RAM, and the regions are dropped before legalization.
+BANK_SLICES ?= 0
+ifeq ($(BANK_SLICES),1)
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/slices.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/slices_release.tcl
+export SLICE_UTILIZATION   ?= 0.55
+export SLICE_CHANNEL_UM    ?= 1.5
+export SLICE_ROUNDS        ?= 4
+export SLICE_FLOP_PADDING  ?= 0
+endif
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 
