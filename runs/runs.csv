@@ -12,3 +12,5 @@ p2,placement_p2.rst,2,placement,70154,-,54,-45.9,-564,-,-,-
 f1a,scan_enable_tree.rst,2,global placement (stopped),-,-,-,-,-,-,-,-
 f1,full_pass_f1.rst,2,sign-off (routed),76136,11262,57.2,-23.7,-222.2,4.3,0,0
 f1_eco,eco_f1.rst,2,sign-off (routed ECO),76136,11262,57.2,10.2,0,3.5,-,0
+bs1,bank_slices_trial.rst,2,clock tree (failed DPL-0036),-,-,-,-,-,-,-,-
+bs2,bank_slices_trial.rst,2,global placement (stopped),-,-,-,-,-,-,-,-

@@ -2,8 +2,8 @@
 
 # Run through the flow's run target, so that both corners are read:
 #   make FLOW_VARIANT=<variant> NUM_CORES=4 orfs-run RUN_SCRIPT=$PWD/scripts/grt_report.tcl
-# REPORT_STAGE=4_cts reads the clock tree database instead, before any
-# routing repair.
+# REPORT_STAGE=4_cts or 3_place reads the clock tree or the placed database
+# instead, before any routing repair.
 set stage [expr { [info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "5_1_grt" }]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $stage.odb $stage.sdc
@@ -14,12 +14,27 @@ proc fail { message } {
   exit 1
 }
 
+# Find the slow corner and the issue registers, the ends of the pick loop
+set scene [sta::find_scene slow]
+if { $scene == "NULL" } {
+  fail "no slow corner"
+}
+set issue_pins [get_pins -quiet -of_objects [get_cells -quiet {issue_tag* issue_row*}] \
+  -filter "direction == input"]
+if { [llength $issue_pins] == 0 } {
+  fail "no issue register pins"
+}
+
 # Route in this session, since parasitics cannot be estimated from the
 # stage's guide file. Pin access is not run first, so the routes differ a
 # little from the flow's own.
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+
+# Propagate clocks only once the tree is built
+if { $stage != "3_place" } {
+  set_propagated_clock [all_clocks]
+}
 
 # Report cells and area
 set block [ord::get_db_block]
@@ -40,19 +55,10 @@ puts "hold_buffers $hold_buffers"
 report_design_area
 
 # Report setup at the slow corner
-set scene [sta::find_scene slow]
-if { $scene == "NULL" } {
-  fail "no slow corner"
-}
 puts [format "wns_slow_ps %.1f" [expr { 1e12 * [sta::worst_slack_scene $scene max] }]]
 puts [format "tns_slow_ps %.1f" [expr { 1e12 * [sta::total_negative_slack_scene_cmd $scene max] }]]
 
-# Report the pick loop, the paths into the issue registers
-set issue_pins [get_pins -quiet -of_objects [get_cells -quiet {issue_tag* issue_row*}] \
-  -filter "direction == input"]
-if { [llength $issue_pins] == 0 } {
-  fail "no issue register pins"
-}
+# Report the pick loop
 set paths [find_timing_paths -to $issue_pins -path_delay max -scenes slow -group_path_count 1]
 if { [llength $paths] == 0 } {
   fail "no timed path into the issue registers"
