@@ -191,6 +191,7 @@ Not run or not met
   beside the main flow.
 * ``bs2`` was stopped at its global placement iteration 1,938 so that
   ``bs1`` could use the cores.
-* The ``FAIL`` paths of ``scripts/grt_report.tcl`` (no slow corner, no issue
-  register, no timed path, an unparsed or empty heatmap) have not yet been
-  seen to fail on a bad input.
+* The corner check of ``scripts/grt_report.tcl`` was seen to fail once on a
+  bad input: with ``CORNERS=fast`` it printed ``FAIL no slow corner`` and
+  stopped. Its other ``FAIL`` paths (no issue register, no timed path, an
+  unparsed or empty heatmap) have not been seen to fail.
