@@ -174,9 +174,11 @@ against 15,224 um in ``f1``).
 Recommendation
 --------------
 
-Drop the slices as tried here, and keep ``BANK_SLICES`` at 0. Both settings
-above lengthen the wiring several times over and congest global placement
-beyond what routability mode can recover. A further trial would need
+Drop the slices as tried here, and keep ``BANK_SLICES`` at 0. Variant
+``bs1`` routes with five times run ``f1``'s wire and cannot be legalized
+after the clock tree. Variant ``bs2`` had twice ``f1``'s HPWL in global
+placement when it was stopped (798.6 mm at iteration 1,938 against 404.1 mm
+at ``f1``'s iteration 1,391), and neither recovered in routability mode. A further trial would need
 rectangular regions clear of the macros and regions for the picker band and
 the rank engine as well, so that the rest of the design keeps its shape.
 
