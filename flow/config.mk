@@ -47,6 +47,10 @@ export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN  = 15
 export SLEW_MARGIN        = 15
 export CAP_MARGIN         = 20
+
+# The ECO times the flow's own extraction, which gave the same worst setup
+# slack as sign-off in run f1_eco, so it aims only a little past zero
+export ECO_SETUP_MARGIN   = 5
 export SKIP_REPORT_METRICS = 1
 
 # Register files

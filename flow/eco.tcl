@@ -21,7 +21,7 @@ report_tns -digits 1
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set margin [expr { $::env(SETUP_SLACK_MARGIN) }]
+set margin [expr { $::env(ECO_SETUP_MARGIN) }]
 
 # Pins over their slew or capacitance limit. A violator line that does not
 # parse stops the ECO, so that no violator is passed over.
