@@ -91,6 +91,15 @@ export SLICE_CHANNEL_UM    ?= 1.5
 export SLICE_ROUNDS        ?= 4
 export SLICE_FLOP_PADDING  ?= 0
 endif
+
+# Window flop padding, a placement trial that is off by default. The window
+# flops are padded by WINDOW_PADDING sites each side at legalization.
+WINDOW_PADDING ?= 0
+ifneq ($(WINDOW_PADDING),0)
+export WINDOW_PADDING
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/window_padding.tcl
+endif
+
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 
