@@ -92,6 +92,17 @@ export SLICE_ROUNDS        ?= 4
 export SLICE_FLOP_PADDING  ?= 0
 endif
 
+# Bank window regions, a placement trial that is off by default. Global
+# placement keeps each bank group's window cells in a rectangle under its
+# queue RAM, and the regions are dropped before legalization.
+WINDOW_REGIONS ?= 0
+ifeq ($(WINDOW_REGIONS),1)
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/window_regions.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/slices_release.tcl
+export REGION_UTILIZATION  ?= 0.6
+export REGION_CHANNEL_UM   ?= 3
+endif
+
 # Window flop padding, a placement trial that is off by default. The window
 # flops are padded by WINDOW_PADDING sites each side at legalization.
 WINDOW_PADDING ?= 0

@@ -13,7 +13,7 @@ foreach region [$block getRegions] {
 }
 
 # Pad the window flops to lower their local density
-if { $::env(SLICE_FLOP_PADDING) > 0 } {
+if { [info exists ::env(SLICE_FLOP_PADDING)] && $::env(SLICE_FLOP_PADDING) > 0 } {
   set_placement_padding -instances [get_cells u_window*] \
     -left $::env(SLICE_FLOP_PADDING) -right $::env(SLICE_FLOP_PADDING)
   utl::info FLW 946 "Window flops padded by $::env(SLICE_FLOP_PADDING) sites each side"
