@@ -15,3 +15,6 @@ f1_eco,eco_f1.rst,2,sign-off (routed ECO),76136,11262,57.2,10.2,0,3.5,-,0
 f1_eco_reroute,eco_reroute_f1.rst,2,ECO detailed routing (stopped),-,-,-,-,-,-,-,-
 bs1,bank_slices_trial.rst,2,clock tree (failed DPL-0036),-,-,-,-,-,-,-,-
 bs2,bank_slices_trial.rst,2,global placement (stopped),-,-,-,-,-,-,-,-
+bs3c,bank_slices_trial.rst,2,placement,71078,-,54,-84.2,-1664.0,-,0,-
+bs3,bank_slices_trial.rst,2,placement,71078,-,54,-70.0,-1558.7,-,0,-
+bs4,bank_slices_trial.rst,2,placement (global route not run),-,-,-,-,-,-,-,-
