@@ -108,7 +108,7 @@ endif
 WINDOW_PADDING ?= 0
 ifneq ($(WINDOW_PADDING),0)
 export WINDOW_PADDING
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/window_padding.tcl
+export PRE_DETAIL_PLACE_TCL ?= $(FLOW_DIR)/window_padding.tcl
 endif
 
 export MIN_ROUTING_LAYER     = M2

@@ -18,3 +18,8 @@ if { [info exists ::env(SLICE_FLOP_PADDING)] && $::env(SLICE_FLOP_PADDING) > 0 }
     -left $::env(SLICE_FLOP_PADDING) -right $::env(SLICE_FLOP_PADDING)
   utl::info FLW 946 "Window flops padded by $::env(SLICE_FLOP_PADDING) sites each side"
 }
+
+# Pad the window flops as well when that trial is combined with the regions
+if { [info exists ::env(WINDOW_PADDING)] && $::env(WINDOW_PADDING) > 0 } {
+  source $::env(FLOW_DIR)/window_padding.tcl
+}
