@@ -305,7 +305,7 @@ Pick loop at SS, ideal clocks                          -29.4 ps          -2,465.
 =====================================================  ================  ====================  ================  ================  ===================
 
 Layer usage is in percent and slack in picoseconds. ``bs4``'s global-route
-figures are missing because its report could not be started (see the last
+figures are missing because its report did not finish (see the last
 section).
 
 The lines behind the new columns:
@@ -411,10 +411,13 @@ Not run or not met
   clearly better than ``f1`` at placement, and ``bs4`` is clearly worse.
   No variant is therefore compared with run ``f2``'s global route.
 * ``bs4``'s global route report. Once ``bs4`` was placed, ``free -g``
-  showed 15 to 16 GB available beside the main flow's detailed routing,
-  below the 20 GB that a routing step needs here, and it did not recover
-  in the time left. Its global-route rows, cell count, density bins and
-  timing stay empty.
+  showed 15 to 17 GB available beside the main flow's detailed routing,
+  below the 20 GB that a routing step needs here. When it showed 20 GB the
+  report was started (19 GB at the start itself) under an 8 minute limit,
+  and the limit stopped it in the router's third extra iteration against
+  overflow, before any congestion report was written. Its global-route
+  rows, cell count, density bins and timing stay empty, and the time-out
+  is no result.
 * ``bs4``'s detailed placement step started inside ``orfs-do-place`` when
   17 GB was available. The placement had been started at 24 GB.
 * The padding was not carried into the clock tree or global-route

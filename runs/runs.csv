@@ -17,4 +17,4 @@ bs1,bank_slices_trial.rst,2,clock tree (failed DPL-0036),-,-,-,-,-,-,-,-
 bs2,bank_slices_trial.rst,2,global placement (stopped),-,-,-,-,-,-,-,-
 bs3c,bank_slices_trial.rst,2,placement,71078,-,54,-84.2,-1664.0,-,0,-
 bs3,bank_slices_trial.rst,2,placement,71078,-,54,-70.0,-1558.7,-,0,-
-bs4,bank_slices_trial.rst,2,placement (global route not run),-,-,-,-,-,-,-,-
+bs4,bank_slices_trial.rst,2,placement (global route report timed out),-,-,-,-,-,-,-,-
