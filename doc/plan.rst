@@ -260,6 +260,8 @@ RTL freeze
 
 The RTL is frozen at commit 5930e33, whose RTL files are unchanged since commit 1d27831. At that point the bench passes all twelve runs, coverage is 99.7% of lines and 99.0% of branches, and the mutant runs catch 27 of 30 and 15 of 20 (sign-off ``--only lock,design,bench,coverage,mutants`` on a clean clone of commit 5930e33). The outline derived above is fixed with it. A later RTL change needs a reason from a report, a review or a failing test, and comes with the test that shows it. Bench checks added after the freeze catch 30 of 30 and 18 of 20 mutants on the same RTL, and the two that survive cannot be seen at the ports (Twinspot-SCHED testbench and test plan, section "Mutants of the sign-off").
 
+Run ``f1`` missed setup at the slow corner by 23.7 ps on the pick loop, and its worst paths started at ``init_complete``, ``mc_ready`` and the three rank flags of ``bank_timing``. Through ``pick_enable`` the first two gated every bank's ready term at the head of the loop, and each rank flag reached the ready terms of all 32 banks through a two-level buffer tree. A change that gates the win terms and ``issue_valid`` with ``pick_enable`` instead, and keeps one copy of each rank flag per bank group, was made and proven equivalent to the frozen RTL, and it passes the bench, coverage and mutants. At global route it gave no gain, because the flow repairs every path to its margin and the loop's worst path then starts at the candidates and the bank group flags. The loop is therefore set by its structure (ready terms, the 32-way win check and the select) rather than by one enable at its head, and the change is kept as a patch and not applied. The run record "Pick loop after the RTL freeze" gives the figures.
+
 Size
 ----
 
