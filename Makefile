@@ -34,7 +34,7 @@ OPENROAD = openroad -no_init -exit
 .PHONY: help synth floorplan place cts route finish units check-floorplan clock-report \
         scan-sim early ci-flow ci model results clean-flow final-clock-report \
         final-scan-sim checks signoff eco four-state divided-clocks slvt-share \
-        utilization crossing-report pictures excerpts handoff handoff-views handoff-crossing \
+        utilization crossing-report pictures excerpts congestion-map handoff handoff-views handoff-crossing \
         handoff-check handoff-update handoff-faults
 
 help:
@@ -214,7 +214,21 @@ SIGNOFF_DIR ?= $(SIGNOFF_OUT)
 excerpts:
 	python3 scripts/path_excerpts.py runs/excerpts/$(FLOW_VARIANT).txt --run $(FLOW_VARIANT) \
 	  $(if $(filter paths,$(EXCERPTS)),--signoff $(SIGNOFF_DIR)) \
-	  $(if $(filter congestion,$(EXCERPTS)),--grt-log $(PLATFORM_LOGS)/5_1_grt.log --reports $(PLATFORM_REPORTS))
+	  $(if $(filter congestion,$(EXCERPTS)),--grt-log $(PLATFORM_LOGS)/5_1_grt.log --reports $(PLATFORM_REPORTS) \
+	    $(if $(wildcard $(CONGESTION_DIR)/map.txt),--map $(CONGESTION_DIR)/map.txt))
+
+# Congestion map of the global route: the repaired design's guides routed
+# again with the flow's settings, the router's usage per tile dumped as CSV,
+# and a text map and hot-spot count of it for runs/excerpts
+CONGESTION_DIR := $(BUILD)/congestion/$(FLOW_VARIANT)
+CONGESTION_THREADS ?= 4
+
+congestion-map:
+	mkdir -p $(CONGESTION_DIR)
+	$(ORFS) NUM_CORES=$(CONGESTION_THREADS) RUN_SCRIPT=$(CURDIR)/scripts/congestion_map.tcl \
+	  RUN_LOG_NAME_STEM=congestion_map HEATMAP_CSV=$(CURDIR)/$(CONGESTION_DIR)/routing.csv run
+	python3 scripts/congestion_map.py $(CONGESTION_DIR)/routing.csv --run $(FLOW_VARIANT) \
+	  --out $(CONGESTION_DIR)/map.txt
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/*/asap7/twinspot_sched/$(FLOW_VARIANT) \

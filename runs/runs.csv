@@ -19,3 +19,4 @@ bs3c,bank_slices_trial.rst,2,placement,71078,-,54,-84.2,-1664.0,-,0,-
 bs3,bank_slices_trial.rst,2,placement,71078,-,54,-70.0,-1558.7,-,0,-
 bs4,bank_slices_trial.rst,2,placement (global route report timed out),-,-,-,-,-,-,-,-
 p1,pick_loop_rtl.rst,2,global route (trial; RTL patch not applied),77435,11373,-,30.1,0,-,0,-
+f2,full_pass_f3.rst,2,global route (lost in detailed routing with its machine),-,-,-,30.1,0,15.0,0,-

@@ -120,7 +120,7 @@ def path_excerpt(signoff):
     return lines
 
 
-def congestion_excerpt(log, reports):
+def congestion_excerpt(log, reports, congestion_map=None):
     """Congestion table of the first global route, and the hot-spot count."""
     if not log.is_file():
         raise ExcerptError(f"{log}: missing")
@@ -141,10 +141,19 @@ def congestion_excerpt(log, reports):
     lines = [f"Global route congestion, from {log}", ""] + table + ["", wirelength, ""]
     print(f"path_excerpts: congestion table read, {len(table)} lines")
 
-    # Count hot spots in the report that global_route writes
+    # Count hot spots in the report that global_route writes, or take them
+    # from the congestion map of make congestion-map, which counts every tile
     report = reports / "congestion.rpt"
     missing = not report.is_file()
-    if missing:
+    if congestion_map is not None:
+        if not congestion_map.is_file():
+            raise ExcerptError(f"{congestion_map}: missing")
+        text = congestion_map.read_text().splitlines()
+        if not any(line.startswith("Hot spots:") for line in text):
+            raise ExcerptError(f"{congestion_map}: no hot-spot line")
+        lines += [""] + text
+        missing = False
+    elif missing:
         lines.append(f"Hot spots: not counted, {report} is missing.")
     else:
         markers = [line for line in report.read_text().splitlines() if line.startswith("violation type:")]
@@ -161,6 +170,7 @@ def main():
     parser.add_argument("--signoff")
     parser.add_argument("--grt-log")
     parser.add_argument("--reports")
+    parser.add_argument("--map", help="congestion map of make congestion-map")
     args = parser.parse_args()
     if not args.signoff and not args.grt_log:
         sys.exit("path_excerpts: give --signoff, --grt-log or both")
@@ -177,7 +187,8 @@ def main():
         if args.grt_log:
             if not args.reports:
                 sys.exit("path_excerpts: --grt-log needs --reports")
-            congestion, incomplete = congestion_excerpt(Path(args.grt_log), Path(args.reports))
+            congestion, incomplete = congestion_excerpt(Path(args.grt_log), Path(args.reports),
+                                                      Path(args.map) if args.map else None)
             lines += congestion
     except ExcerptError as error:
         sys.exit(f"path_excerpts: {error}")
