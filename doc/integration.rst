@@ -3,7 +3,7 @@ Twinspot-SCHED integration
 
 Twinspot-SCHED is the DDR5 command scheduler of one subchannel, a hard block of 185.274 x 133.110 um in ASAP7 with ten fakeregfile_64x64 register files. The chip places sixteen instances, each beside the memory PHY of its subchannel. This guide gives what you need to place, clock, reset, connect and time the block. Ports, protocols and registers are defined in the Twinspot-SCHED interface specification, and the structure behind them in the Twinspot-SCHED design plan.
 
-Every figure here comes from run ``f1_eco``, the timing ECO of the first full pass, and is marked with it. The final run will replace these figures.
+Every figure here comes from run ``f3_eco``, the signed-off database (the routed run ``f3`` after the timing ECO, which found nothing to edit), and is marked with it.
 
 Placement
 ---------
@@ -32,18 +32,18 @@ Clocks
 
 The home agent and the ranking ring divide the same PLL clock. ``div_sync`` sets the phase of both divided clocks, and the block has no other way to align them. Drive ``div_sync`` from the PHY side on ``clk_mc`` for one cycle at the home agent's ``clk_q`` phase. An aligned pulse changes nothing. A misaligned pulse stretches one divided cycle and never shortens one, so ``clk_fe`` rises two ``clk_mc`` edges after the pulse and ``clk_q`` four edges after it. Resets do not move the phase. The interface specification gives the rule (section "Clocks and phase").
 
-Balance your tree to the block's insertion delays, which were measured on the routed parasitics at the slow corner (``final-clock-report``, run ``f1_eco``):
+Balance your tree to the block's insertion delays, which were measured on the routed parasitics at the slow corner (``final-clock-report``, run ``f3_eco``):
 
-=========  ========================  ==================  ==========
-Clock      Insertion delay (ps)      Skew inside (ps)    Limit (ps)
-=========  ========================  ==================  ==========
-``clk_mc``  218 to 274                56                  350
-``clk_fe``  212 to 259                46                  420
-``clk_q``   216 to 255                39                  420
-``hclk``    127 to 153                25                  none
-=========  ========================  ==================  ==========
+==========  ======================  ==================  ==========
+Clock       Insertion delay (ps)    Skew inside (ps)    Limit (ps)
+==========  ======================  ==================  ==========
+``clk_mc``  189 to 284              95 (open)           350
+``clk_fe``  201 to 273              71                  420
+``clk_q``   202 to 262              61                  420
+``hclk``    128 to 156              28                  none
+==========  ======================  ==================  ==========
 
-The divided clocks leave their gates 54.1 ps (``clk_fe``) and 58.9 ps (``clk_q``) after ``clk_mc`` at the port, and the routed netlist's simulation and STA agree on both to 0.1 ps (``divided-clocks``, run ``f1_eco``). The paths among ``clk_mc``, ``clk_fe`` and ``clk_q`` are timed as synchronous, and the worst skew between launching and capturing registers of a crossing is 10 ps from ``clk_mc`` to ``clk_fe``, 36 ps from ``clk_fe`` to ``clk_mc``, 5 ps from ``clk_mc`` to ``clk_q`` and 12 ps from ``clk_q`` to ``clk_mc``, against a limit of 80 ps (``crossing-report`` on the routed parasitics, run ``f1_eco``).
+The divided clocks rise 54.0 ps (``clk_fe``) and 59.1 ps (``clk_q``) after ``clk_mc`` at the port in the simulation of the routed clock generation with its delays, which the check compares with STA's generated clocks and passes (``divided-clocks``, run ``f3_eco``). The paths among ``clk_mc``, ``clk_fe`` and ``clk_q`` are timed as synchronous, and the worst skew between launching and capturing registers of a crossing is 17 ps from ``clk_mc`` to ``clk_fe``, 35 ps from ``clk_fe`` to ``clk_mc``, 12 ps from ``clk_mc`` to ``clk_q`` and 19 ps from ``clk_q`` to ``clk_mc``, against a limit of 80 ps (``crossing-report`` on the routed parasitics, run ``f3_eco``).
 
 Resets
 ------
@@ -93,17 +93,17 @@ Ring (west)         4444 ps    2400 ps          2044 ps
 AHB-Lite (west)     4000 ps    1600 ps          2400 ps
 ==================  =========  ===============  ===========================
 
-The worst port skew at the port registers is 15 ps on ``clk_mc`` against 56 ps (run ``f1``). The timing models are made with OpenSTA's ``write_timing_model`` from the routed parasitics, one corner per session, from the functional constraints without ``set_driving_cell``, so you set the drivers yourself. The Twinspot-SCHED hand-off views document will describe them.
+The worst port skew at the port registers is 23.1 ps against 55.6 ps (sign-off of run ``f3_eco``). The timing models are made with OpenSTA's ``write_timing_model`` from the routed parasitics, one corner per session, from the functional constraints without ``set_driving_cell``, so you set the drivers yourself. The Twinspot-SCHED hand-off views document will describe them.
 
 Power
 -----
 
-One instance takes 69.7 mW on the workload at the typical corner (run ``f1_eco``), with the register files at their Liberty figures, so the figure is an estimate. Sixteen instances therefore take about 1.1 W. The static IR drop inside the block is 2.14% on VDD and 2.55% on VSS against 3% (run ``f1_eco``), so the chip grid should keep its own drop at the M9 straps within the rest of your budget.
+One instance takes 69.6 mW on the workload at the typical corner (run ``f3_eco``), with the register files at their Liberty figures, so the figure is an estimate. Sixteen instances therefore take about 1.1 W. The static IR drop inside the block is 2.14% on VDD and 2.55% on VSS against 3%, worst at queue RAM 7 (run ``f3_eco``), so the chip grid should keep its own drop at the M9 straps within the rest of your budget.
 
 Sign-off
 --------
 
-The block is judged by the project's sign-off command, in the ``func`` and ``shift`` modes at the slow, typical and fast corners. Run ``f1_eco`` is not signed off: it gives SIGNOFF OPEN, with setup +10.2 ps and hold +3.5 ps, and 59 pins over their slew limit at the slow corner (worst 352 ps against 320 ps).
+The block is judged by the project's sign-off command, in the ``func`` and ``shift`` modes at the slow, typical and fast corners. Run ``f3_eco`` is signed off: the command gives SIGNOFF PASS, with setup +21.1 ps (``func``, slow corner) and hold +4.8 ps (``shift``, fast corner), and no pin over its slew or capacitance limit. The project's own clock report leaves one target open: the spread of late arrivals in ``clk_mc`` is 95 ps against the 80 ps of the specification, from three window flops on one split clock gate (189 ps) and the clock of queue RAM 0 (284 ps). Sign-off's skew between launching and capturing registers is 67.5 ps. Balance the parent's tree to the mean insertion delays of the table.
 
 The sign-off leaves out the following, so you need to cover them at chip level:
 
