@@ -115,6 +115,8 @@ SDC, ``shift``     Setup +3978.452 ps and hold +34.016 ps at the slow corner    
 Liberty            Inputs within 6 ps at both corners of both modes, except two     FAIL
                    scan inputs in ``func`` mode, and outputs up to 45.4 ps
                    optimistic (table below)
+Bad inputs         Each check failed on its bad input (``make FLOW_VARIANT=f3_eco   PASS
+                   handoff-faults``)
 =================  ===============================================================  ==============
 
 The Liberty check, without derates, gave these differences of model slack minus flat slack:
