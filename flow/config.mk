@@ -51,6 +51,13 @@ export CAP_MARGIN         = 20
 # The ECO times the flow's own extraction, which gave the same worst setup
 # slack as sign-off in run f1_eco, so it aims only a little past zero
 export ECO_SETUP_MARGIN   = 5
+
+# The ECO's clock skew step, off unless ECO_SKEW_AIM is given (70 ps, 10 ps
+# inside the specification's 80 ps, in variant f3_eco2): it slows early
+# sinks' drivers by Vt and delays those that a slower twin cannot
+ECO_SKEW_AIM ?=
+export ECO_SKEW_AIM
+export ECO_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
 export SKIP_REPORT_METRICS = 1
 
 # Register files

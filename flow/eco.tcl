@@ -125,6 +125,160 @@ proc keep_clean_swaps { earlier } {
   return $undone
 }
 
+# Step 0: clock skew within each domain. The project's clock report judges
+# the late arrival at every register clock pin and register file clock at
+# the slow corner against the specification's 80 ps. A clock gate or leaf
+# buffer that drives only sinks and whose sinks all arrive early is slowed by
+# its Vt twin of the same outline (SLVT to LVT to RVT), which keeps every
+# wire. A swap that would make its sinks the latest of the domain is undone.
+# The step runs only when ECO_SKEW_AIM is set.
+set skew_aim [expr { [info exists ::env(ECO_SKEW_AIM)] && $::env(ECO_SKEW_AIM) ne "" ? $::env(ECO_SKEW_AIM) : "" }]
+set register_file_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_64x64"] \
+  -filter "name == rclk || name == wclk"]
+
+proc clock_sink_arrivals { clock } {
+  global register_file_clock_pins sink_pins
+  set arrivals [dict create]
+  set sink_pins [dict create]
+  foreach pin [concat [all_registers -clock_pins -clock $clock] $register_file_clock_pins] {
+    if { [lsearch -exact [get_property $pin clocks] [get_clocks $clock]] < 0 } {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival ne "" } {
+      dict set arrivals [get_full_name $pin] $arrival
+      dict set sink_pins [get_full_name $pin] $pin
+    }
+  }
+  return $arrivals
+}
+
+proc slower_twin { master } {
+  global db
+  if { ![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> stem vt] } {
+    return NULL
+  }
+  set twin [$db findMaster $stem[dict get {SL L L R} $vt]]
+  if { $twin == "NULL" || [$twin getWidth] != [$master getWidth]
+       || [$twin getHeight] != [$master getHeight] } {
+    return NULL
+  }
+  return $twin
+}
+
+set slowed [dict create]
+set clock_buffers [dict create]
+foreach clock [expr { $skew_aim eq "" ? {} : {clk_mc clk_fe clk_q hclk} }] {
+  set arrivals [clock_sink_arrivals $clock]
+  if { [dict size $arrivals] == 0 } {
+    utl::error FLW 976 "No clock sinks found for $clock"
+  }
+  set values [lsort -real [dict values $arrivals]]
+  set skew_before [expr { [lindex $values end] - [lindex $values 0] }]
+  for { set round 1 } { $round <= 6 } { incr round } {
+    set values [lsort -real [dict values $arrivals]]
+    set low [lindex $values 0]
+    set high [lindex $values end]
+    if { $high - $low <= $skew_aim } {
+      break
+    }
+    # Leaf drivers of the early sinks
+    set drivers [dict create]
+    dict for {name arrival} $arrivals {
+      if { $arrival >= $high - $skew_aim } {
+        continue
+      }
+      set pin [dict get $sink_pins $name]
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_nets -of_objects $pin]
+      }
+    }
+    set count 0
+    dict for {name net} $drivers {
+      set inst [$block findInst $name]
+      if { $inst == "NULL" } {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
+      if { $inst == "NULL" } {
+        continue
+      }
+      set loads {}
+      set leaf 1
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        # A clock gate's clock pin is a sink of the report, but slowing its
+        # driver would move the gate's own sinks too
+        if { ![dict exists $arrivals [get_full_name $load]]
+             || [string match ICG* [get_property [get_cells -of_objects $load] ref_name]] } {
+          set leaf 0
+          break
+        }
+        lappend loads [get_full_name $load]
+      }
+      set master [$inst getMaster]
+      set twin [slower_twin $master]
+      if { !$leaf || $twin == "NULL" } {
+        continue
+      }
+      $inst swapMaster $twin
+      set latest 0
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set latest [expr { max($latest, [get_property $load arrival_max_rise]) }]
+      }
+      if { $latest > $high - 2 } {
+        $inst swapMaster $master
+        continue
+      }
+      if { ![dict exists $slowed $name] } {
+        dict set slowed $name [$master getName]
+      }
+      incr count
+    }
+    set arrivals [clock_sink_arrivals $clock]
+    if { $count == 0 } {
+      break
+    }
+  }
+  set values [lsort -real [dict values $arrivals]]
+  set skew_after [expr { [lindex $values end] - [lindex $values 0] }]
+
+  # Where the slowest twin is not enough, a buffer goes between the leaf
+  # driver and its sinks in the second step, which places and routes it
+  if { $skew_after > $skew_aim } {
+    set high [lindex $values end]
+    dict for {name arrival} $arrivals {
+      if { $arrival >= $high - $skew_aim } {
+        continue
+      }
+      set pin [dict get $sink_pins $name]
+      set net [get_nets -of_objects $pin]
+      set net_name [get_full_name $net]
+      if { [dict exists $clock_buffers $net_name] } {
+        continue
+      }
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      set leaf 1
+      foreach load $loads {
+        if { ![dict exists $arrivals [get_full_name $load]]
+             || [string match ICG* [get_property [get_cells -of_objects $load] ref_name]]
+             || [dict get $arrivals [get_full_name $load]] >= $high - $skew_aim } {
+          set leaf 0
+        }
+      }
+      if { $leaf } {
+        dict set clock_buffers $net_name [list $clock [llength $loads] $net]
+      }
+    }
+  }
+  utl::info FLW 975 [format "%s skew: %.1f ps before, %.1f ps after (aim %s ps), sinks %.1f to %.1f ps" \
+    $clock $skew_before $skew_after $skew_aim [lindex $values 0] [lindex $values end]]
+}
+dict for {name master} $slowed {
+  utl::info FLW 977 "Slowed clock cell $name from $master to [[[$block findInst $name] getMaster] getName]"
+}
+dict for {net_name plan} $clock_buffers {
+  utl::info FLW 978 "Clock net $net_name of [lindex $plan 0]: [lindex $plan 1] early sinks get a delay buffer"
+}
+
 set start_violators [electrical_violators]
 utl::info FLW 981 "[dict size $start_violators] pins over their slew or capacitance limit"
 
@@ -144,8 +298,11 @@ foreach inst [dict keys $drivers] {
 set undone [keep_clean_swaps $start_violators]
 utl::info FLW 982 "Slew drivers: [dict size $drivers] found, $count swapped, $undone undone"
 
-# Swap the cells of each failing path until setup clears the margin
-for { set round 1 } { $round <= 8 } { incr round } {
+# Swap the cells of each failing path until setup clears the margin.
+# ECO_SKIP_PATH_SWAPS = 1 leaves the paths to the second step, as a trial of
+# its sizing and buffering on a design that the swaps would clear.
+set skip_path_swaps [expr { [info exists ::env(ECO_SKIP_PATH_SWAPS)] && $::env(ECO_SKIP_PATH_SWAPS) == 1 }]
+for { set round 1 } { !$skip_path_swaps && $round <= 8 } { incr round } {
   set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
                -slack_max $margin]
   if { [llength $paths] == 0 } {
@@ -184,7 +341,11 @@ utl::info FLW 989 "Swaps leave setup at $setup_slack ps, hold at $hold_slack ps 
 # reroute the changed nets
 set rerouted 0
 set violations 0
-if { $setup_slack < $margin || $hold_slack < 0 || [dict size $open_violators] > 0 } {
+# ECO_FORCE_REROUTE = 1 runs this step even when the swaps suffice, as a
+# trial of the rerouting ECO on a design that needs none
+set force_reroute [expr { [info exists ::env(ECO_FORCE_REROUTE)] && $::env(ECO_FORCE_REROUTE) == 1 }]
+if { $force_reroute || [dict size $clock_buffers] > 0 || $setup_slack < $margin || $hold_slack < 0
+     || [dict size $open_violators] > 0 } {
   set rerouted 1
 
   # Record every cell's master, place and orientation, and every net's pins
@@ -202,17 +363,37 @@ if { $setup_slack < $margin || $hold_slack < 0 || [dict size $open_violators] > 
     dict set nets_before [$net getName] [lsort $pins]
   }
 
-  # Repair on the routed parasitics
+  # Repair on the routed parasitics, each repair only where it is needed
   remove_fillers
   global_route -start_incremental
   set_dont_use $::env(DONT_USE_CELLS)
-  repair_design -verbose
-  repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose
 
-  # Mend only hold misses that the repair makes. The flow's hold margin would
-  # add buffers on hundreds of nets that sign-off passes, and each touched net
-  # must be routed again.
-  repair_timing -hold -hold_margin 2 -verbose
+  # Delay buffers on the clock nets of early sinks, beside their driver
+  set count 0
+  dict for {net_name plan} $clock_buffers {
+    set net [lindex $plan 2]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set driver [sta::sta_to_db_inst [get_cells -of_objects \
+      [get_pins -of_objects $net -filter "direction == output"]]]
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_DELAY_CELL) -net $net -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_skew_buf_$count -net_name eco_skew_net_$count
+    incr count
+  }
+  if { [dict size $open_violators] > 0 || $force_reroute } {
+    repair_design -verbose
+  }
+  if { [sta::time_sta_ui [sta::worst_slack_cmd max]] < $margin || $force_reroute } {
+    repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose
+  }
+
+  # Mend only hold misses. The flow's hold margin would add buffers on
+  # hundreds of nets that sign-off passes, and each touched net must be
+  # routed again.
+  if { [sta::time_sta_ui [sta::worst_slack_cmd min]] < 0 || $force_reroute } {
+    repair_timing -hold -hold_margin 2 -verbose
+  }
 
   # Lock every unchanged cell while the new and resized ones are legalized.
   # A free legalizer shifts and flips untouched cells whose wires stay, and
@@ -390,6 +571,17 @@ if { $setup_slack < $margin || $hold_slack < 0 || [dict size $open_violators] > 
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/6_eco.spef
   read_spef $::env(RESULTS_DIR)/6_eco.spef
+}
+
+# Clock skew after the ECO, as the project's clock report measures it
+foreach clock {clk_mc clk_fe clk_q hclk} {
+  set values [lsort -real [dict values [clock_sink_arrivals $clock]]]
+  set skew [expr { [lindex $values end] - [lindex $values 0] }]
+  utl::info FLW 979 [format "%s skew after the ECO: %.1f ps, sinks %.1f to %.1f ps" \
+    $clock $skew [lindex $values 0] [lindex $values end]]
+  if { $skew > 80 } {
+    utl::warn FLW 974 [format "%s skew %.1f ps is over the specification's 80 ps" $clock $skew]
+  }
 }
 
 # Report the result

@@ -1,0 +1,108 @@
+ECO on run f3: clock skew and the rerouting step
+================================================
+
+Run ``f3`` met setup, hold, slew and capacitance on its extracted parasitics
+before any edit (``runs/full_pass_f3.rst``), so ``make FLOW_VARIANT=f3 eco``
+(variant ``f3_eco``, the signed-off database) found nothing to do:
+
+.. code-block:: text
+
+   Before the ECO
+   worst slack max 21.1
+   worst slack min 4.5
+   [INFO FLW-0981] 0 pins over their slew or capacitance limit
+   [INFO FLW-0983] Swapped 0 cells to SLVT
+
+The project's own clock report then failed one item, the spread of late
+arrivals in ``clk_mc`` (95 ps against 80 ps). This record covers the ECO step
+written for it, and three trials of the rerouting step on ``f3``'s routed
+database. Each trial is its own variant of ``make eco`` (``ECO_VARIANT``),
+started from a copy of ``f3``'s results.
+
+Trial switches
+--------------
+
+Two switches of ``flow/eco.tcl`` serve trials only, and are off by default:
+``ECO_FORCE_REROUTE=1`` runs the rerouting step even when the swaps suffice,
+and ``ECO_SKIP_PATH_SWAPS=1`` leaves failing paths to the rerouting step's
+sizing and buffering instead of the SLVT swaps.
+
+Trial 1: forced reroute after swaps (stopped)
+---------------------------------------------
+
+``ECO_FORCE_REROUTE=1 make FLOW_VARIANT=f3 ECO_VARIANT=f3_eco_trial
+ECO_SETUP_MARGIN=40 NUM_CORES=4 eco``: the swaps took 19 endpoints under
+40 ps to +41.3 ps with 149 SLVT cells, so the repairs had nothing left to
+edit (``0 new, 0 resized, 0 moved; 0 nets to route``). The rerouting step
+found wires split on a pin at a tile border (``FLW-0996``, among them the
+clock nets ``clknet_leaf_111_clk_mc`` and ``clknet_leaf_44_clk_mc``) and
+started the router. The trial was stopped by hand in the router's pin
+access, to leave memory to the sign-off run of ``f3_eco``; it showed nothing
+about the router.
+
+Trial 2: sizing and buffering on the routed database (tool crash)
+-----------------------------------------------------------------
+
+``ECO_SKIP_PATH_SWAPS=1 make FLOW_VARIANT=f3 ECO_VARIANT=f3_eco_trial
+ECO_SETUP_MARGIN=40 NUM_CORES=4 eco``: with the swaps left out,
+``repair_timing -setup -setup_margin 40`` on the routed parasitics resized
+8 cells in 14 passes (worst slack from +21.1 to +30.9 ps) and then stopped
+the program:
+
+.. code-block:: text
+
+   [WARNING RSZ-0075] makeBufferedNet failed for driver _070675_/Y
+   Signal 11 received
+   ...
+   rsz::RepairSetup::repairSetup_Legacy(...)
+
+This is a crash of OpenROAD's resizer on the routed database, not a fault
+that the ECO can catch. The ECO's own order keeps it out of the way: the
+SLVT swaps come first, and the rerouting step now runs each repair only
+where it is needed (``repair_design`` for electrical violators,
+``repair_timing -setup`` under the setup margin, ``repair_timing -hold``
+under zero hold). Sizing and buffering for setup on a routed database
+therefore stays unproven.
+
+The clock skew step
+-------------------
+
+The ECO now starts with a clock skew step. For each clock it takes the late
+arrival at every register clock pin and register file clock, as the clock
+report does, and aims at 70 ps (``ECO_SKEW_AIM``), 10 ps inside the
+specification's 80 ps:
+
+1. A clock gate or leaf buffer that drives only sinks of the clock, none of
+   them a clock gate, and whose sinks all arrive early is swapped to its
+   slower Vt twin of the same outline (SLVT to LVT to RVT). The wires stay.
+   A swap that would make its sinks the latest of the domain is undone.
+2. Where the slowest twin is not enough, the leaf net's early sinks get a
+   delay buffer (``ECO_CLOCK_DELAY_CELL``, BUFx2 in RVT) beside their driver,
+   in the rerouting step, which legalizes it with every unchanged cell
+   locked, takes the wires off the touched nets and routes them again.
+
+On its own, step 1 (variant ``f3_eco_skew``, with the buffer step not yet
+written) took ``clk_mc`` from 94.6 to 82.7 ps and ``clk_fe`` from 71.3 to
+65.4 ps by five swaps, with setup and hold unchanged (+21.1 ps, +4.5 ps),
+and ``make FLOW_VARIANT=f3_eco_skew final-clock-report`` agreed (83 ps):
+
+.. code-block:: text
+
+   [INFO FLW-0975] clk_mc skew: 94.6 ps before, 82.7 ps after (aim 70 ps), sinks 201.0 to 283.6 ps
+   [INFO FLW-0975] clk_fe skew: 71.3 ps before, 65.4 ps after (aim 70 ps), sinks 207.2 to 272.7 ps
+   [INFO FLW-0977] Slowed clock cell _130272__split_3 from ICGx2_ASAP7_75t_SL to ICGx2_ASAP7_75t_R
+   [INFO FLW-0977] Slowed clock cell _130250__split_8 from ICGx2_ASAP7_75t_SL to ICGx2_ASAP7_75t_L
+   [INFO FLW-0977] Slowed clock cell _130295__split_1 from ICGx2_ASAP7_75t_SL to ICGx2_ASAP7_75t_L
+   [INFO FLW-0977] Slowed clock cell _130296__split_1 from ICGx2_ASAP7_75t_SL to ICGx2_ASAP7_75t_L
+   [INFO FLW-0977] Slowed clock cell clkbuf_regfile_7 from BUFx12_ASAP7_75t_SL to BUFx12_ASAP7_75t_L
+
+The three flops of ``_130272__split_3`` stay at 201 ps in RVT, 13 ps before
+the next sink (213.8 ps); the latest sink is queue RAM 0's ``rclk`` at
+283.6 ps. Without those three flops the spread is 69.8 ps.
+
+The cause lies in the clock tree step: the tree builder balances the split
+leaf gates coarsely, and a gate with three sinks next to it arrives early;
+the register file clocks hang on copied leaf buffers that the hook places
+beside the RAM, up to 44.6 um from the buffer that they copy. The ECO step
+mends the ends of the spread; the tree step is where the next full run can
+remove them.
