@@ -20,3 +20,7 @@ bs3,bank_slices_trial.rst,2,placement,71078,-,54,-70.0,-1558.7,-,0,-
 bs4,bank_slices_trial.rst,2,placement (global route report timed out),-,-,-,-,-,-,-,-
 p1,pick_loop_rtl.rst,2,global route (trial; RTL patch not applied),77435,11373,-,30.1,0,-,0,-
 f2,full_pass_f3.rst,2,global route (lost in detailed routing with its machine),-,-,-,30.1,0,15.0,0,-
+f3,full_pass_f3.rst,2,routed (flow extraction),78110,11418,57.8,21.1,0,4.5,0,0
+f3_eco,full_pass_f3.rst,2,sign-off (routed ECO; no edit),78110,11418,57.8,21.1,0,4.8,0,0
+f3_eco_skew,eco_f3.rst,2,ECO trial (clock Vt step; flow extraction),-,-,-,21.1,0,4.5,-,-
+f3_eco_trial,eco_f3.rst,2,ECO trial (repair_timing crashed),-,-,-,-,-,-,-,-
