@@ -106,3 +106,48 @@ the register file clocks hang on copied leaf buffers that the hook places
 beside the RAM, up to 44.6 um from the buffer that they copy. The ECO step
 mends the ends of the spread; the tree step is where the next full run can
 remove them.
+
+Variant f3_eco2: the skew step with its delay buffer
+----------------------------------------------------
+
+``make FLOW_VARIANT=f3 ECO_VARIANT=f3_eco2 NUM_CORES=6 eco`` ran the ECO
+with the skew step aiming at 70 ps (at its start, ``flow/config.mk`` set
+``ECO_SKEW_AIM = 70``; it is now off unless given, so the same run is
+``make FLOW_VARIANT=f3 ECO_VARIANT=f3_eco2 ECO_SKEW_AIM=70 eco``). After the
+five Vt swaps above, the three early flops got one BUFx2 in RVT between
+their gate and their clock pins, and the rerouting step placed it, routed it
+and left every other cell where it was:
+
+.. code-block:: text
+
+   [INFO FLW-0978] Clock net _130272__split_3_clock of clk_mc: 3 early sinks get a delay buffer
+   [INFO FLW-0980] ECO cells: 1 new, 0 resized, 0 moved; 2 nets to route
+   [INFO FLW-0997] 12 nets with a wire split on a pin are routed again
+   [INFO DRT-0199]   Number of violations = 154.
+   [INFO DRT-0199]   Number of violations = 87.
+   [INFO DRT-0199]   Number of violations = 85.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0993] Detailed routing leaves 0 violations
+   [INFO FLW-0979] clk_mc skew after the ECO: 69.3 ps, sinks 214.8 to 284.0 ps
+   [INFO FLW-0979] clk_fe skew after the ECO: 65.3 ps, sinks 208.0 to 273.4 ps
+   [INFO FLW-0979] clk_q skew after the ECO: 60.6 ps, sinks 201.8 to 262.4 ps
+   [INFO FLW-0979] hclk skew after the ECO: 27.9 ps, sinks 128.1 to 155.9 ps
+   After the ECO
+   worst slack max 21.1
+   worst slack min 4.4
+
+This is the first rerouting ECO to complete on this block: the router took
+the 14 nets through four iterations to no violation in 39 minutes on six
+threads, at a peak of 29.4 GB, with no access-point stop (DRT-1231). It
+edits one cell, not the many that a timing repair would, so it proves the
+place-and-route half of the rerouting step, not its sizing and buffering
+for setup.
+
+The ECO wrote ``6_1_fill.odb`` and its SDC, and then stopped with a Tcl
+error past its last command (``eco.tcl, 630 extra characters after
+close-brace``), because ``flow/eco.tcl`` was edited while the run read it;
+OpenROAD reads a script a command at a time. Every check of the ECO had
+passed before the database was written. The final report and GDS, which
+``make eco`` runs after the ECO script, were then run by hand with
+``make FLOW_VARIANT=f3_eco2 NUM_CORES=12 orfs-do-6_report`` and
+``orfs-do-gds``.
