@@ -10,16 +10,16 @@ Placement
 
 The block is a rectangle with its long edge south, 1.392:1. Place it with the south edge facing the PHY, because the DFI pins, ``clk_mc`` and ``div_sync`` are on that edge.
 
-==========  =============================================================  =======
-Edge        Pins                                                           Layer
-==========  =============================================================  =======
-North       ``req_*``, ``rst_fe_n``                                        M5
-South       ``dfi_*``, ``clk_mc`` (at the middle of the edge), ``div_sync``,  M5
+==========  ==================================================================  =======
+Edge        Pins                                                                Layer
+==========  ==================================================================  =======
+North       ``req_*``, ``rst_fe_n``                                             M5
+South       ``dfi_*``, ``clk_mc`` (at the middle of the edge), ``div_sync``,    M5
             ``rst_mc_n``
-East        ``iss_*``                                                      M4
-West        ``ring_*``, ``ahb_*``, ``hclk``, ``hresetn``, ``rst_q_n``,       M4
+East        ``iss_*``                                                           M4
+West        ``ring_*``, ``ahb_*``, ``hclk``, ``hresetn``, ``rst_q_n``,          M4
             ``scan_*``, ``test_mode``
-==========  =============================================================  =======
+==========  ==================================================================  =======
 
 Pins stay out of the stretch of an edge in front of a register file and its 2 um keep-out. Standard cells keep 2 um from every register file inside the block, so nothing of yours is needed there.
 

@@ -151,3 +151,51 @@ passed before the database was written. The final report and GDS, which
 ``make eco`` runs after the ECO script, were then run by hand with
 ``make FLOW_VARIANT=f3_eco2 NUM_CORES=12 orfs-do-6_report`` and
 ``orfs-do-gds``.
+
+Sign-off of f3_eco2
+^^^^^^^^^^^^^^^^^^^
+
+``make FLOW_VARIANT=f3_eco2 checks`` passed every own check, the clock
+report included:
+
+.. code-block:: text
+
+   PASS  clk_mc insertion  7997 sinks, 215 to 284 ps, mean 238 ps, limit 350 ps
+   PASS  clk_mc skew  69 ps, limit 80 ps
+   PASS  clk_fe skew  65 ps, limit 80 ps
+   PASS  clk_q skew  61 ps, limit 80 ps
+   CLOCK REPORT PASS
+
+``signoff run signoff/twinspot_sched.toml -D variant=f3_eco2`` (with the
+hand-off views of ``f3_eco2`` in ``handoff/`` at the time) failed one item,
+in the comparison of the database with its GDS:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 438 s
+           fail gds/wires: 10 wires, vias or pins of the database are missing from the GDS:
+           on M2 at 60.996 1.737 um, on M2 at 56.994 4.743 um, on M2 at 142.494 12.843 um, ...
+
+The GDS merge of ``f3_eco2`` warned ten times where run ``f3``'s did not,
+on the same layer:
+
+.. code-block:: text
+
+   Warning: Joining path (or parts of it) because of short-edged begin or end segments
+   (layer M2 (20/0), first point 283860,194868) (line=247562, cell=, file=6_final.def)
+
+In the DEF these are wires that end in a segment of 3 units with no
+extension, such as ``( 70680 * ) ( 70677 * 0 )`` in net ``_000216_``, which
+the ECO did not touch: the incremental router rips up and reroutes
+neighbours of its violations, and left these ends there. The stream joins
+each away, so the GDS lacks a segment that the database holds. A first try
+to find such nets in the database and route them again took every segment
+under 10 database units as a stub, which flagged 8,896 nets, most of them
+the short jogs at off-grid pins that the GDS keeps; it was stopped before
+routing and is not in the flow. Telling the GDS stream's case apart (a
+zero extension at a path's end) and routing those nets again is the next
+step.
+
+Setup, hold, slew and every other check of that run passed as on
+``f3_eco``. Run ``f3_eco`` therefore stays the signed-off database, with
+the ``clk_mc`` skew of 95 ps open in the own clock report.

@@ -104,9 +104,12 @@ Hold, all modes and corners  +4.3 ps / +3.5 ps               +4.8 ps (``shift``,
                                                              ``ring_in_data[58]`` to a rank  (4,726 buffers at the tree, 99 at
                                                              RAM)                            global route)
 Clock insertion, SS          ``clk_mc`` 218 to 274 ps        189 to 284 ps (limit 350)       met
-Clock skew in a domain, SS   ``clk_mc`` 56 ps                95 ps (limit 80): three flops   see the clock ECO below
-                                                             on a split gate at 189 ps, a
-                                                             queue RAM's ``rclk`` at 284 ps
+Clock skew in a domain, SS   ``clk_mc`` 56 ps                95 ps (limit 80): three flops   Split gates with few sinks arrive
+                                                             on a split gate at 189 ps, a    early, register file clocks hang on
+                                                             queue RAM's ``rclk`` at 284 ps  far copies of leaf buffers. The ECO's
+                                                                                             skew step gives 69 ps in ``f3_eco2``,
+                                                                                             whose GDS fails sign-off
+                                                                                             (``runs/eco_f3.rst``); open
 Crossing skew                10 / 36 / 5 / 12 ps             17 / 35 / 12 / 19 ps            met (limit 80 ps)
 Static IR drop               2.14% / 2.55%                   2.55% (17.9 mV)                 met (limit 3%)
 ===========================  ==============================  ==============================  =====================================
@@ -173,7 +176,8 @@ launching and capturing registers of timed paths, is 67.5 ps. The earliest
 before the next sink; the latest is the clock of queue RAM 0
 (``u_queue_g[0].u_queue.u_ram/rclk``) at 284 ps, on the copied leaf buffer
 ``clkbuf_regfile_0`` that the tree step places 44.6 um from the buffer it
-copies. Without these two ends, the spread is 70 ps.
+copies. Without these two ends, the spread is 70 ps. The ECO's clock skew
+step and its variants are in ``runs/eco_f3.rst``.
 
 Placement against the plan
 --------------------------
