@@ -136,12 +136,9 @@ and left every other cell where it was:
    worst slack max 21.1
    worst slack min 4.4
 
-This is the first rerouting ECO to complete on this block: the router took
-the 14 nets through four iterations to no violation in 39 minutes on six
-threads, at a peak of 29.4 GB, with no access-point stop (DRT-1231). It
-edits one cell, not the many that a timing repair would, so it proves the
-place-and-route half of the rerouting step, not its sizing and buffering
-for setup.
+The router counted no violation at the end, in 39 minutes on six threads
+at a peak of 29.4 GB, with no access-point stop (DRT-1231). Sign-off found
+otherwise (below): the router's own count is not a clean route here.
 
 The ECO wrote ``6_1_fill.odb`` and its SDC, and then stopped with a Tcl
 error past its last command (``eco.tcl, 630 extra characters after
@@ -167,17 +164,38 @@ report included:
    CLOCK REPORT PASS
 
 ``signoff run signoff/twinspot_sched.toml -D variant=f3_eco2`` (with the
-hand-off views of ``f3_eco2`` in ``handoff/`` at the time) failed one item,
-in the comparison of the database with its GDS:
+hand-off views of ``f3_eco2`` in ``handoff/`` at the time) gave SIGNOFF FAIL
+on three checks, and passed the other 27, setup (+21.1 ps) and hold
+(+5.2 ps) among them:
 
 .. code-block:: text
 
-   FAIL  lvs          6 of 7 items passed, 438 s
-           fail gds/wires: 10 wires, vias or pins of the database are missing from the GDS:
-           on M2 at 60.996 1.737 um, on M2 at 56.994 4.743 um, on M2 at 142.494 12.843 um, ...
+   FAIL  lvs          6 of 7 items passed
+           fail gds/wires: 10 wires, vias or pins of the database are missing from the GDS: on M2 at 60.996 1.737 um, ...
+   FAIL  drc          2 of 8 items passed
+           fail rule/M2.S.6: 395 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+           fail rule/M3.S.6: 1985 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+           fail rule/V1.M2.EN.2: 17636 of 'enclosure of V1 by M2 on one side : 5nm' ...
+   FAIL  routing      5 of 20 items passed
+           fail rules/Min_Area/M2: 20154 ...
+           fail rules/Corner_Spacing/M3: 7949 ...
+   SIGNOFF FAIL twinspot_sched (not signed off): 27 passed; failed: routing, drc, lvs
 
-The GDS merge of ``f3_eco2`` warned ten times where run ``f3``'s did not,
-on the same layer:
+Run ``f3_eco`` passes all three on the same routing outside the ECO's nets,
+so the violations come from the ECO's routing pass. They lie on thousands of
+nets that the ECO did not touch (``_000012_``, ``_000117_`` and more), the
+pass swept the whole grid in each of its four iterations, and the
+violations are of the kinds that the flow's routing step handles (minimum
+area, corner spacing, via enclosure). The likely cause is that the ECO calls
+``detailed_route`` with its own few arguments, not with the settings of the
+flow's routing step, and that the call reroutes far more than the touched
+nets. That was not confirmed in this session. A rerouting ECO is therefore
+still not shown to work on this block, and the next step is to call the
+router as the flow's routing step does and to compare the untouched nets'
+wires before and after.
+
+The GDS merge of ``f3_eco2`` also warned ten times where run ``f3``'s did
+not, on the same layer:
 
 .. code-block:: text
 
@@ -186,16 +204,15 @@ on the same layer:
 
 In the DEF these are wires that end in a segment of 3 units with no
 extension, such as ``( 70680 * ) ( 70677 * 0 )`` in net ``_000216_``, which
-the ECO did not touch: the incremental router rips up and reroutes
-neighbours of its violations, and left these ends there. The stream joins
-each away, so the GDS lacks a segment that the database holds. A first try
-to find such nets in the database and route them again took every segment
-under 10 database units as a stub, which flagged 8,896 nets, most of them
-the short jogs at off-grid pins that the GDS keeps; it was stopped before
-routing and is not in the flow. Telling the GDS stream's case apart (a
-zero extension at a path's end) and routing those nets again is the next
-step.
+the ECO did not touch. The stream joins each away, so the GDS lacks a
+segment that the database holds (the ``gds/wires`` item). Two tries to mend
+them were stopped and are not in the flow: a search of the database for
+short segments flagged 8,896 nets (and 24 on run ``f3``, whose GDS is
+clean), and routing the ten nets that the stream's warnings name again, in
+a new session from ``6_1_fill.odb``, reported 1,358,012 violations within
+its first iteration.
 
-Setup, hold, slew and every other check of that run passed as on
-``f3_eco``. Run ``f3_eco`` therefore stays the signed-off database, with
-the ``clk_mc`` skew of 95 ps open in the own clock report.
+The own checks above passed on that database, and sign-off's skew figure
+fell from 67.5 to 55.9 ps. The skew fix itself works; the routing pass that
+it needs does not yet. Run ``f3_eco`` therefore stays the signed-off
+database, with the ``clk_mc`` skew of 95 ps open in the own clock report.

@@ -108,7 +108,7 @@ Clock skew in a domain, SS   ``clk_mc`` 56 ps                95 ps (limit 80): t
                                                              on a split gate at 189 ps, a    early, register file clocks hang on
                                                              queue RAM's ``rclk`` at 284 ps  far copies of leaf buffers. The ECO's
                                                                                              skew step gives 69 ps in ``f3_eco2``,
-                                                                                             whose GDS fails sign-off
+                                                                                             whose rerouting pass fails sign-off
                                                                                              (``runs/eco_f3.rst``); open
 Crossing skew                10 / 36 / 5 / 12 ps             17 / 35 / 12 / 19 ps            met (limit 80 ps)
 Static IR drop               2.14% / 2.55%                   2.55% (17.9 mV)                 met (limit 3%)

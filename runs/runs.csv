@@ -24,4 +24,4 @@ f3,full_pass_f3.rst,2,routed (flow extraction),78110,11418,57.8,21.1,0,4.5,0,0
 f3_eco,full_pass_f3.rst,2,sign-off (routed ECO; no edit),78110,11418,57.8,21.1,0,4.8,0,0
 f3_eco_skew,eco_f3.rst,2,ECO trial (clock Vt step; flow extraction),-,-,-,21.1,0,4.5,-,-
 f3_eco_trial,eco_f3.rst,2,ECO trial (repair_timing crashed),-,-,-,-,-,-,-,-
-f3_eco2,eco_f3.rst,2,sign-off (routed ECO: clock skew step and delay buffer; lvs gds/wires fails),-,-,-,21.1,0,4.4,-,0
+f3_eco2,eco_f3.rst,2,sign-off FAIL (routed ECO with clock skew step: routing; drc; lvs),-,-,-,21.1,0,5.2,0,-
