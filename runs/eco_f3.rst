@@ -186,13 +186,16 @@ so the violations come from the ECO's routing pass. They lie on thousands of
 nets that the ECO did not touch (``_000012_``, ``_000117_`` and more), the
 pass swept the whole grid in each of its four iterations, and the
 violations are of the kinds that the flow's routing step handles (minimum
-area, corner spacing, via enclosure). The likely cause is that the ECO calls
-``detailed_route`` with its own few arguments, not with the settings of the
-flow's routing step, and that the call reroutes far more than the touched
-nets. That was not confirmed in this session. A rerouting ECO is therefore
-still not shown to work on this block, and the next step is to call the
-router as the flow's routing step does and to compare the untouched nets'
-wires before and after.
+area, corner spacing, via enclosure). The arguments are not the cause: the flow's routing step of run ``f3``
+called ``detailed_route -droute_end_iter 64 -verbose 1`` with only its
+report and maze files added, as the ECO does. The difference is the
+database that the router starts from: the flow's step routes the global
+route's database, the ECO a routed, filled and reported one whose fillers
+it removed. The cause was not found in this session. A rerouting ECO is
+therefore still not shown to work on this block; the next step is to
+compare the untouched nets' wires before and after the ECO's routing pass,
+and to run the pass on the global route's database with the ECO's cells
+added.
 
 The GDS merge of ``f3_eco2`` also warned ten times where run ``f3``'s did
 not, on the same layer:
