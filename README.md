@@ -79,7 +79,7 @@ It runs `signoff run signoff/twinspot_sched.toml --only lock,design,bench,covera
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | Flow stages to GDS, database saved after each |
 | `make signoff` | Clean flow to GDS, the timing ECO, the full sign-off run on the ECO's database, then `make checks` on it (about four and a half hours on eight threads) |
 | `make checks` | The project's own checks of the routed design, listed below |
-| `make eco` | Timing ECO on the routed database, as variant `FLOW_VARIANT_eco` (or `ECO_VARIANT`): with `ECO_SKEW_AIM` set, a clock skew step first; SLVT swaps; then buffering, sizing and a reroute of the changed nets where the swaps fall short (`runs/eco_f3.rst`) |
+| `make eco` | Timing ECO on the routed database, as variant `FLOW_VARIANT_eco` (or `ECO_VARIANT`): with `ECO_SKEW_AIM` set, a clock skew step first; SLVT swaps; then buffering, sizing and a reroute of the changed nets where the swaps fall short; that rerouting step has not yet given a database that passes sign-off (`runs/eco_f3.rst`) |
 | `make congestion-map` | Global route usage per tile, hot-spot counts and a text map of a run |
 | `make units` | Cells by unit from the synthesis |
 | `make check-floorplan` | Placed design against the floorplan and scan targets |
