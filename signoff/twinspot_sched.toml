@@ -170,6 +170,7 @@ name = "divided_clocks_routed_enable_inverted"
 build = "tests/cases/plant_routed_fault.sh $variant tests/cases/routed_fe_enable_inverted.tcl --edit"
 command = "make FLOW_VARIANT=$variant divided-clocks"
 says = "DIVIDED CLOCKS FAIL: routed cut"
+needs = ["build/flow/results/asap7/twinspot_sched/$variant/6_final.spef", "build/flow/results/asap7/twinspot_sched/$variant/1_2_yosys.v"]
 release = true
 
 [[fault]]
@@ -177,6 +178,7 @@ name = "divided_clocks_routed_q_on_fe_enable"
 build = "tests/cases/plant_routed_fault.sh $variant tests/cases/routed_q_gate_on_fe_enable.tcl --edit"
 command = "make FLOW_VARIANT=$variant divided-clocks"
 says = "DIVIDED CLOCKS FAIL: routed cut"
+needs = ["build/flow/results/asap7/twinspot_sched/$variant/6_final.spef", "build/flow/results/asap7/twinspot_sched/$variant/1_2_yosys.v"]
 release = true
 
 [[fault]]
@@ -191,6 +193,7 @@ name = "utilization_turned_die"
 build = "tests/cases/plant_routed_fault.sh $variant tests/cases/utilization_fault.tcl"
 command = "make FLOW_VARIANT=$variant utilization"
 says = "UTILIZATION FAIL"
+needs = ["build/flow/results/asap7/twinspot_sched/$variant/2_floorplan.odb"]
 release = true
 
 [[fault]]
@@ -198,6 +201,7 @@ name = "crossing_false_path"
 patch = "tests/faults/crossing_false_path.patch"
 command = "make FLOW_VARIANT=$variant crossing-report"
 says = "CROSSING REPORT FAIL"
+needs = ["build/flow/results/asap7/twinspot_sched/$variant/6_final.spef"]
 release = true
 
 [[fault]]
@@ -205,6 +209,7 @@ name = "crossing_multicycle"
 patch = "tests/faults/crossing_multicycle.patch"
 command = "make FLOW_VARIANT=$variant crossing-report"
 says = "CROSSING REPORT FAIL"
+needs = ["build/flow/results/asap7/twinspot_sched/$variant/6_final.spef"]
 release = true
 
 # Hand-off views
