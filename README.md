@@ -72,7 +72,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It runs `signoff run signoff/twinspot_sched.toml --only lock,design,bench,coverage,mutants`, then the flow through placement on eight threads, the floorplan and scan check of the placed design (`make check-floorplan`) and `signoff run --early` on the placed database. It took 66 minutes on a clean clone of commit cef70f9 with an empty HOME, beside a flow run (56 minutes on commit 5930e33 alone), against the 20 minutes that CI aims at.
+It runs `signoff run signoff/twinspot_sched.toml --only lock,design,bench,coverage,mutants`, then the flow through placement on eight threads, the floorplan and scan check of the placed design (`make check-floorplan`) and `signoff run --early` on the placed database. It took 39 minutes on a clean clone of commit 8e2a839 with an empty HOME, beside a sign-off run (it passed), against the 20 minutes that CI aims at.
 
 | Command | Does |
 |---|---|
