@@ -77,7 +77,7 @@ It runs `signoff run signoff/twinspot_sched.toml --only lock,design,bench,covera
 | Command | Does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | Flow stages to GDS, database saved after each |
-| `make signoff` | Clean flow to GDS, the timing ECO, the full sign-off run on the ECO's database, then `make checks` on it (about four and a half hours on eight threads) |
+| `make signoff` | Clean flow to GDS, the timing ECO, the full sign-off run on the ECO's database, then `make checks` on it (the same steps of run `f3` took about 2 h 40 min on twelve threads: 1 h 55 min to GDS, 7 min of ECO, 4 min of views, 31 min of sign-off) |
 | `make checks` | The project's own checks of the routed design, listed below |
 | `make eco` | Timing ECO on the routed database, as variant `FLOW_VARIANT_eco` (or `ECO_VARIANT`): with `ECO_SKEW_AIM` set, a clock skew step first; SLVT swaps; then buffering, sizing and a reroute of the changed nets where the swaps fall short; that rerouting step has not yet given a database that passes sign-off (`runs/eco_f3.rst`) |
 | `make congestion-map` | Global route usage per tile, hot-spot counts and a text map of a run |
