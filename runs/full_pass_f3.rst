@@ -202,3 +202,27 @@ one slice under each queue RAM. The bank-slice trials of
 ``runs/bank_slices_trial.rst`` (regions, fences and window flop padding)
 found no arrangement that the figures favoured, so none is enabled, and the
 plan describes the placement as built.
+
+Release bars on f3_eco
+----------------------
+
+``signoff run signoff/twinspot_sched.toml -D variant=f3_eco --release`` with
+the configuration of commit b413da1 took 29 minutes on twelve jobs and gave
+SIGNOFF PASS: 31 checks passed, every one of the nine faults was caught
+(the six release faults included), and the recorded figures equal
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  faults       9 of 9 items passed, 310 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS twinspot_sched: 31 passed; not applicable: frozen, antenna, levels
+
+A first release run, with the configuration before b413da1, failed on five
+release faults with "the command fails without the fault": the project's
+copy in a fault run leaves out built files over 1 MB once the build is over
+3 GB, so the routed SPEF and the floorplan database were missing. Each of
+those faults now names the files it reads (``needs``). This is not release
+1.0: that needs ``make signoff`` from a clean checkout of the release
+commit, and the own clock skew target and the hand-off model checks are
+still open.

@@ -6,7 +6,7 @@ Twinspot-SCHED is the fairness-aware DRAM command scheduler of one DDR5-7200 sub
 
 Routed layout of run `f3_eco` from the flow's final report: the ten register files are the blocks along the north edge (queue RAMs) and on the west edge (rank RAMs), with the M5 to M9 power grid over the whole block. `doc/images/placement.png` shows the routed cells by unit, made by `make pictures`; how each cell is attributed to its unit is in `runs/full_pass_f3.rst`.
 
-**Status: signed off, with one own target open.** Run `f3` took the frozen design from synthesis to GDS with the closure fixes (split clock gates' enable nets repaired where they are built, wire parasitics calibrated against extraction, repair margins from the measured spread). The routed design met setup, hold and slew before any ECO edit, and `signoff run signoff/twinspot_sched.toml -D variant=f3_eco` gives **SIGNOFF PASS** (30 checks passed, both modes, slow, typical and fast corners). Open: the project's own clock report measures a spread of 95 ps in `clk_mc` against the specification's 80 ps skew, from three window flops on one split clock gate and one queue RAM's clock (`runs/full_pass_f3.rst`). The ECO's clock skew step brings it to 69 ps with a delay buffer (variant `f3_eco2`, every own check passes), but the ECO's rerouting pass, which its router counted clean, leaves thousands of minimum-area, spacing and via-enclosure violations and ten wire ends that the GDS loses, so sign-off fails `routing`, `drc` and `lvs` there and `f3_eco` stays the hand-off (`runs/eco_f3.rst`); the hand-off models and the `shift` SDC have known gaps (`doc/handoff.rst`); release 1.0 has not been run.
+**Status: signed off, with one own target open.** Run `f3` took the frozen design from synthesis to GDS with the closure fixes (split clock gates' enable nets repaired where they are built, wire parasitics calibrated against extraction, repair margins from the measured spread). The routed design met setup, hold and slew before any ECO edit, and `signoff run signoff/twinspot_sched.toml -D variant=f3_eco` gives **SIGNOFF PASS** (30 checks passed, both modes, slow, typical and fast corners). Open: the project's own clock report measures a spread of 95 ps in `clk_mc` against the specification's 80 ps skew, from three window flops on one split clock gate and one queue RAM's clock (`runs/full_pass_f3.rst`). The ECO's clock skew step brings it to 69 ps with a delay buffer (variant `f3_eco2`, every own check passes), but the ECO's rerouting pass, which its router counted clean, leaves thousands of minimum-area, spacing and via-enclosure violations and ten wire ends that the GDS loses, so sign-off fails `routing`, `drc` and `lvs` there and `f3_eco` stays the hand-off (`runs/eco_f3.rst`); the hand-off models and the `shift` SDC have known gaps (`doc/handoff.rst`). `signoff run --release` on `f3_eco` with the configuration of commit b413da1 also gives SIGNOFF PASS (31 checks, all nine faults caught), but release 1.0 itself, `make signoff` from a clean checkout of a release commit with release notes, has not been run.
 
 ## RTL freeze
 
