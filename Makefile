@@ -156,13 +156,20 @@ checks: $(FINAL_ODB)
 	echo "Own checks passed"
 
 # Full sign-off from a clean flow folder: the flow to GDS, the timing ECO,
-# then the sign-off command and the own checks on the ECO's database
+# then the sign-off command and the own checks on the ECO's database.
+# RELEASE=1 judges the release bars (--release) and first copies the views
+# just built into handoff/, so that the release commit holds the views that
+# its sign-off run compared. RECORD=1 records the run's figures in
+# runs/signoff.csv (--record).
+SIGNOFF_FLAGS := $(if $(RELEASE),--release) $(if $(RECORD),--record)
+
 signoff: clean-flow
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) handoff
+	$(if $(RELEASE),$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) handoff-update)
 	status=0; \
-	signoff run signoff/twinspot_sched.toml -D variant=$(ECO_VARIANT) \
+	signoff run signoff/twinspot_sched.toml -D variant=$(ECO_VARIANT) $(SIGNOFF_FLAGS) \
 	  --out $(BUILD)/signoff/twinspot_sched.$(ECO_VARIANT) -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) checks || status=1; \
 	exit $$status

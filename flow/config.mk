@@ -141,6 +141,13 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -buf_list {$(CTS_BUF_LIST)} \
                                 -macro_clustering_size 8 -macro_clustering_max_diameter 20 \
                                 -clk_nets {clk_mc clk_fe clk_q hclk}
+# Clock balance after the tree (clock_balance.tcl): the aim for each clock's
+# spread of late arrivals on placement parasitics, and the delay cell put
+# before early sinks. Run f3's spread on placement parasitics was 7 ps above
+# its routed one in clk_mc (102 against 95 ps), so 60 ps aims at about 55 ps
+# routed against the specification's 80 ps.
+export CTS_SKEW_AIM   = 60
+export CTS_DELAY_CELL = BUFx2_ASAP7_75t_R
 
 # Routing and final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

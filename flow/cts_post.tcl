@@ -61,6 +61,7 @@ proc leaf_buffers { root } {
 set block [ord::get_db_block]
 array set buffers_of {}
 set index 0
+set register_file_copies {}
 foreach entry $::register_file_clocks {
   lassign $entry iterm root
   set root_name [$root getName]
@@ -97,6 +98,7 @@ foreach entry $::register_file_clocks {
   $iterm connect $net
   $copy setLocation {*}[$best getLocation]
   $copy setPlacementStatus PLACED
+  lappend register_file_copies $copy
   utl::info FLW 971 [format "%s/%s on %s, copy of %s, %.1f um away" \
     [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name [$best getName] [um $best_distance]]
   incr index
@@ -110,6 +112,17 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Balance the register file copies and the early leaf drivers
+# (clock_balance.tcl), then legalize the moved and new cells
+source $::env(FLOW_DIR)/clock_balance.tcl
+balance_register_file_copies $register_file_copies $::env(CTS_SKEW_AIM)
+set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_CELL)]
+foreach clock {clk_mc clk_fe clk_q hclk} {
+  slow_early_drivers $clock $::env(CTS_SKEW_AIM) $delay_master
+}
+detailed_placement
 estimate_parasitics -placement
 
 # Repair setup and hold against the built tree
