@@ -398,4 +398,5 @@ foreach inst [[ord::get_db_block] getInsts] {
 if { $scan_placed } {
   build_scan_enable_tree
   stitch_scan_chains $::env(RESULTS_DIR)/scan_chains.txt
+  source $::env(FLOW_DIR)/port_buffers.tcl
 }
