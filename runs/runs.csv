@@ -25,3 +25,6 @@ f3_eco,full_pass_f3.rst,2,sign-off (routed ECO; no edit),78110,11418,57.8,21.1,0
 f3_eco_skew,eco_f3.rst,2,ECO trial (clock Vt step; flow extraction),-,-,-,21.1,0,4.5,-,-
 f3_eco_trial,eco_f3.rst,2,ECO trial (repair_timing crashed),-,-,-,-,-,-,-,-
 f3_eco2,eco_f3.rst,2,sign-off FAIL (routed ECO with clock skew step: routing; drc; lvs),-,-,-,21.1,0,5.2,0,-
+f4,clock_balance.rst,2,clock tree (trial; first tap rule),-,-,-,-,-,-,-,-
+f4b,clock_balance.rst,2,clock tree (trial; committed clock balance),-,-,-,-,-,-,-,-
+f5,port_buffers.rst,2,placement (trial; port buffers at their pins),74728,-,-,-37.4,-146.6,-,-,-
