@@ -181,10 +181,22 @@ ci-flow: place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early
 
-# CI pins eight threads, so its placement repeats exactly
+# CI pins eight threads, so its placement repeats exactly. The sign-off of
+# the bench and the flow through placement share no file, so they run side
+# by side: the sign-off part in the background, its output printed when both
+# have ended, and either failing fails CI.
+CI_SIGNOFF_LOG := $(BUILD)/ci_signoff.log
+
 ci:
-	signoff run signoff/twinspot_sched.toml --only lock,design,bench,coverage,mutants -j 8
-	$(MAKE) --no-print-directory NUM_CORES=8 ci-flow
+	mkdir -p $(BUILD)
+	status=0; \
+	signoff run signoff/twinspot_sched.toml --only lock,design,bench,coverage,mutants -j 6 \
+	  > $(CI_SIGNOFF_LOG) 2>&1 & signoff_pid=$$!; \
+	$(MAKE) --no-print-directory NUM_CORES=8 ci-flow || status=1; \
+	wait $$signoff_pid || status=1; \
+	echo "== signoff run --only lock,design,bench,coverage,mutants"; \
+	cat $(CI_SIGNOFF_LOG); \
+	exit $$status
 
 model:
 	$(MAKE) -C model
