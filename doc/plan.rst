@@ -85,6 +85,8 @@ Clocking
 
 ``clk_mc`` enters at the middle of the south edge. Two clock gates at the entry make ``clk_fe`` and ``clk_q``, so every tree starts at the same point. ``clk_mc`` itself has no gate at its root, because its tree is the largest and its insertion budget of 350 ps leaves no room for one. The smaller divided trees absorb their gate's delay to match ``clk_mc`` at the crossings.
 
+The tree step builds the register trees with the register file clock pins taken off, and each leaf clock gate is split by location into copies that drive their registers directly. Each register file clock pin then gets a buffer of its own that taps the tree at the leaf level or one level above, with a repeater beside the RAM where that brings it nearer its registers, and leaf drivers whose registers all arrive more than 60 ps before the latest sink of their clock are slowed by their Vt twin or a delay buffer (``flow/clock_balance.tcl``, ``runs/clock_balance.rst``). Timing is repaired against that tree.
+
 The phase counter is a two-bit count on ``clk_mc``. The ``clk_fe`` gate opens for every second ``clk_mc`` cycle and the ``clk_q`` gate for every fourth, so each divided clock rises exactly with ``clk_mc`` and its high phase is a whole ``clk_mc`` high phase. A gate's enable is latched while ``clk_mc`` is low, so it cannot produce a short pulse. In STA the divided clocks are generated clocks on the gate outputs, with edges {1 2 5} for ``clk_fe`` and {1 2 9} for ``clk_q``.
 
 Only ``div_sync`` sets the phase. When it arrives misaligned, both enables are held low for the next edge and the counter is set so that ``clk_fe`` rises two edges later and ``clk_q`` four edges later. A realignment can therefore stretch a divided cycle (a ``clk_fe`` cycle to three ``clk_mc`` cycles, a ``clk_q`` cycle to up to seven) but never shortens one. The gates stay closed while ``div_sync`` is high, so a train of back-to-back pulses stretches the cycle further (a ``clk_fe`` cycle of four and a ``clk_q`` cycle of nine ``clk_mc`` cycles were seen in ``make divided-clocks``). The phase counter has no reset, so a reset of one block never moves its phase away from the home agent and the ring, which divide the same PLL clock. ``fe_edge`` and ``q_edge`` tell ``clk_mc`` logic which of its edges are divided-clock edges.
@@ -136,7 +138,7 @@ Signals route on M1 to M7. M8 and M9 carry only the power grid, and the block's 
 Test
 ----
 
-Every functional register is a scan register. Chains are stitched by location after placement: seven on ``clk_mc`` (with ``clk_fe`` and ``clk_q`` bypassed onto it by ``test_mode``) and one on ``hclk``. A lockup latch is placed wherever a chain passes between clock trees, and no chain ends on a synchronizer's first stage. The scan ports are declared in the RTL, with the outputs tied low until stitching. After global placement the flow builds the ``scan_en`` tree by location (at most 24 loads a leaf buffer) and then stitches the chains.
+Every functional register is a scan register. Chains are stitched by location after placement: seven on ``clk_mc`` (with ``clk_fe`` and ``clk_q`` bypassed onto it by ``test_mode``) and one on ``hclk``. A lockup latch is placed wherever a chain passes between clock trees, and no chain ends on a synchronizer's first stage. The scan ports are declared in the RTL, with the outputs tied low until stitching. After global placement the flow builds the ``scan_en`` tree by location (at most 24 loads a leaf buffer) and then stitches the chains. It then moves every port's buffer, ``scan_out`` included, beside its pin, so that the block's outputs leave from a buffer at the edge and its inputs end in one there (``runs/port_buffers.rst``).
 
 Sign-off
 --------
