@@ -33,7 +33,7 @@ OPENROAD = openroad -no_init -exit
 
 .PHONY: help synth floorplan place cts route finish units check-floorplan clock-report \
         scan-sim early ci-flow ci model results clean-flow final-clock-report \
-        final-scan-sim checks signoff eco four-state divided-clocks slvt-share \
+        final-scan-sim checks signoff signoff-eco eco four-state divided-clocks slvt-share \
         utilization crossing-report pictures excerpts congestion-map handoff handoff-views handoff-crossing \
         handoff-check handoff-update handoff-faults
 
@@ -165,6 +165,11 @@ SIGNOFF_FLAGS := $(if $(RELEASE),--release) $(if $(RECORD),--record)
 
 signoff: clean-flow
 	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory signoff-eco
+
+# The steps of make signoff after the flow: from the routed database of
+# FLOW_VARIANT, the ECO, the views, the sign-off command and the own checks
+signoff-eco:
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) handoff
 	$(if $(RELEASE),$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) handoff-update)

@@ -23,6 +23,64 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set margin [expr { $::env(ECO_SETUP_MARGIN) }]
 
+# Worst setup at the slow corner and worst hold at the fast corner, in each
+# mode, each in an OpenROAD session with that corner alone, as sign-off
+# times them. With both corners loaded in this session, a divided clock gets
+# the slow corner's latency up to its divider at the fast corner too: on the
+# routed database of run rel1 this session read hold at -4.5 ps where the
+# fast corner alone gives +7.5 ps (func) and +8.2 ps (shift), and 28 hold
+# buffers and a reroute followed. The decisions below use these figures;
+# the repairs still run in this session.
+proc single_corner_slacks { odb spef label } {
+  set work [file join $::env(RESULTS_DIR) eco_corners_$label]
+  file delete -force $work
+  file mkdir $work
+  set jobs {}
+  foreach {corner libs side} [list slow $::env(SLOW_LIB_FILES) max fast $::env(FAST_LIB_FILES) min] {
+    foreach {mode sdc} [list func $::env(FUNC_SDC) shift [file join [file dirname $::env(FUNC_SDC)] shift.sdc]] {
+      set script [file join $work $mode.$corner.tcl]
+      set channel [open $script w]
+      puts $channel "suppress_message STA 1212"
+      # The mode's case settings, as sign-off reads them, not the flow's
+      puts $channel "unset -nocomplain ::env(FLOW_SCAN_EN_FREE)"
+      foreach lib $libs {
+        puts $channel [list read_liberty $lib]
+      }
+      puts $channel [list read_db $odb]
+      puts $channel [list read_spef $spef]
+      puts $channel "set ::clock_tree_built 1"
+      puts $channel [list read_sdc $sdc]
+      puts $channel "set_propagated_clock \[all_clocks\]"
+      puts $channel "puts \"ECO CORNER SLACK \[sta::time_sta_ui \[sta::worst_slack_cmd $side\]\]\""
+      close $channel
+      lappend jobs [list $mode $corner $side $script [file join $work $mode.$corner.log]]
+    }
+  }
+  set command {}
+  foreach job $jobs {
+    lassign $job mode corner side script log
+    lappend command "openroad -no_init -no_splash -threads 2 -exit $script > $log 2>&1 &"
+  }
+  exec sh -c "[join $command { }] wait"
+  set slacks [dict create]
+  foreach job $jobs {
+    lassign $job mode corner side script log
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    if { ![regexp {ECO CORNER SLACK (-?[0-9.eE+-]+)} $text -> slack] } {
+      utl::error FLW 970 "No worst slack from the $mode $corner session ($log)"
+    }
+    dict set slacks $side $mode $slack
+    utl::info FLW 969 [format "%s: %s mode, %s corner alone, worst %s slack %.1f ps" \
+      $label $mode $corner [dict get {max setup min hold} $side] $slack]
+  }
+  return [list [tcl::mathfunc::min {*}[dict values [dict get $slacks max]]] \
+               [tcl::mathfunc::min {*}[dict values [dict get $slacks min]]]]
+}
+lassign [single_corner_slacks $::env(RESULTS_DIR)/6_final.odb $::env(RESULTS_DIR)/6_final.spef before] \
+  corner_setup_before corner_hold_before
+
 # Pins over their slew or capacitance limit. A violator line that does not
 # parse stops the ECO, so that no violator is passed over.
 proc electrical_violators { } {
@@ -335,7 +393,25 @@ set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set open_violators [electrical_violators]
 utl::info FLW 989 "Swaps leave setup at $setup_slack ps, hold at $hold_slack ps and\
-  [dict size $open_violators] slew or capacitance violators"
+  [dict size $open_violators] slew or capacitance violators (both corners loaded)"
+
+# Judge hold by the fast corner alone. Vt swaps change no wire, so the
+# database written before the ECO still holds for that session's hold
+# figure: a swap to SLVT only speeds a path up, so it is timed again when
+# any cell was swapped.
+if { [dict size $swapped] > 0 } {
+  set swapped_odb $::env(RESULTS_DIR)/6_eco_swapped.odb
+  write_db $swapped_odb
+  lassign [single_corner_slacks $swapped_odb $::env(RESULTS_DIR)/6_final.spef swapped] \
+    corner_setup corner_hold
+  file delete $swapped_odb
+} else {
+  set corner_setup $corner_setup_before
+  set corner_hold $corner_hold_before
+}
+utl::info FLW 968 "One corner at a time: setup $corner_setup ps, hold $corner_hold ps;\
+  the ECO's session reads hold $hold_slack ps with both corners"
+set hold_slack $corner_hold
 
 # Step 2: buffers and sizing where the swaps fall short, then legalize and
 # reroute the changed nets
@@ -388,10 +464,10 @@ if { $force_reroute || [dict size $clock_buffers] > 0 || $setup_slack < $margin 
     repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose
   }
 
-  # Mend only hold misses. The flow's hold margin would add buffers on
-  # hundreds of nets that sign-off passes, and each touched net must be
-  # routed again.
-  if { [sta::time_sta_ui [sta::worst_slack_cmd min]] < 0 || $force_reroute } {
+  # Mend only hold misses, and only when the fast corner alone has one. The
+  # flow's hold margin would add buffers on hundreds of nets that sign-off
+  # passes, and each touched net must be routed again.
+  if { $corner_hold < 0 || $force_reroute } {
     repair_timing -hold -hold_margin 2 -verbose
   }
 
@@ -592,6 +668,19 @@ report_tns -digits 1
 report_check_types -max_slew -max_capacitance -violators
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+utl::info FLW 967 "Both corners loaded: setup $setup_slack ps, hold $hold_slack ps"
+
+# The misses are judged one corner at a time, as sign-off does
+if { $rerouted } {
+  set eco_odb $::env(RESULTS_DIR)/6_eco_routed.odb
+  write_db $eco_odb
+  lassign [single_corner_slacks $eco_odb $::env(RESULTS_DIR)/6_eco.spef after] setup_slack hold_slack
+  file delete $eco_odb
+} else {
+  set setup_slack $corner_setup
+  set hold_slack $corner_hold
+}
+utl::info FLW 966 "After the ECO, one corner at a time: setup $setup_slack ps, hold $hold_slack ps"
 set end_violators [electrical_violators]
 set new_violators {}
 foreach pin [dict keys $end_violators] {
