@@ -160,8 +160,11 @@ checks: $(FINAL_ODB)
 # RELEASE=1 judges the release bars (--release) and first copies the views
 # just built into handoff/, so that the release commit holds the views that
 # its sign-off run compared. RECORD=1 records the run's figures in
-# runs/signoff.csv (--record).
-SIGNOFF_FLAGS := $(if $(RELEASE),--release) $(if $(RECORD),--record)
+# runs/signoff.csv (--record). A release run compares its figures with the
+# record and may not write it, so RECORD=1 RELEASE=1 runs the command twice:
+# first to record, then for the release bars.
+SIGNOFF_RUN = signoff run signoff/twinspot_sched.toml -D variant=$(ECO_VARIANT) \
+  --out $(BUILD)/signoff/twinspot_sched.$(ECO_VARIANT) -j $(NUM_CORES)
 
 signoff: clean-flow
 	$(MAKE) --no-print-directory finish
@@ -174,8 +177,8 @@ signoff-eco:
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) handoff
 	$(if $(RELEASE),$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) handoff-update)
 	status=0; \
-	signoff run signoff/twinspot_sched.toml -D variant=$(ECO_VARIANT) $(SIGNOFF_FLAGS) \
-	  --out $(BUILD)/signoff/twinspot_sched.$(ECO_VARIANT) -j $(NUM_CORES) || status=1; \
+	$(if $(RECORD),$(SIGNOFF_RUN) --record || status=1;) \
+	$(if $(or $(RELEASE),$(if $(RECORD),,plain)),$(SIGNOFF_RUN) $(if $(RELEASE),--release) || status=1;) \
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) checks || status=1; \
 	exit $$status
 
