@@ -29,8 +29,8 @@ Building the views
 
 You build the views from a finished variant with::
 
-   make FLOW_VARIANT=f3_eco handoff
-   make FLOW_VARIANT=f3_eco handoff-check
+   make FLOW_VARIANT=rel1_eco handoff
+   make FLOW_VARIANT=rel1_eco handoff-check
 
 ``make handoff`` writes every view into ``build/handoff/<variant>/``, runs ``make crossing-report`` for the crossing report and writes the manifest last. The timing views take one OpenROAD session each, with one corner loaded and four threads, so ``make -j2 handoff`` builds them in about eight minutes. When the views are right, ``make handoff-update`` copies them into ``handoff/`` for a commit.
 
@@ -96,53 +96,39 @@ SDC                  Worst setup and hold slack of the netlist with the SPEF and
 
 The Liberty check reads each budget's reference register in the flat block and adds its clock arrival to the budget on the model's top, since the model is timed at its own clock pin. It compares the slacks without derates, the condition under which the model is written, and reports the difference with the project's derates as well. The reset inputs and the output hold checks are reported but not judged. The resets are bounded by ``set_max_delay -ignore_clock_latency``, while the model's setup margins already count the clock's insertion delay. The model's clock-to-output is the late arrival only, so its output hold is optimistic wherever the earliest path to an output is shorter than the latest.
 
-Results of run f3_eco
----------------------
+Results of run rel1_eco (release 1.0)
+-------------------------------------
 
-The views in ``handoff/`` were built from run ``f3_eco`` (database ``6_final.odb`` of the flow run ``f3`` after its ECO, which edited nothing) with ``make -j4 FLOW_VARIANT=f3_eco HANDOFF_THREADS=3 handoff`` in 4 minutes, and checked with ``make -k -j4 FLOW_VARIANT=f3_eco HANDOFF_THREADS=2 handoff-check`` against the report of the signed-off run ``build/signoff/twinspot_sched.f3_eco``. That sign-off run proved each committed view equal to the one just built (``rebuilt``, 12 of 12 items). Whether the GDS repeats exactly from a clean flow run was not measured.
+The views in ``handoff/`` were built from run ``rel1_eco`` (database ``6_final.odb`` of the flow run ``rel1`` after its ECO, which edited nothing) by ``make signoff-eco FLOW_VARIANT=rel1 NUM_CORES=12 RELEASE=1 RECORD=1`` on commit 0a0ddef, which ran ``make handoff`` and ``make handoff-update``. They were checked with ``make -k -j4 FLOW_VARIANT=rel1_eco HANDOFF_THREADS=2 handoff-check`` on commit a598374 against the report of the recording sign-off run ``build/signoff/twinspot_sched.rel1_eco``, which proved each committed view equal to the one just built (``rebuilt``, 12 of 12 items). Whether the GDS repeats exactly from a clean flow run was not measured; a second clean run gave byte-identical databases through global route (``runs/release_1.0.rst``).
 
 =================  ===============================================================  ==============
 Check              Result                                                           Verdict
 =================  ===============================================================  ==============
 LEF                390 pins on their planned edge and layer, 6 M8 and 8 or 9 M9     PASS
                    straps in each supply pin, M1 to M7 covered except at the pins
-SDC, ``func``      Setup +21.109 ps and hold +30.136 ps at the slow corner,         PASS
-                   +228.795 ps and +6.232 ps at the fast corner, each equal to
-                   sign-off's within 0.001 ps
-SDC, ``shift``     Setup +3978.452 ps and hold +34.016 ps at the slow corner        FAIL
-                   (sign-off +3659.182 and +28.464 ps), +4331.892 ps and
-                   +6.232 ps at the fast corner (sign-off +4118.850 and +4.828 ps)
-Liberty            Inputs within 6 ps at both corners of both modes, except two     FAIL
-                   scan inputs in ``func`` mode, and outputs up to 45.4 ps
-                   optimistic (table below)
-Bad inputs         Each check failed on its bad input (``make FLOW_VARIANT=f3_eco   PASS
+SDC, ``func``      Worst setup and hold at both corners equal to sign-off's         PASS
+                   within 1 ps
+SDC, ``shift``     Setup +3968.264 ps and hold +35.059 ps at the slow corner        FAIL
+                   (sign-off +3611.336 and +26.528 ps), +4336.439 ps and
+                   +8.155 ps at the fast corner (sign-off +4085.291 and +4.136 ps)
+Liberty            ``func`` slow: 120 of 505 checks over 5 ps, outputs up to        FAIL
+                   +8.5 ps, ``scan_in[0]`` and ``scan_in[1]`` setup +104.2 ps;
+                   ``func`` fast: only those two over; ``shift`` slow: 81 of 125
+                   over, outputs up to +8.5 ps; ``shift`` fast: within 3.6 ps
+                   (PASS)
+Bad inputs         Each check failed on its bad input (``make FLOW_VARIANT=rel1_eco  PASS
                    handoff-faults``)
 =================  ===============================================================  ==============
 
-The Liberty check, without derates, gave these differences of model slack minus flat slack:
-
-==============  ======  =====================================  =====================================  =================
-View            Judged  Inputs, setup and hold                 Outputs, setup                         Over 5 ps
-==============  ======  =====================================  =====================================  =================
-``func`` slow   505     within 5 ps, but ``req_addr[24]`` and  up to +45.4 ps (``scan_out[5]``)       167
-                        ``req_addr[4]`` hold -5.9 and -5.5
-                        ps, ``scan_in[0]`` and ``scan_in[1]``
-                        setup +102.6 ps
-``func`` fast   505     within 3.8 ps, but ``scan_in[0]`` and  up to +43.0 ps (``scan_out[5]``)       19
-                        ``scan_in[1]`` setup +102.8 ps
-``shift`` slow  125     within 4.5 ps                          up to +37.0 ps (``scan_out[4]``)       81
-``shift`` fast  125     within 2.5 ps                          up to +34.5 ps (``scan_out[4]``)       8
-==============  ======  =====================================  =====================================  =================
-
-Reported but not judged: output hold, model minus flat, from -27.2 to +413.7 ps at the slow corner of ``func`` mode and from -33.3 to +215.4 ps at its fast corner.
+The output arcs of the models are now within 8.5 ps of the flat block at the slow corner and 1.8 ps at the fast corner (``ahb_hrdata[19]`` the worst), against up to 45.4 ps on run ``f3_eco``: every port's buffer now stands beside its pin (``runs/port_buffers.rst``), so the wire that the model leaves out is a few micrometres long. Reported but not judged: output hold, model minus flat, from +6.0 to +214.8 ps at the slow corner of ``func`` mode and from +7.0 to +410.5 ps at its fast corner.
 
 Open points
 -----------
 
-These are the known misses of the views and their checks on run ``f3_eco`` (the same misses were seen on run ``f1_eco``). Each stays in the checks, so ``make handoff-check`` fails until it is resolved.
+These are the known misses of the views and their checks on run ``rel1_eco``. Each stays in the checks, so ``make handoff-check`` fails until it is resolved.
 
-* **Shift-mode constraints do not give sign-off's slacks.** The hand-off SDC of ``shift`` mode holds the same commands as the constraints that sign-off timed, but OpenSTA, in ``openroad`` on the database and in ``sta`` on the netlist, disables the rising clock arc of every clock gate once ``test_mode`` or ``scan_en`` holds its test enable at 1. That unconditional arc is taken as the default of the gate's conditional arcs, whose fall condition is then true. The registers behind the gates see only the falling clock and drop out of timing. On run ``f1_eco``, without the ``scan_en`` case hold came to +18.848 ps as in sign-off, and without both cases setup came to +3633.9 ps (3.6 ps from sign-off); this was not repeated on ``f3_eco``. A top that times the block in OpenSTA with this SDC is therefore optimistic in shift mode. The ``shift`` models were written under the same conditions, so they lack the arcs of these registers. The Liberty check cannot see this, because its flat reference has the same gap.
-* **Outputs are optimistic in the models.** The clock-to-output tables of ``write_timing_model`` start from the delay at the block's own wire load and count only the top's load on the driver, and leave out the wire's resistance to that load. Outputs with long routes to their pins lose most (``scan_out[4]`` and ``scan_out[5]``, 34 to 45 ps on run ``f3_eco``). Re-reading every table at the top's load plus the pin's own capacitance brought 26 more checks within 5 ps at the ``func`` slow corner, but 139 stayed over and output hold grew more optimistic, so the tables are left as the tool writes them.
-* **Scan inputs into clk_q registers.** In ``func`` mode ``scan_in[0]`` and ``scan_in[1]`` reach scan inputs of ``clk_q`` registers (``rank_vec[81]``), which the flat block times with the 133.4 ps uncertainty of ``clk_q``. The model refers every register to ``clk_mc``, so these ports get the 33.4 ps of ``clk_mc`` and are 100 ps optimistic.
-* **Output hold and resets are not judged.** The model's clock-to-output is the late arrival, so output hold is optimistic by up to 414 ps, where an output has a short and a long path. The resets are bounded by ``set_max_delay -ignore_clock_latency``, which the model's clock-referred margins cannot express, and the model is optimistic there by the capture clock's insertion delay.
-* The GDS was not rebuilt from a clean flow run, so its exact repeat is not known.
+* **Shift-mode constraints do not give sign-off's slacks.** The hand-off SDC of ``shift`` mode holds the same commands as the constraints that sign-off timed, but OpenSTA, in ``openroad`` on the database and in ``sta`` on the netlist, disables the rising clock arc of every clock gate once ``test_mode`` or ``scan_en`` holds its test enable at 1. That unconditional arc is taken as the default of the gate's conditional arcs, whose fall condition is then true. The registers behind the gates see only the falling clock and drop out of timing. On run ``f1_eco``, without the ``scan_en`` case hold came to +18.848 ps as in sign-off, and without both cases setup came to +3633.9 ps (3.6 ps from sign-off); this was not repeated on ``rel1_eco``. A top that times the block in OpenSTA with this SDC is therefore optimistic in shift mode. The ``shift`` models were written under the same conditions, so they lack the arcs of these registers. The Liberty check cannot see this, because its flat reference has the same gap.
+* **Outputs are still slightly optimistic in the models at the slow corner.** The clock-to-output tables of ``write_timing_model`` count the top's load on the driver as a lumped load and leave out the resistance of the wire to the pin. With the port buffers beside their pins the difference fell from 45.4 ps to 8.5 ps at most, but 118 outputs at the slow corner of ``func`` mode and 81 of ``shift`` mode stay over the check's 5 ps. Re-timing the tables at each load on the routed parasitics in one OpenSTA session was tried on run ``f3_eco`` and dropped: after a first ``set_load`` on an output port, OpenSTA gave the same arrival for the next loads up to 20 fF and then arrivals that fell with load (437.2 ps at 0 to 20 fF, 391.5 ps at 40 fF on ``scan_out[5]``).
+* **Scan inputs into clk_q registers.** In ``func`` mode ``scan_in[0]`` and ``scan_in[1]`` reach scan inputs of ``clk_q`` registers (``rank_vec[81]``), which the flat block times with the 133.4 ps uncertainty of ``clk_q``. The model refers every register to ``clk_mc``, so these ports get the 33.4 ps of ``clk_mc`` and are 104 ps optimistic (run ``rel1_eco``).
+* **Output hold and resets are not judged.** The model's clock-to-output is the late arrival, so output hold is optimistic by up to 411 ps (run ``rel1_eco``), where an output has a short and a long path. The resets are bounded by ``set_max_delay -ignore_clock_latency``, which the model's clock-referred margins cannot express, and the model is optimistic there by the capture clock's insertion delay.
+* The GDS's exact repeat from a clean flow run is not known: the second clean run, which repeated every database through global route byte for byte, was stopped in detailed routing.

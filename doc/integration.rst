@@ -3,7 +3,7 @@ Twinspot-SCHED integration
 
 Twinspot-SCHED is the DDR5 command scheduler of one subchannel, a hard block of 185.274 x 133.110 um in ASAP7 with ten fakeregfile_64x64 register files. The chip places sixteen instances, each beside the memory PHY of its subchannel. This guide gives what you need to place, clock, reset, connect and time the block. Ports, protocols and registers are defined in the Twinspot-SCHED interface specification, and the structure behind them in the Twinspot-SCHED design plan.
 
-Every figure here comes from run ``f3_eco``, the signed-off database (the routed run ``f3`` after the timing ECO, which found nothing to edit), and is marked with it.
+Every figure here comes from run ``rel1_eco``, the database of release 1.0 (the routed run ``rel1`` after the timing ECO, which found nothing to edit), and is marked with it.
 
 Placement
 ---------
@@ -32,18 +32,18 @@ Clocks
 
 The home agent and the ranking ring divide the same PLL clock. ``div_sync`` sets the phase of both divided clocks, and the block has no other way to align them. Drive ``div_sync`` from the PHY side on ``clk_mc`` for one cycle at the home agent's ``clk_q`` phase. An aligned pulse changes nothing. A misaligned pulse stretches one divided cycle and never shortens one, so ``clk_fe`` rises two ``clk_mc`` edges after the pulse and ``clk_q`` four edges after it. Resets do not move the phase. The interface specification gives the rule (section "Clocks and phase").
 
-Balance your tree to the block's insertion delays, which were measured on the routed parasitics at the slow corner (``final-clock-report``, run ``f3_eco``):
+Balance your tree to the block's insertion delays, which were measured on the routed parasitics at the slow corner (``final-clock-report``, run ``rel1_eco``):
 
 ==========  ======================  ==================  ==========
 Clock       Insertion delay (ps)    Skew inside (ps)    Limit (ps)
 ==========  ======================  ==================  ==========
-``clk_mc``  189 to 284              95 (open)           350
-``clk_fe``  201 to 273              71                  420
-``clk_q``   202 to 262              61                  420
-``hclk``    128 to 156              28                  none
+``clk_mc``  213 to 265              51                  350
+``clk_fe``  202 to 257              54                  420
+``clk_q``   213 to 261              48                  420
+``hclk``    128 to 155              27                  none
 ==========  ======================  ==================  ==========
 
-The divided clocks rise 54.0 ps (``clk_fe``) and 59.1 ps (``clk_q``) after ``clk_mc`` at the port in the simulation of the routed clock generation with its delays, which the check compares with STA's generated clocks and passes (``divided-clocks``, run ``f3_eco``). The paths among ``clk_mc``, ``clk_fe`` and ``clk_q`` are timed as synchronous, and the worst skew between launching and capturing registers of a crossing is 17 ps from ``clk_mc`` to ``clk_fe``, 35 ps from ``clk_fe`` to ``clk_mc``, 12 ps from ``clk_mc`` to ``clk_q`` and 19 ps from ``clk_q`` to ``clk_mc``, against a limit of 80 ps (``crossing-report`` on the routed parasitics, run ``f3_eco``).
+The divided clocks rise 55.1 ps (``clk_fe``) and 60.2 ps (``clk_q``) after ``clk_mc`` at the port in the simulation of the routed clock generation with its delays, which the check compares with STA's generated clocks (55.0 and 60.1 ps) and passes (``divided-clocks``, run ``rel1_eco``). The paths among ``clk_mc``, ``clk_fe`` and ``clk_q`` are timed as synchronous, and the worst skew between launching and capturing registers of a crossing is 9 ps from ``clk_mc`` to ``clk_fe``, 23 ps from ``clk_fe`` to ``clk_mc``, 7 ps from ``clk_mc`` to ``clk_q`` and 17 ps from ``clk_q`` to ``clk_mc``, against a limit of 80 ps (``crossing-report`` on the routed parasitics, run ``rel1_eco``).
 
 Resets
 ------
@@ -93,17 +93,17 @@ Ring (west)         4444 ps    2400 ps          2044 ps
 AHB-Lite (west)     4000 ps    1600 ps          2400 ps
 ==================  =========  ===============  ===========================
 
-The worst port skew at the port registers is 23.1 ps against 55.6 ps (sign-off of run ``f3_eco``). The timing models are made with OpenSTA's ``write_timing_model`` from the routed parasitics, one corner per session, from the functional constraints without ``set_driving_cell``, so you set the drivers yourself. The Twinspot-SCHED hand-off views document will describe them.
+The worst port skew at the port registers in ``func`` mode is 23.9 ps on ``clk_fe`` against 111.1 ps and 13.1 ps on ``clk_mc`` against 55.6 ps (sign-off of run ``rel1_eco``). Every port has its buffer beside its pin (``runs/port_buffers.rst``), so the block's own wire does not reach the pin from deep inside it. The timing models are made with OpenSTA's ``write_timing_model`` from the routed parasitics, one corner per session, from the functional constraints without ``set_driving_cell``, so you set the drivers yourself. The Twinspot-SCHED hand-off views document describes them, their checks and their known gaps.
 
 Power
 -----
 
-One instance takes 69.6 mW on the workload at the typical corner (run ``f3_eco``), with the register files at their Liberty figures, so the figure is an estimate. Sixteen instances therefore take about 1.1 W. The static IR drop inside the block is 2.14% on VDD and 2.55% on VSS against 3%, worst at queue RAM 7 (run ``f3_eco``), so the chip grid should keep its own drop at the M9 straps within the rest of your budget.
+One instance takes 69.8 mW on the workload at the typical corner (run ``rel1_eco``), with the register files at their Liberty figures, so the figure is an estimate. Sixteen instances therefore take about 1.1 W. The static IR drop inside the block is 2.14% on VDD and 2.56% on VSS against 3%, worst at queue RAM 7 (run ``rel1_eco``), so the chip grid should keep its own drop at the M9 straps within the rest of your budget.
 
 Sign-off
 --------
 
-The block is judged by the project's sign-off command, in the ``func`` and ``shift`` modes at the slow, typical and fast corners. Run ``f3_eco`` is signed off: the command gives SIGNOFF PASS, with setup +21.1 ps (``func``, slow corner) and hold +4.8 ps (``shift``, fast corner), and no pin over its slew or capacitance limit. The project's own clock report leaves one target open: the spread of late arrivals in ``clk_mc`` is 95 ps against the 80 ps of the specification, from three window flops on one split clock gate (189 ps) and the clock of queue RAM 0 (284 ps). Sign-off's skew between launching and capturing registers is 67.5 ps. Balance the parent's tree to the mean insertion delays of the table.
+The block is judged by the project's sign-off command, in the ``func`` and ``shift`` modes at the slow, typical and fast corners. Run ``rel1_eco`` is signed off for release 1.0: the command gives SIGNOFF PASS, with setup +24.4 ps (``func``, slow corner) and hold +4.1 ps (``shift``, fast corner), and no pin over its slew or capacitance limit, and every own check passes, the clock skew of each domain included. Sign-off's skew between launching and capturing registers is 45.2 ps. Balance the parent's tree to the mean insertion delays of the table.
 
 The sign-off leaves out the following, so you need to cover them at chip level:
 

@@ -85,3 +85,16 @@ whether the placer repeats across thread counts was not checked, so the
 difference may also come from the placer. The release run ``rel1``
 (commit f49d796) carries the fix; ``runs/release_1.0.rst`` has its routed
 figures.
+
+Routed result
+-------------
+
+The same scratch count on ``rel1_eco``'s routed database: every output's
+driver stands within 3.9 um of its pin and every input's first cell within
+4.1 um, except ``scan_en`` (69.8 um to a repair buffer of its tree, as in
+``f3``) and the clock inputs (``hclk`` 15.7 um to its first tree buffer).
+The hand-off models' output arcs came within 8.5 ps of the flat block at the
+slow corner, from 45.4 ps on ``f3_eco`` (``doc/handoff.rst``), and detailed
+routing of ``rel1`` took 7 iterations and 36 minutes against 23 and 65 in
+``f3``; what share of that is the port buffers' and what the clock balance's
+was not separated.
