@@ -2,11 +2,18 @@
 
 Twinspot-SCHED is the fairness-aware DRAM command scheduler of one DDR5-7200 subchannel, built in ASAP7 at 900 MHz. It takes 64-byte requests from the home agent on a credit-based port, holds them per bank in eight two-clock queue RAMs and 32 bank windows, and issues one DDR5 command per `clk_mc` cycle on a 1:4 DFI command interface. Requests are ordered by source rank, then row hit, then age, as in Thread Cluster Memory Scheduling, and the ranking is agreed among sixteen schedulers over a ring. The block is one flat level with ten fakeregfile_64x64 macros.
 
-![Routed layout, run f3_eco](doc/images/layout.png)
+![Routed layout, run rel1_eco](doc/images/layout.png)
 
-Routed layout of run `f3_eco` from the flow's final report: the ten register files are the blocks along the north edge (queue RAMs) and on the west edge (rank RAMs), with the M5 to M9 power grid over the whole block. `doc/images/placement.png` shows the routed cells by unit, made by `make pictures`; how each cell is attributed to its unit is in `runs/full_pass_f3.rst`.
+Routed layout of run `rel1_eco` (release 1.0) from the flow's final report: the ten register files are the blocks along the north edge (queue RAMs) and on the west edge (rank RAMs), with the M5 to M9 power grid over the whole block. `doc/images/placement.png` shows the routed cells by unit, made by `make pictures`; how each cell is attributed to its unit is in `runs/full_pass_f3.rst`.
 
-**Status: signed off, with one own target open.** Run `f3` took the frozen design from synthesis to GDS with the closure fixes (split clock gates' enable nets repaired where they are built, wire parasitics calibrated against extraction, repair margins from the measured spread). The routed design met setup, hold and slew before any ECO edit, and `signoff run signoff/twinspot_sched.toml -D variant=f3_eco` gives **SIGNOFF PASS** (30 checks passed, both modes, slow, typical and fast corners). Open: the project's own clock report measures a spread of 95 ps in `clk_mc` against the specification's 80 ps skew, from three window flops on one split clock gate and one queue RAM's clock (`runs/full_pass_f3.rst`). The ECO's clock skew step brings it to 69 ps with a delay buffer (variant `f3_eco2`, every own check passes), but the ECO's rerouting pass, which its router counted clean, leaves thousands of minimum-area, spacing and via-enclosure violations and ten wire ends that the GDS loses, so sign-off fails `routing`, `drc` and `lvs` there and `f3_eco` stays the hand-off (`runs/eco_f3.rst`); the hand-off models and the `shift` SDC have known gaps (`doc/handoff.rst`). `signoff run --release` on `f3_eco` with the configuration of commit b413da1 also gives SIGNOFF PASS (31 checks, all nine faults caught), but release 1.0 itself, `make signoff` from a clean checkout of a release commit with release notes, has not been run.
+## Release 1.0
+
+**Release 1.0 is signed off.** Its database is run `rel1_eco`: the flow from a clean checkout of commit f49d796 (`make signoff FLOW_VARIANT=rel1 NUM_CORES=12`, 1 h 16 min to GDS on twelve threads), whose ECO, with the fix of commit 0a0ddef, edited nothing. On commit a598374, `signoff run signoff/twinspot_sched.toml -D variant=rel1_eco --record` gives **SIGNOFF PASS** (29 checks passed) and `signoff run ... --release` gives **SIGNOFF PASS** too (30 checks passed, all nine faults caught, the figures equal to the record). `make checks` passes every own check, including the clock skew that run `f3_eco` missed (`clk_mc` 51 ps against 80 ps, 95 ps before). The release notes (`doc/release_notes.rst`) and the run record (`runs/release_1.0.rst`) give the steps, the figures and what stays open:
+
+* The ECO's rerouting step (sizing and buffering on the routed database) is still not shown to give a database that passes sign-off (`runs/eco_f3.rst`); release 1.0 did not need it.
+* The hand-off checks leave two misses (`doc/handoff.rst`): the `shift` SDC does not give sign-off's slacks in OpenSTA, which drops the rising arc of clock gates whose test enable is held at 1, and the models stay up to 8.5 ps optimistic on outputs at the slow corner and 104 ps on two scan inputs in `func` mode.
+* The placed cells (77,930 and 3,703 taps) stand well above the plan's 50,000, and CI takes longer than the 20 minutes it aims at (`signoff/pending`).
+* `make signoff` was not repeated end to end from one clean checkout of the release commit: the flow ran from f49d796, whose flow inputs equal the release commit's except the ECO script, and a second clean run of commit 0a0ddef gave byte-identical databases through global route before it was stopped (`runs/release_1.0.rst`).
 
 ## RTL freeze
 
@@ -14,36 +21,36 @@ The RTL is frozen at commit 5930e33, whose RTL files are unchanged since commit 
 
 ## Targets and results
 
-Figures of run `f3_eco` come from the flow run `f3` on commit 9508c6b (`make FLOW_VARIANT=f3 NUM_CORES=12` with the stage targets `synth` to `finish`), its ECO (`make FLOW_VARIANT=f3 NUM_CORES=12 eco`, which found nothing to edit), `signoff run signoff/twinspot_sched.toml -D variant=f3_eco --record` with the configuration and pending list of commit f9e08a6, and `make FLOW_VARIANT=f3_eco checks` on commit 30e2039. Rows marked `f1` come from the first full pass.
+Figures of run `rel1_eco` come from the flow run `rel1` (a clean checkout of commit f49d796, `make signoff FLOW_VARIANT=rel1 NUM_CORES=12`), its ECO on commit 0a0ddef (`make signoff-eco`, which edited nothing), `signoff run signoff/twinspot_sched.toml -D variant=rel1_eco --record` on commit a598374, and `make FLOW_VARIANT=rel1_eco checks` on commit 0a0ddef. Rows marked `f3_eco` or `f1` give the earlier figure where it helps to judge the change.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate, `cycles_per_column` | at most 2.0 | 2.00 | sign-off of `f3_eco`, bench `test=workload` |
-| Idle-bank latency, `idle_activate_latency` | at most 14 `clk_mc` cycles | 7 | sign-off of `f3_eco`, bench `test=latency` |
-| RTL coverage, lines / branches | at least 90% | 99.7% / 99.0% | sign-off of `f3_eco` |
-| Mutants caught, all / control | 85% / 70% | 30 of 30 / 18 of 20 (survivors 94 and 99, discussed in `tb/test_plan.rst`) | sign-off of `f3_eco` |
-| Setup slack, `func`, slow corner | at least 0 | **+21.1 ps**, with no ECO edit | sign-off of `f3_eco` (-23.7 ps in `f1` before its ECO) |
-| Hold slack, both modes, all corners | at least 0 | **+4.8 ps** (`shift` mode, fast corner, `ring_in_data[58]` to a rank RAM) | sign-off of `f3_eco` |
-| Slew and capacitance, all corners | Liberty's limits | met, no pin over | sign-off of `f3_eco` (108 pins over at SS in `f1`) |
-| Insertion delay `clk_mc` | at most 350 ps | 189 to 284 ps | `final-clock-report`, `f3_eco`, routed parasitics, slow corner |
-| Insertion delay `clk_fe` / `clk_q` | at most 420 ps | 201 to 273 / 202 to 262 ps | same run |
-| Skew within `clk_mc` / `clk_fe` / `clk_q` / `hclk` | at most 80 ps | **95** / 71 / 61 / 28 ps: `clk_mc` open | same run |
-| Skew at crossings, `clk_mc` with `clk_fe` / `clk_q` | at most 80 ps | 35 / 19 ps at worst | same run |
-| Clock skew on timed paths, clock slew | | 67.5 ps, 38.4 ps | sign-off of `f3_eco` |
-| Port skew at port registers | at most 5% of the period | 23.1 ps at worst (limit 55.6 ps) | sign-off of `f3_eco` |
-| Static IR drop | at most 3% | 2.55% (17.9 mV) | sign-off of `f3_eco` |
-| Power, workload at the typical corner | none stated | 69.6 mW (52.8 mW of it the register files at their Liberty figures, an estimate) | sign-off of `f3_eco` |
-| DRC, LVS, routing, grid, placement | clean | passed (DRC on the command's sample of windows) | sign-off of `f3_eco` |
-| Outline | 1.4:1, long edge south, 54% | 185.274 x 133.110 um (24,661.8 um2, 1.3919:1), 53.99% at the floorplan | `utilization` and sign-off goals, `f3_eco` |
-| Placed cells | about 50,000 (plan) | 71,686 after synthesis, 78,110 routed and 3,703 taps | flow run `f3` |
-| SLVT share | at most 25% | 8.8% | `slvt-share`, `f3_eco` |
-| Global route overflow | none | 0 (410 tiles full, none over) | flow run `f3`, `make congestion-map` |
-| Detailed route violations | none | 0 | flow run `f3` |
-| Scan shift through every chain | passes | 8 chains | `final-scan-sim`, `f3_eco` |
+| Sustained rate, `cycles_per_column` | at most 2.0 | 2.00 | sign-off of `rel1_eco`, bench `test=workload` |
+| Idle-bank latency, `idle_activate_latency` | at most 14 `clk_mc` cycles | 7 | sign-off of `rel1_eco`, bench `test=latency` |
+| RTL coverage, lines / branches | at least 90% | 99.7% / 99.0% | sign-off of `rel1_eco` |
+| Mutants caught, all / control | 85% / 70% | 30 of 30 / 18 of 20 (survivors 94 and 99, discussed in `tb/test_plan.rst`) | sign-off of `rel1_eco` |
+| Setup slack, `func`, slow corner | at least 0 | **+24.4 ps**, with no ECO edit | sign-off of `rel1_eco` (+21.1 ps in `f3_eco`, -23.7 ps in `f1` before its ECO) |
+| Hold slack, both modes, all corners | at least 0 | **+4.1 ps** (`shift` mode, fast corner, `req_valid` to `request_valid`); +7.5 ps in `func` | sign-off of `rel1_eco` |
+| Slew and capacitance, all corners | Liberty's limits | met, no pin over (worst slew 0.289 of 0.32 ns) | sign-off of `rel1_eco` (108 pins over at SS in `f1`) |
+| Insertion delay `clk_mc` | at most 350 ps | 213 to 265 ps | `final-clock-report`, `rel1_eco`, routed parasitics, slow corner |
+| Insertion delay `clk_fe` / `clk_q` | at most 420 ps | 202 to 257 / 213 to 261 ps | same run |
+| Skew within `clk_mc` / `clk_fe` / `clk_q` / `hclk` | at most 80 ps | **51** / 54 / 48 / 27 ps | same run (`clk_mc` 95 ps in `f3_eco`) |
+| Skew at crossings, `clk_mc` with `clk_fe` / `clk_q` | at most 80 ps | 23 / 17 ps at worst | same run |
+| Clock skew on timed paths, clock slew | | 45.2 ps, 38.2 ps | sign-off of `rel1_eco` |
+| Port skew at port registers | at most 5% of the period | 13.1 ps on `clk_mc` in `func` (limit 55.6 ps); 25.2 ps at worst, `shift` (limit 500 ps) | sign-off of `rel1_eco` |
+| Static IR drop | at most 3% | 2.56% (17.9 mV) | sign-off of `rel1_eco` |
+| Power, workload at the typical corner | none stated | 69.8 mW (52.8 mW of it the register files at their Liberty figures, an estimate) | sign-off of `rel1_eco` |
+| DRC, LVS, routing, grid, placement | clean | passed (DRC on the command's sample of windows) | sign-off of `rel1_eco` |
+| Outline | 1.4:1, long edge south, 54% | 185.274 x 133.110 um (24,661.8 um2, 1.3919:1), 53.99% at the floorplan | `utilization` and sign-off goals, `rel1_eco` |
+| Placed cells | about 50,000 (plan) | 71,676 after synthesis, 77,930 routed and 3,703 taps | sign-off of `rel1_eco` |
+| SLVT share | at most 25% | 9.1% | `slvt-share`, `rel1_eco` |
+| Global route overflow | none | 0 (30.67% usage) | flow run `rel1` |
+| Detailed route violations | none | 0, after 7 iterations | flow run `rel1` |
+| Scan shift through every chain | passes | 8 chains | `final-scan-sim`, `rel1_eco` |
 
-Final margins of the signed-off database: setup +21.1 ps (`func`, slow corner), hold +4.8 ps (`shift`, fast corner).
+Final margins of the signed-off database: setup +24.4 ps (`func`, slow corner), hold +4.1 ps (`shift`, fast corner).
 
-Run records are in `runs/`, with the run table in `runs/runs.csv` and the main sign-off figures in `runs/signoff.csv`. `runs/full_pass_f3.rst` describes run `f3`, the classes of the closure before and after, and its sign-off; `runs/full_pass_f1.rst` the first full pass, `runs/eco_f1.rst` its swap-only ECO and `runs/eco_reroute_f1.rst` the first rerouting ECO. `runs/parasitic_correlation.rst` gives the calibration of the flow's parasitics.
+Run records are in `runs/`, with the run table in `runs/runs.csv` and the main sign-off figures in `runs/signoff.csv`. `runs/release_1.0.rst` describes the release runs; `runs/clock_balance.rst` the clock balance after the tree and `runs/port_buffers.rst` the port buffers, both new in it; `runs/full_pass_f3.rst` run `f3`, the classes of the closure before and after, and its sign-off; `runs/full_pass_f1.rst` the first full pass, `runs/eco_f1.rst` its swap-only ECO, `runs/eco_reroute_f1.rst` and `runs/eco_f3.rst` the rerouting ECO's trials. `runs/parasitic_correlation.rst` gives the calibration of the flow's parasitics.
 
 ## Layout of the repository
 
@@ -72,14 +79,14 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It runs `signoff run signoff/twinspot_sched.toml --only lock,design,bench,coverage,mutants`, then the flow through placement on eight threads, the floorplan and scan check of the placed design (`make check-floorplan`) and `signoff run --early` on the placed database. It took 39 minutes on a clean clone of commit 8e2a839 with an empty HOME, beside a sign-off run (it passed), against the 20 minutes that CI aims at.
+It runs `signoff run signoff/twinspot_sched.toml --only lock,design,bench,coverage,mutants` in the background, and beside it the flow through placement on eight threads, the floorplan and scan check of the placed design (`make check-floorplan`) and `signoff run --early` on the placed database; either failing fails CI, and the sign-off part's output is printed when both have ended. On a clean clone of commit 5f165ce with an empty HOME, `.ci/run` passed in 26 min 49 s at a lowered priority beside a detailed-routing run on twelve threads; run one after the other, the parts took 39 minutes on commit 8e2a839. CI aims at 20 minutes, so the time stays in `signoff/pending`.
 
 | Command | Does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | Flow stages to GDS, database saved after each |
-| `make signoff` | Clean flow to GDS, the timing ECO, the full sign-off run on the ECO's database, then `make checks` on it (the same steps of run `f3` took about 2 h 40 min on twelve threads: 1 h 55 min to GDS, 7 min of ECO, 4 min of views, 31 min of sign-off) |
+| `make signoff` | Clean flow to GDS, then `make signoff-eco`: the timing ECO, the hand-off views, the full sign-off run on the ECO's database and `make checks` on it. `RECORD=1` records the figures in `runs/signoff.csv`; `RELEASE=1` copies the views into `handoff/` and judges the release bars, after a recording run when both are given. The flow of run `rel1` took 1 h 16 min on twelve threads, its ECO and views about 12 min, a sign-off run 16 min and the own checks about 8 min (`runs/release_1.0.rst`) |
 | `make checks` | The project's own checks of the routed design, listed below |
-| `make eco` | Timing ECO on the routed database, as variant `FLOW_VARIANT_eco` (or `ECO_VARIANT`): with `ECO_SKEW_AIM` set, a clock skew step first; SLVT swaps; then buffering, sizing and a reroute of the changed nets where the swaps fall short; that rerouting step has not yet given a database that passes sign-off (`runs/eco_f3.rst`) |
+| `make eco` | Timing ECO on the routed database, as variant `FLOW_VARIANT_eco` (or `ECO_VARIANT`). It judges setup and hold one corner at a time in sessions of its own, as sign-off does; with `ECO_SKEW_AIM` set, a clock skew step comes first; then SLVT swaps; then buffering, sizing and a reroute of the changed nets where the swaps fall short. That rerouting step has not yet given a database that passes sign-off (`runs/eco_f3.rst`) |
 | `make congestion-map` | Global route usage per tile, hot-spot counts and a text map of a run |
 | `make units` | Cells by unit from the synthesis |
 | `make check-floorplan` | Placed design against the floorplan and scan targets |
@@ -91,22 +98,22 @@ It runs `signoff run signoff/twinspot_sched.toml --only lock,design,bench,covera
 | `make model` | Murphi models, outside CI |
 | `make results` | Every result above from a clean flow folder |
 
-Set `FLOW_VARIANT` to keep runs apart (run `f3` was the stage targets `synth` to `finish` with `FLOW_VARIANT=f3 NUM_CORES=12`), and `NUM_CORES` to pin the thread count, since runs repeat exactly at a fixed count.
+Set `FLOW_VARIANT` to keep runs apart (run `rel1` was `make signoff FLOW_VARIANT=rel1 NUM_CORES=12`), and `NUM_CORES` to pin the thread count, since runs repeat exactly at a fixed count.
 
 ## Sign-off
 
 Only SIGNOFF PASS from the `signoff` command signs the block off. The project's own checks cover what the command does not measure, and each was seen to fail on a bad input (the design plan, section Sign-off):
 
-| Check | Judges | Run `f3_eco` |
+| Check | Judges | Run `rel1_eco` |
 |---|---|---|
 | `four-state` | No control output unknown after reset, RTL from X in Icarus | PASS |
 | `divided-clocks` | `clk_fe` and `clk_q` in simulation of the RTL and of the routed clock generation with its SDF, against STA's generated clocks | PASS |
 | `final-scan-sim` | A pattern shifted through every chain of the routed netlist | PASS, 8 chains |
-| `final-clock-report` | Insertion delay and skew in each domain and at the crossings | **FAIL**: `clk_mc` skew 95 ps against 80 ps; every other item passes |
-| `slvt-share` | SLVT at most 25% of cells | PASS, 8.8% |
+| `final-clock-report` | Insertion delay and skew in each domain and at the crossings | PASS: `clk_mc` skew 51 ps (95 ps in `f3_eco`) |
+| `slvt-share` | SLVT at most 25% of cells | PASS, 9.1% |
 | `utilization` | Outline, aspect, long edge and 54% at the floorplan | PASS |
-| `crossing-report` | Exceptions among `clk_mc`, `clk_fe` and `clk_q` against the constraints and the RTL, and the skew at every crossing on the routed parasitics | PASS, 35 ps at worst |
-| `handoff-check` | Hand-off views: abstract against the ports and the pin plan, timing models against the flat block (5 ps), SDC against the sign-off slacks (1 ps) | Abstract PASS; SDC PASS in `func`, FAIL in `shift`; models FAIL on ports up to 34.5 ps off; open points in `doc/handoff.rst` |
+| `crossing-report` | Exceptions among `clk_mc`, `clk_fe` and `clk_q` against the constraints and the RTL, and the skew at every crossing on the routed parasitics | PASS, 23 ps at worst |
+| `handoff-check` | Hand-off views: abstract against the ports and the pin plan, timing models against the flat block (5 ps), SDC against the sign-off slacks (1 ps) | Abstract PASS; SDC PASS in `func`, FAIL in `shift`; models FAIL at three of four views (outputs up to +8.5 ps at the slow corner, `scan_in[0]` and `scan_in[1]` +104 ps in `func`), PASS in `shift` at the fast corner; every check fails on its bad input (`handoff-faults`) |
 
 The block is one flat level, so flat timing across a hierarchy does not apply. Items that are not met stand in `signoff/pending` with their figures, under the command's keys, or under keys without a colon for the project's own targets.
 
@@ -116,6 +123,8 @@ The block is one flat level, so flat timing across a hierarchy does not apply. I
 
 | File | Run | Read | Result |
 |------|-----|------|--------|
+| `runs/excerpts/rel1_eco.txt` | `rel1_eco` | sign-off timing reports of the recording run, both modes | worst setup +24.4 ps (func), worst hold +4.1 ps (shift) |
+| `runs/excerpts/rel1.txt` | `rel1` | `5_1_grt.log` and `make congestion-map` | 30.67% usage, no overflow, M2 highest at 51.33%; 437 of 75,725 tiles full, 6,483 at 90% or more |
 | `runs/excerpts/f3_eco.txt` | `f3_eco` | sign-off timing reports, both modes | worst setup +21.1 ps (func), worst hold +4.8 ps (shift) |
 | `runs/excerpts/f3.txt` | `f3` | `5_1_grt.log` and `make congestion-map` | 30.68% usage, no overflow, M2 highest at 50.91%; 410 of 75,725 tiles full, 6,341 at 90% or more |
 | `runs/excerpts/f2.txt` | `f2` | `5_1_grt.log` | the same table as `f3`; hot spots not counted |
