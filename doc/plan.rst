@@ -122,7 +122,7 @@ The outline is a rectangle of 1.4:1 with its long edge south, sized from the fir
 * The two rank RAMs stand on the west edge at mid-height with their pins facing east. The rank engine, ring node and AHB registers lie between them and the first bank-group slice.
 * The clock entry and the two divider gates are at the middle of the south edge.
 
-As built in runs ``f1`` and ``f3``, the macros, pins, picker band, bank timing, command encoder and rank engine stand where this plan puts them, but the placer does not form the bank-group slices: it packs the 32 bank windows in the north-east and centre, grouped by bank group, and the rank engine fills the west half (``doc/images/placement.png``). Nothing holds the windows in slices, because the trials of bank-group regions and fences did worse at global route and placement than the free placement (overflow, legalization failures, or several times the wire length), and padding the window flops brought no measurable gain (``runs/bank_slices_trial.rst``). The free placement routes with no overflow, and meets setup at the slow corner by 21.1 ps after extraction (run ``f3``), so the slices stay the plan's intent and are not enforced.
+As built in runs ``f1``, ``f3`` and ``rel1``, the macros, pins, picker band, bank timing, command encoder and rank engine stand where this plan puts them, but the placer does not form the bank-group slices: it packs the 32 bank windows in the north-east and centre, grouped by bank group, and the rank engine fills the west half (``doc/images/placement.png``). Nothing holds the windows in slices, because the trials of bank-group regions and fences did worse at global route and placement than the free placement (overflow, legalization failures, or several times the wire length), and padding the window flops brought no measurable gain (``runs/bank_slices_trial.rst``). The free placement routes with no overflow, and meets setup at the slow corner by 24.4 ps after extraction (run ``rel1_eco``; 21.1 ps in run ``f3``), so the slices stay the plan's intent and are not enforced.
 
 =============  =========================================================
 Edge           Pins
