@@ -12,7 +12,7 @@ Routed layout of run `rel1_eco` (release 1.0) from the flow's final report: the 
 
 * The ECO's rerouting step (sizing and buffering on the routed database) is still not shown to give a database that passes sign-off (`runs/eco_f3.rst`); release 1.0 did not need it.
 * The hand-off checks leave two misses (`doc/handoff.rst`): the `shift` SDC does not give sign-off's slacks in OpenSTA, which drops the rising arc of clock gates whose test enable is held at 1, and the models stay up to 8.5 ps optimistic on outputs at the slow corner and 104 ps on two scan inputs in `func` mode.
-* The placed cells (77,930 and 3,703 taps) stand well above the plan's 50,000, and CI takes longer than the 20 minutes it aims at (`signoff/pending`).
+* The placed cells (77,930 and 3,703 taps) stand well above the plan's 50,000 (`signoff/pending`).
 * `make signoff` was not repeated end to end from one clean checkout of the release commit: the flow ran from f49d796, whose flow inputs equal the release commit's except the ECO script, and a second clean run of commit 0a0ddef gave byte-identical databases through global route before it was stopped (`runs/release_1.0.rst`).
 
 ## RTL freeze
@@ -79,7 +79,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It runs `signoff run signoff/twinspot_sched.toml --only lock,design,bench,coverage,mutants` in the background, and beside it the flow through placement on eight threads, the floorplan and scan check of the placed design (`make check-floorplan`) and `signoff run --early` on the placed database; either failing fails CI, and the sign-off part's output is printed when both have ended. On a clean clone of commit 5f165ce with an empty HOME, `.ci/run` passed in 26 min 49 s at a lowered priority beside a detailed-routing run on twelve threads; run one after the other, the parts took 39 minutes on commit 8e2a839. CI aims at 20 minutes, so the time stays in `signoff/pending`.
+It runs `signoff run signoff/twinspot_sched.toml --only lock,design,bench,coverage,mutants` in the background, and beside it the flow through placement on eight threads, the floorplan and scan check of the placed design (`make check-floorplan`) and `signoff run --early` on the placed database; either failing fails CI, and the sign-off part's output is printed when both have ended. On a clean clone of commit 5c67ae5 with an empty HOME and nothing else running, `.ci/run` passed in 17 min 20 s, within the 20 minutes that CI aims at (39 minutes on commit 8e2a839 with the parts one after the other).
 
 | Command | Does |
 |---|---|
