@@ -60,9 +60,14 @@ help:
 	@echo "make handoff-update                     copy the built text views into handoff/ for a commit"
 	@echo "make results                            every result above from a clean flow folder"
 
-# Flow stages
-synth floorplan place cts route finish:
+# Flow stages. The GDS and the SPEF get fixed dates, so that a rebuild
+# writes the same bytes.
+synth floorplan place cts route:
 	$(ORFS) $@
+
+finish:
+	$(ORFS) $@
+	python3 scripts/fixed_dates.py $(FINAL_ODB:.odb=.gds) $(FINAL_SPEF)
 
 # Any other flow target, such as orfs-do-cts to rerun a stage without its
 # dependencies
@@ -73,6 +78,7 @@ orfs-%:
 # also serve the ECO variant, whose database the ECO writes
 $(FINAL_ODB):
 	$(ORFS) finish
+	python3 scripts/fixed_dates.py $(FINAL_ODB:.odb=.gds) $(FINAL_SPEF)
 
 $(PLATFORM_RESULTS)/1_2_yosys.v:
 	$(ORFS) synth
@@ -115,6 +121,7 @@ eco: $(FINAL_ODB)
 	cp $(PLATFORM_RESULTS)/{1_2_yosys.v,2_floorplan.odb,scan_chains.txt,6_final.odb,6_final.sdc,6_final.spef} $(ECO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	python3 scripts/fixed_dates.py $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.spef
 
 four-state:
 	scripts/four_state_sim.sh $(BUILD)/four_state
@@ -281,6 +288,7 @@ HANDOFF_STA = sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 handoff: handoff-views handoff-crossing
 	cp $(FINAL_ODB:.odb=.gds) $(HANDOFF_BUILD)/twinspot_sched.gds
 	cp $(FINAL_SPEF) $(HANDOFF_BUILD)/twinspot_sched.spef
+	python3 scripts/fixed_dates.py $(HANDOFF_BUILD)/twinspot_sched.gds $(HANDOFF_BUILD)/twinspot_sched.spef
 	python3 scripts/handoff_manifest.py $(HANDOFF_BUILD) $(HANDOFF_BUILD)/twinspot_sched.gds \
 	  $(HANDOFF_BUILD)/twinspot_sched.spef $(FLOW_VARIANT)
 
