@@ -124,6 +124,8 @@ The outline is a rectangle of 1.4:1 with its long edge south, sized from the fir
 
 As built in runs ``f1``, ``f3`` and ``rel1``, the macros, pins, picker band, bank timing, command encoder and rank engine stand where this plan puts them, but the placer does not form the bank-group slices: it packs the 32 bank windows in the north-east and centre, grouped by bank group, and the rank engine fills the west half (``doc/images/placement.png``). Nothing holds the windows in slices, because the trials of bank-group regions and fences did worse at global route and placement than the free placement (overflow, legalization failures, or several times the wire length), and padding the window flops brought no measurable gain (``runs/bank_slices_trial.rst``). The free placement routes with no overflow, and meets setup at the slow corner by 24.4 ps after extraction (run ``rel1_eco``; 21.1 ps in run ``f3``), so the slices stay the plan's intent and are not enforced.
 
+The front end is built in two parts (run ``rel1_eco``, ``runs/front_end_placement.rst``). Its request path, with the input register, tail pointers and queue-write logic (1,332 cells), lies among the queue RAMs along the north edge, centred at (89, 126) um, close to the request pins. Its credit return, with the 32 pending counts, the round-robin search and the two column-command slots (1,956 cells, 210 flops), is the ``front_end`` block in the south-east corner of ``doc/images/placement.png``. The credit return connects to no macro and not to the request path. It reads the command encoder's column-command register (``issue_col_bank`` and ``iss_valid``) and ``fe_edge``, all within 11 um, and the two request-path resets, and it drives only the ``req_credit_*`` ports, 103 to 115 um away on the north edge. The placer therefore puts it beside the register it reads. Its worst setup slack at the slow corner is 353 ps, and 856 ps at its output ports, so it stays there and the front end's place in this plan applies to the request path alone.
+
 =============  =========================================================
 Edge           Pins
 =============  =========================================================
