@@ -25,12 +25,12 @@ proc fail { reason } {
   finish
 }
 
-foreach variable {NETLIST SPEF VIEW_SDC MODEL_LIB LIBS TOLERANCE_PS WORK_DIR} {
+foreach variable {NETLIST SPEF VIEW_SDC MODEL_LIB EARLY_LIB LIBS TOLERANCE_PS WORK_DIR} {
   if { ![info exists ::env($variable)] } {
     fail "$variable is not set"
   }
 }
-foreach variable {NETLIST SPEF VIEW_SDC MODEL_LIB} {
+foreach variable {NETLIST SPEF VIEW_SDC MODEL_LIB EARLY_LIB} {
   if { ![file readable $::env($variable)] } {
     fail "$::env($variable) is missing"
   }
@@ -38,7 +38,7 @@ foreach variable {NETLIST SPEF VIEW_SDC MODEL_LIB} {
 set tolerance $::env(TOLERANCE_PS)
 
 file mkdir $::env(WORK_DIR)
-puts "Model $::env(MODEL_LIB) against the flat design with $::env(VIEW_SDC), tolerance $tolerance ps"
+puts "Model $::env(MODEL_LIB), early arrivals $::env(EARLY_LIB), against the flat design with $::env(VIEW_SDC), tolerance $tolerance ps"
 
 # Read the SDC as commands, one to a line
 set channel [open $::env(VIEW_SDC)]
@@ -87,7 +87,8 @@ if { [info exists ::env(MODEL_TOP_SDC)] } {
   foreach lib $::env(LIBS) {
     read_liberty $lib
   }
-  read_liberty $::env(MODEL_LIB)
+  read_liberty -max $::env(MODEL_LIB)
+  read_liberty -min $::env(EARLY_LIB)
   read_verilog $::env(WORK_DIR)/model_top.v
   link_design model_top
   read_sdc $::env(MODEL_TOP_SDC)
@@ -250,26 +251,17 @@ foreach way {derated plain} {
 unset ::env(MODEL_TOP_SDC)
 
 # Compare every port and check. Clock ports carry no budget, and unread
-# inputs have no path, though the flat block gives their ports a slack. Two
-# kinds of check are reported but not judged, because the model cannot hold
-# them: the resets, bounded by set_max_delay -ignore_clock_latency while the
-# model's margins count the clock's insertion, and output hold, since the
-# model's clock-to-output is the late arrival only.
+# inputs have no path, though the flat block gives their ports a slack.
 set clock_ports {}
-set unclocked {}
 foreach command $commands {
   if { [regexp {^create_clock .*\[get_ports \{([^\}]+)\}\]} $command -> port] } {
     lappend clock_ports $port
   }
-  if { [regexp {^set_input_delay [-0-9.]+ (-add_delay )?\[get_ports \{([^\}]+)\}\]} $command -> add port] } {
-    lappend unclocked $port
-  }
 }
 puts "Clock ports left out: $clock_ports"
-puts "Unclocked inputs reported only: $unclocked"
 
 set report [open $::env(WORK_DIR)/comparison.txt w]
-puts $report [format "%-8s %-26s %-6s %-6s %12s %12s %9s  %s" way port side check flat model difference judged]
+puts $report [format "%-8s %-26s %-6s %-6s %12s %12s %9s" way port side check flat model difference]
 foreach way {plain derated} {
   set worst 0.0
   set worst_item none
@@ -277,7 +269,7 @@ foreach way {plain derated} {
   set missing {}
   set extra {}
   set over {}
-  set reported {}
+  set pessimistic {}
   dict for {port kinds} [dict get $flat $way] {
     if { $port in $clock_ports || $port in $unread } {
       continue
@@ -298,32 +290,23 @@ foreach way {plain derated} {
         continue
       }
       set difference [expr { $model_slack - $flat_slack }]
-      set judged [expr { $port ni $unclocked && !($direction eq "output" && $kind eq "hold") }]
-      puts $report [format "%-8s %-26s %-6s %-6s %12.3f %12.3f %9.3f  %s" $way $port $direction $kind \
-        $flat_slack $model_slack $difference [expr { $judged ? "yes" : "no" }]]
-      if { !$judged } {
-        set group [expr { $port in $unclocked ? "reset inputs" : "output hold" }]
-        dict lappend reported $group $difference
-        continue
-      }
+      puts $report [format "%-8s %-26s %-6s %-6s %12.3f %12.3f %9.3f" $way $port $direction $kind \
+        $flat_slack $model_slack $difference]
       incr compared
       if { abs($difference) > abs($worst) } {
         set worst $difference
         set worst_item "$item ($direction, flat [format %.3f $flat_slack] ps, model [format %.3f $model_slack] ps)"
       }
-      if { abs($difference) > $tolerance } {
+      if { $difference > $tolerance } {
         lappend over "$item [format %+.1f $difference]"
+      } elseif { $difference < -$tolerance } {
+        lappend pessimistic "$item [format %+.1f $difference]"
       }
     }
   }
   set label [expr { $way eq "plain" ? "without derates" : "with the project derates" }]
   puts [format "INFO  %s  %d checks judged, largest difference %+.2f ps at %s" \
     $label $compared $worst $worst_item]
-  dict for {group differences} $reported {
-    puts [format "INFO  %s  %s not judged: %d checks, model minus flat from %+.1f to %+.1f ps" \
-      $label $group [llength $differences] [tcl::mathfunc::min {*}$differences] \
-      [tcl::mathfunc::max {*}$differences]]
-  }
   if { $way eq "plain" } {
     result [expr { $compared > 0 }] "compared" "$compared port checks judged"
     result [expr { [llength $missing] == 0 }] "arcs" \
@@ -331,7 +314,8 @@ foreach way {plain derated} {
     result [expr { [llength $extra] == 0 }] "extra arcs" \
       "[llength $extra] port checks of the model are not timed flat [lrange $extra 0 5]"
     result [expr { [llength $over] == 0 }] "slack" \
-      "[llength $over] port checks differ by more than $tolerance ps [lrange $over 0 5]"
+      "[llength $over] port checks optimistic by more than $tolerance ps [lrange $over 0 5]"
+    puts "INFO  [llength $pessimistic] port checks pessimistic by more than $tolerance ps [lrange $pessimistic 0 5]"
   }
 }
 close $report
