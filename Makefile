@@ -217,13 +217,15 @@ model:
 	$(MAKE) -C model
 
 # Every result from a clean flow folder: the sign-off run, then the reports
-# and pictures of the stages that it built
+# and pictures of the stages that it built and the hand-off checks
 results:
 	status=0; \
 	$(MAKE) --no-print-directory signoff || status=1; \
 	for target in units check-floorplan clock-report early pictures; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
+	$(MAKE) --no-print-directory -k FLOW_VARIANT=$(ECO_VARIANT) handoff-check || status=1; \
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) handoff-faults || status=1; \
 	exit $$status
 
 # Pictures of the routed design for the documents: cells by unit, and the
@@ -388,10 +390,10 @@ handoff-update:
 	    $(HANDOFF_BUILD)/$(view)_early.lib) \
 	  $(HANDOFF_BUILD)/crossing_report.txt $(HANDOFF_BUILD)/MANIFEST.rst handoff/
 
-# Each hand-off check on its bad input from tests/cases. The target passes
-# only when every check fails there with the item that the fault breaks.
-# The good models already fail on their outputs, so the model fault is
-# judged by dfi_init_complete, an input within 5 ps on the good model.
+# Each hand-off check on its bad input from tests/cases, and the Liberty
+# check on models built without each of their corrections. The target
+# passes only when every check fails there with the item that the fault
+# breaks.
 HANDOFF_FAULTS := $(HANDOFF_CHECK_DIR)/faults
 MODEL_FIXES := drivers uncertainty resets early tables
 

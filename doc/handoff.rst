@@ -3,7 +3,7 @@ Twinspot-SCHED hand-off views
 
 Twinspot-SCHED is handed over as a hard block of 185.274 x 133.110 um in ASAP7, with 390 signal ports, ten fakeregfile_64x64 register files and its supply on the M8 and M9 straps of the grid. Every view is written from the routed database that sign-off judged (``6_final.odb`` of the flow variant, with its ``6_final.spef``, ``6_final.gds`` and constraints), so the views describe the same layout as the sign-off report.
 
-The text views are committed in ``handoff/``. The GDS and the SPEF are large build products, so ``handoff/MANIFEST.rst`` gives their sizes and sha256 checksums and the run that made them.
+The text views are committed in ``handoff/``. The GDS and the SPEF are large build products, so ``handoff/MANIFEST.rst`` gives their sizes and sha256 checksums and the run that made them. Both are written with fixed dates (``scripts/fixed_dates.py``), so a rebuild of the run gives the same checksums.
 
 Views
 -----
@@ -12,10 +12,10 @@ Views
 File                                    Contents                                                      Made by
 ======================================  ============================================================  ==================================================================
 ``twinspot_sched.lef``                  Abstract: outline, signal pins, supply pins and obstructions  ``write_abstract_lef``, then ``scripts/handoff_abstract.tcl``
-``twinspot_sched_func_slow.lib``        Timing model, ``func`` mode, slow corner                      ``write_timing_model`` in ``scripts/handoff_timing.tcl``
-``twinspot_sched_func_fast.lib``        Timing model, ``func`` mode, fast corner                      as above
-``twinspot_sched_shift_slow.lib``       Timing model, ``shift`` mode, slow corner                     as above
-``twinspot_sched_shift_fast.lib``       Timing model, ``shift`` mode, fast corner                     as above
+``twinspot_sched_<mode>_<corner>.lib``  Timing model of each mode at each corner, late arrivals       ``scripts/handoff_timing.tcl``, ``scripts/handoff_measure.tcl``,
+                                        (setup view)                                                  ``scripts/handoff_model.py``
+``twinspot_sched_<mode>_<corner>        The same model with early arrivals (hold view)                as above
+_early.lib``
 ``twinspot_sched_<mode>_<corner>.sdc``  Standalone constraints of each mode at each corner            ``write_sdc`` in ``scripts/handoff_timing.tcl``
 ``twinspot_sched.v.gz``                 Routed netlist without tap, filler and decap cells            ``write_verilog`` in ``scripts/handoff_abstract.tcl``, ``gzip -n``
 ``crossing_report.txt``                 Crossing report of the routed block (acceptance test 1)       ``make crossing-report``
@@ -32,7 +32,7 @@ You build the views from a finished variant with::
    make FLOW_VARIANT=rel1_eco handoff
    make FLOW_VARIANT=rel1_eco handoff-check
 
-``make handoff`` writes every view into ``build/handoff/<variant>/``, runs ``make crossing-report`` for the crossing report and writes the manifest last. The timing views take one OpenROAD session each, with one corner loaded and four threads, so ``make -j2 handoff`` builds them in about eight minutes. When the views are right, ``make handoff-update`` copies them into ``handoff/`` for a commit.
+``make handoff`` writes every view into ``build/handoff/<variant>/``, runs ``make crossing-report`` for the crossing report and writes the manifest last. Each timing view takes one OpenROAD session for the constraints and, side by side, one OpenROAD session for ``write_timing_model`` and eight OpenSTA sessions on the netlist and the SPEF, all with one corner loaded. ``make -j2 HANDOFF_THREADS=4 handoff`` builds every view in about 15 minutes. When the views are right, ``make handoff-update`` copies them into ``handoff/`` for a commit.
 
 The sign-off configuration names each committed view in a ``[[rebuilt]]`` entry against its build, so a sign-off run of the variant fails when a committed view is not the one just built. Every generated file names its generator and its run in a header.
 
@@ -54,12 +54,44 @@ Timing models
 Each model describes the block as one cell ``twinspot_sched`` with:
 
 * the clock pins ``clk_mc`` and ``hclk``, with the minimum and maximum insertion delay of each tree,
-* a setup and a hold check of every timed input against the clock pin that captures it,
-* a clock-to-output arc of every output launched by a register, and a combinational arc of every path from an input to an output.
+* a setup and a hold check of every timed input against the clock pin that captures it, the resets included,
+* a clock-to-output arc of every output launched by a register, as a table over the output load.
 
-The models are written with the budget ports' own drivers and loads taken out, because ``write_timing_model`` counts an input's driving cell into every arc. The top therefore times its own drivers against the input pin capacitance of the model. The divided clocks ``clk_fe`` and ``clk_q`` have no pin on the model. Their registers are timed through the divider gates from ``clk_mc``, which they rise with, so every arc of a ``req_*`` or ``ring_*`` port refers to ``clk_mc``. You must time these ports at the top against the ``clk_mc`` edge that ends their divided period, as the check below does with a virtual clock and a multicycle path.
+Every view comes in two files. ``twinspot_sched_<mode>_<corner>.lib`` holds the late clock-to-output delays, for setup. ``twinspot_sched_<mode>_<corner>_early.lib`` holds the early ones, for hold, and the same checks. In OpenSTA you read the pair of a corner with ``read_liberty -max`` and ``read_liberty -min``.
 
-Note that the models carry no on-chip variation. ``write_timing_model`` sets the derates aside while it writes the model, so the top must apply its own derate to the model's arcs. The setup and hold checks are single values, independent of the input slew.
+The models are built in three steps for each view:
+
+1. ``write_timing_model`` writes the checks of the inputs from the routed parasitics, with the hand-off SDC's drivers on every input, the clock ports included. The divided clocks ``clk_fe`` and ``clk_q`` have no pin in a Liberty cell, so their registers are timed through the divider gates from ``clk_mc``, which they rise with.
+2. ``scripts/handoff_measure.tcl`` times the flat block in OpenSTA with the same drivers. One session gives each input's worst setup slack by capture clock, and seven more, one for each load of the table (1.44 to 92.16 fF), give each output's late and early arrival and transition at that load. A last session reads the model on a top that holds only it, and gives the delay of each input's driver into the model's pin.
+3. ``scripts/handoff_model.py`` writes the two files from these figures, as described below.
+
+Note that each load has an OpenSTA session of its own, because a second ``set_load`` in one session gave stale arrivals with the SPEF (run ``f3_eco``).
+
+The steps correct four ways in which ``write_timing_model`` alone is optimistic against the flat block:
+
+* **Clock and input drivers.** A driver's delay in the block depends on its edge and on the resistance of the net behind the pin. At the top the same driver sees the model's pin as one lumped capacitance. The clock port's driver takes 29.0 ps into the model's 15.65 fF at the slow corner, and 37.4 ps to the root buffer of the ``clk_mc`` tree inside the block (without derates, run ``rel1_eco``). Each arc is therefore made with the drivers in place, and the delay that the driver has at the top is taken off it. This, and not the wire from the port buffer to the pin, was the 8.5 ps by which release 1.0's outputs were optimistic. The load tables timed on the flat block moved the outputs by about 1 ps.
+* **Capture domain.** The model refers every register to ``clk_mc``, so a port whose paths end at ``clk_fe`` or ``clk_q`` registers gets the uncertainty that the top applies to its budget clock, not the capture clock's. The difference is added to the setup check: ``scan_in[0]`` and ``scan_in[1]`` reach ``clk_q`` scan inputs in ``func`` mode and take 100 ps (133.4 against 33.4 ps).
+* **Resets.** A reset is bounded by ``set_max_delay -ignore_clock_latency``, while ``write_timing_model`` counts the capture clock's insertion into the check. The setup check of each reset is therefore the bound less the flat slack less the driver's delay at the top, the delay to its synchronizer with the flop's setup time.
+* **Output hold.** ``write_timing_model`` writes the late arrival only. The early view holds the early arrival of every output.
+
+The models carry no on-chip variation, because the arcs are timed without derates, so the top applies its own derate to them. The checks are single values, independent of the input slew, and the tables hold for the edge that the hand-off SDC's driver gives at ``clk_mc`` (70.9 ps at the slow corner).
+
+Timing the models at the top
+----------------------------
+
+The model's arcs start at ``clk_mc`` or ``hclk``. The budgets of the ``req_*`` ports count in ``clk_fe`` cycles and those of the ``ring_*`` ports in ``clk_q`` cycles, and neither clock has a pin. At the top, these ports are constrained against a virtual clock of the divided period, with the divided clock's uncertainty and a multicycle path to and from ``clk_mc``, as in this excerpt for ``func`` mode:
+
+.. code-block:: tcl
+
+   create_clock -name clk_fe -period 2222
+   set_clock_uncertainty -setup 66.7 clk_fe
+   set_clock_uncertainty -setup 66.7 -from [get_clocks clk_fe] -to [get_clocks clk_mc]
+   set_multicycle_path 2 -setup -end -from [get_clocks clk_fe] -to [get_clocks clk_mc]
+   set_multicycle_path 1 -hold -end -from [get_clocks clk_fe] -to [get_clocks clk_mc]
+   set_multicycle_path 2 -setup -start -from [get_clocks clk_mc] -to [get_clocks clk_fe]
+   set_multicycle_path 1 -hold -start -from [get_clocks clk_mc] -to [get_clocks clk_fe]
+
+``clk_q`` takes a period of 4444 ps, an uncertainty of 133.4 ps and multicycles of 4 and 3. The other constraints are those of the hand-off SDC: the clocks, budgets, drivers, loads, case settings and exceptions, with every ``-reference_pin`` replaced by that register's clock arrival, which the model counts from its clock pin. The Liberty check builds exactly this top from each SDC (``top_constraints`` in ``scripts/handoff_check_liberty.tcl``), so its ``model_top_plain.sdc`` in the check's folder is a worked example of every view.
 
 Constraints
 -----------
@@ -67,6 +99,8 @@ Constraints
 The project's mode constraints place the port budgets at each clock's mean arrival, through a helper of the sign-off command that picks a register near the mean at the loaded corner. The hand-off SDC is written by ``write_sdc`` after the mode's constraints are read with the routed parasitics, so the chosen register appears as a ``-reference_pin`` and the file needs nothing but OpenSTA. Because the register is chosen at each corner, every mode has one SDC for each corner.
 
 Each SDC contains the clocks, the generated clocks, the uncertainties, the budgets with their drivers and loads, the case settings, the derates and every exception. The reason written above each exception in the project's constraints is kept as its ``-comment``. Times are in ps and loads in fF, the units of the ASAP7 Liberty.
+
+In ``shift`` mode the project's constraints hold ``test_mode`` and ``scan_en`` at 1 by case analysis at the ports. OpenSTA then disables the rising arc of every clock gate whose test enable is held at 1, and the 6,910 registers behind the gates lose their clock (run ``rel1_eco``). The hand-off SDC of ``shift`` mode therefore holds the scan path selection where it selects: ``scripts/handoff_shift_case.tcl`` follows both ports through buffers and inverters, holds the 10,704 SE pins of the scan flops at 1, and leaves free the SE pins of the 1,098 clock gates and the OR gate that feeds only the divider gates' enables. A free enable starts no timed path, since neither port has an input delay. Because the helper of the sign-off command chose each clock's budget register while the gates still stopped the clocks, the script then sets each budget again from the register that the helper picks with every register clocked, which is the one that sign-off uses. The ``shift`` models are written from these constraints.
 
 Netlist and parasitics
 ----------------------
@@ -76,7 +110,7 @@ Netlist and parasitics
 Checks
 ------
 
-``make handoff-check`` runs every check of the views. Each prints PASS or FAIL for every item and exits non-zero on a failure, and a missing file or a report that cannot be read fails. ``make handoff-faults`` runs each check on its bad input from ``tests/cases`` and passes only when each check fails there on an item that passes with the good views. The Liberty check already fails on the good models' outputs (see the open points), so its bad input is judged by ``dfi_init_complete``, which comes out 27.1 ps off with the bad model and within 5 ps with the good one.
+``make handoff-check`` runs every check of the views. Each prints PASS or FAIL for every item and exits non-zero on a failure, and a missing file or a report that cannot be read fails. ``make handoff-faults`` runs each check on its bad input and passes only when each check fails there on the item that the fault breaks.
 
 ===================  ===========================================================  ============================================
 Check                What it judges                                               Bad input it fails on
@@ -86,49 +120,57 @@ LEF                  Outline against the die, pins against the netlist's ports  
                      ``flow/pins.tcl``, M8 and M9 straps of ``flow/pdn.tcl``'s    M3 obstruction)
                      width in both supply pins, M1 to M7 covered and no pin
                      under an obstruction
-Liberty              Worst slack of every port's setup and hold, timed on a top   ``tests/cases/model_clock_driver.py`` (a
-                     that holds only the model, against the flat routed block     model with 25 ps of clock driver counted
-                     with the same SDC budgets, within 5 ps without derates       into every ``clk_mc`` arc)
-SDC                  Worst setup and hold slack of the netlist with the SPEF and  ``tests/cases/handoff_no_uncertainty.sdc``
-                     the hand-off SDC in OpenSTA alone, against the figures of    (the ``clk_mc`` setup uncertainty dropped)
-                     the sign-off report, within 1 ps
+Liberty              Worst slack of every port's setup and hold, resets and       ``tests/cases/model_clock_driver.py`` (25 ps
+                     output hold included, timed on a top that holds only the     of clock driver counted into every
+                     pair of models, against the flat routed block with the       ``clk_mc`` arc), and each model built
+                     same SDC budgets. A check more than 5 ps optimistic fails,   without one of its five corrections
+                     without derates.                                             (``--without`` of ``handoff_model.py``)
+SDC                  Worst slack of each path group (setup, hold, output setup,   ``tests/cases/handoff_no_uncertainty.sdc``
+                     output hold) of the netlist with the SPEF and the hand-off   (the ``clk_mc`` setup uncertainty dropped),
+                     SDC in OpenSTA alone, against the sign-off report, within    ``tests/cases/handoff_shift_case_on_ports.sdc``
+                     1 ps, and a clock at both edges of every register clock pin  (the case settings back on the ports)
 ===================  ===========================================================  ============================================
 
-The Liberty check reads each budget's reference register in the flat block and adds its clock arrival to the budget on the model's top, since the model is timed at its own clock pin. It compares the slacks without derates, the condition under which the model is written, and reports the difference with the project's derates as well. The reset inputs and the output hold checks are reported but not judged. The resets are bounded by ``set_max_delay -ignore_clock_latency``, while the model's setup margins already count the clock's insertion delay. The model's clock-to-output is the late arrival only, so its output hold is optimistic wherever the earliest path to an output is shorter than the latest.
+The Liberty check reads each budget's reference register in the flat block and adds its clock arrival to the budget on the model's top, since the model is timed at its own clock pin. It compares the slacks without derates, the condition under which the model is written, and reports the difference with the project's derates as well. A model slack lower than the flat block's (pessimistic) is reported but passes. Note that the output tables and the reset checks are themselves timed on the flat block, so for them the check mainly proves that the top reads the arcs as meant, and the bad inputs show that it fails where a correction is left out.
 
-Results of run rel1_eco (release 1.0)
--------------------------------------
+Results of run rel1_eco (release 1.0.1)
+---------------------------------------
 
-The views in ``handoff/`` were built from run ``rel1_eco`` (database ``6_final.odb`` of the flow run ``rel1`` after its ECO, which edited nothing) by ``make signoff-eco FLOW_VARIANT=rel1 NUM_CORES=12 RELEASE=1 RECORD=1`` on commit 0a0ddef, which ran ``make handoff`` and ``make handoff-update``. They were checked with ``make -k -j4 FLOW_VARIANT=rel1_eco HANDOFF_THREADS=2 handoff-check`` on commit a598374 against the report of the recording sign-off run ``build/signoff/twinspot_sched.rel1_eco``, which proved each committed view equal to the one just built (``rebuilt``, 12 of 12 items). Whether the GDS repeats exactly from a clean flow run was not measured; a second clean run gave byte-identical databases through global route (``runs/release_1.0.rst``).
+The views in ``handoff/`` were built from run ``rel1_eco`` (database ``6_final.odb`` of the flow run ``rel1`` after its ECO, which edited nothing) by ``make -j2 FLOW_VARIANT=rel1_eco handoff`` on commit c1baed3, and checked with ``make -k -j4 FLOW_VARIANT=rel1_eco handoff-check`` and ``make FLOW_VARIANT=rel1_eco handoff-faults`` against the report of release 1.0's recording sign-off run. Every check passes at every view. The release run of 1.0.1, a clean rebuild of c1baed3, wrote every view again byte for byte, and ``make handoff-check`` and ``make handoff-faults`` in its checkout, against its own sign-off report, gave the same results (``runs/release_1.0.1.rst``).
 
-=================  ===============================================================  ==============
-Check              Result                                                           Verdict
-=================  ===============================================================  ==============
-LEF                390 pins on their planned edge and layer, 6 M8 and 8 or 9 M9     PASS
-                   straps in each supply pin, M1 to M7 covered except at the pins
-SDC, ``func``      Worst setup and hold at both corners equal to sign-off's         PASS
-                   within 1 ps
-SDC, ``shift``     Setup +3968.264 ps and hold +35.059 ps at the slow corner        FAIL
-                   (sign-off +3611.336 and +26.528 ps), +4336.439 ps and
-                   +8.155 ps at the fast corner (sign-off +4085.291 and +4.136 ps)
-Liberty            ``func`` slow: 120 of 505 checks over 5 ps, outputs up to        FAIL
-                   +8.5 ps, ``scan_in[0]`` and ``scan_in[1]`` setup +104.2 ps;
-                   ``func`` fast: only those two over; ``shift`` slow: 81 of 125
-                   over, outputs up to +8.5 ps; ``shift`` fast: within 3.6 ps
-                   (PASS)
-Bad inputs         Each check failed on its bad input (``make FLOW_VARIANT=rel1_eco  PASS
-                   handoff-faults``)
-=================  ===============================================================  ==============
+=================  ===========================================================  ==============
+Check              Result                                                       Verdict
+=================  ===========================================================  ==============
+LEF                390 pins on their planned edge and layer, 6 M8 and 8 or 9    PASS
+                   M9 straps in each supply pin, M1 to M7 covered except at
+                   the pins
+SDC, ``func``      Every path group at both corners equal to sign-off's         PASS
+                   within 0.002 ps, every register clocked
+SDC, ``shift``     Every path group at both corners within 0.04 ps of           PASS
+                   sign-off's, every register clocked
+Liberty            670 checks in ``func`` and 666 in ``shift`` at each corner;  PASS
+                   model minus flat from -4.30 to +1.51 ps (slow) and from
+                   -1.92 to +0.91 ps (fast)
+Bad inputs         Each check failed on each of its bad inputs                  PASS
+=================  ===========================================================  ==============
 
-The output arcs of the models are now within 8.5 ps of the flat block at the slow corner and 1.8 ps at the fast corner (``ahb_hrdata[19]`` the worst), against up to 45.4 ps on run ``f3_eco``: every port's buffer now stands beside its pin (``runs/port_buffers.rst``), so the wire that the model leaves out is a few micrometres long. Reported but not judged: output hold, model minus flat, from +6.0 to +214.8 ps at the slow corner of ``func`` mode and from +7.0 to +410.5 ps at its fast corner.
+=============================  =============================================  ===============================================
+Finding                        Release 1.0 (model or SDC minus flat block)    Release 1.0.1
+=============================  =============================================  ===============================================
+``scan_in`` into ``clk_q``     +104.2 ps setup, ``func`` slow                 0.000 ps
+Outputs, slow corner           up to +8.5 ps (118 of ``func``, 81 of          -1.93 to -0.20 ps setup
+                               ``shift`` over 5 ps)
+Output hold                    not modelled, +6.0 to +410.5 ps                +0.07 to +1.51 ps
+Resets                         not judged, +102.5 to +210.6 ps                0.00 ps
+``shift`` SDC                  6,910 registers unclocked, setup +356.9 ps     every group within 0.04 ps
+                               and hold +8.5 ps off at the slow corner
+=============================  =============================================  ===============================================
+
+The ``shift`` models, built from the new constraints, time 666 port checks at each corner, against 125 in release 1.0, where 1,098 clock gates stopped the clocks.
 
 Open points
 -----------
 
-These are the known misses of the views and their checks on run ``rel1_eco``. Each stays in the checks, so ``make handoff-check`` fails until it is resolved.
+* With the project's derates the models are up to 55 ps optimistic at ``ring_in_data[0]`` setup (``shift``, slow corner), because the block's derates act on its inner paths and the register files' 10% while a top derates only the model's arcs. The check reports this and does not judge it. Derate the model's arcs at the top by at least the block's own figures.
+* The checks are single values. A top whose clock or input edge at the pins differs from the hand-off SDC's driver shifts them by the change in the first gate's delay.
 
-* **Shift-mode constraints do not give sign-off's slacks.** The hand-off SDC of ``shift`` mode holds the same commands as the constraints that sign-off timed, but OpenSTA, in ``openroad`` on the database and in ``sta`` on the netlist, disables the rising clock arc of every clock gate once ``test_mode`` or ``scan_en`` holds its test enable at 1. That unconditional arc is taken as the default of the gate's conditional arcs, whose fall condition is then true. The registers behind the gates see only the falling clock and drop out of timing. On run ``f1_eco``, without the ``scan_en`` case hold came to +18.848 ps as in sign-off, and without both cases setup came to +3633.9 ps (3.6 ps from sign-off); this was not repeated on ``rel1_eco``. A top that times the block in OpenSTA with this SDC is therefore optimistic in shift mode. The ``shift`` models were written under the same conditions, so they lack the arcs of these registers. The Liberty check cannot see this, because its flat reference has the same gap.
-* **Outputs are still slightly optimistic in the models at the slow corner.** The clock-to-output tables of ``write_timing_model`` count the top's load on the driver as a lumped load and leave out the resistance of the wire to the pin. With the port buffers beside their pins the difference fell from 45.4 ps to 8.5 ps at most, but 118 outputs at the slow corner of ``func`` mode and 81 of ``shift`` mode stay over the check's 5 ps. Re-timing the tables at each load on the routed parasitics in one OpenSTA session was tried on run ``f3_eco`` and dropped: after a first ``set_load`` on an output port, OpenSTA gave the same arrival for the next loads up to 20 fF and then arrivals that fell with load (437.2 ps at 0 to 20 fF, 391.5 ps at 40 fF on ``scan_out[5]``).
-* **Scan inputs into clk_q registers.** In ``func`` mode ``scan_in[0]`` and ``scan_in[1]`` reach scan inputs of ``clk_q`` registers (``rank_vec[81]``), which the flat block times with the 133.4 ps uncertainty of ``clk_q``. The model refers every register to ``clk_mc``, so these ports get the 33.4 ps of ``clk_mc`` and are 104 ps optimistic (run ``rel1_eco``).
-* **Output hold and resets are not judged.** The model's clock-to-output is the late arrival, so output hold is optimistic by up to 411 ps (run ``rel1_eco``), where an output has a short and a long path. The resets are bounded by ``set_max_delay -ignore_clock_latency``, which the model's clock-referred margins cannot express, and the model is optimistic there by the capture clock's insertion delay.
-* The GDS's exact repeat from a clean flow run is not known: the second clean run, which repeated every database through global route byte for byte, was stopped in detailed routing.

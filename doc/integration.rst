@@ -3,7 +3,7 @@ Twinspot-SCHED integration
 
 Twinspot-SCHED is the DDR5 command scheduler of one subchannel, a hard block of 185.274 x 133.110 um in ASAP7 with ten fakeregfile_64x64 register files. The chip places sixteen instances, each beside the memory PHY of its subchannel. This guide gives what you need to place, clock, reset, connect and time the block. Ports, protocols and registers are defined in the Twinspot-SCHED interface specification, and the structure behind them in the Twinspot-SCHED design plan.
 
-Every figure here comes from run ``rel1_eco``, the database of release 1.0 (the routed run ``rel1`` after the timing ECO, which found nothing to edit), and is marked with it.
+Every figure here comes from run ``rel1_eco``, the database of releases 1.0 and 1.0.1 (the routed run ``rel1`` after the timing ECO, which found nothing to edit), and is marked with it. Release 1.0.1 changes only the hand-off views and makes the GDS repeat exactly.
 
 Placement
 ---------
@@ -93,7 +93,16 @@ Ring (west)         4444 ps    2400 ps          2044 ps
 AHB-Lite (west)     4000 ps    1600 ps          2400 ps
 ==================  =========  ===============  ===========================
 
-The worst port skew at the port registers in ``func`` mode is 23.9 ps on ``clk_fe`` against 111.1 ps and 13.1 ps on ``clk_mc`` against 55.6 ps (sign-off of run ``rel1_eco``). Every port has its buffer beside its pin (``runs/port_buffers.rst``), so the block's own wire does not reach the pin from deep inside it. The timing models are made with OpenSTA's ``write_timing_model`` from the routed parasitics, one corner per session, from the functional constraints without ``set_driving_cell``, so you set the drivers yourself. The Twinspot-SCHED hand-off views document describes them, their checks and their known gaps.
+The worst port skew at the port registers in ``func`` mode is 23.9 ps on ``clk_fe`` against 111.1 ps and 13.1 ps on ``clk_mc`` against 55.6 ps (sign-off of run ``rel1_eco``). Every port has its buffer beside its pin (``runs/port_buffers.rst``), so the block's own wire does not reach the pin from deep inside it.
+
+For each mode and corner you get a late model for setup and an early model for hold, which you read in OpenSTA with ``read_liberty -max`` and ``read_liberty -min``, and a standalone SDC. The models' arcs start at the ``clk_mc`` and ``hclk`` pins and already hold the block's insertion delay. To time them as the flat block is timed, you must:
+
+* give each budget of the hand-off SDC at the top from your own register, adding the clock arrival of the budget's ``-reference_pin`` in the block to an input delay and taking it off an output delay,
+* time the ``req_*`` ports against a virtual ``clk_fe`` of 2222 ps with an uncertainty of 66.7 ps and multicycles of 2 (setup) and 1 (hold) to and from ``clk_mc``, and the ``ring_*`` ports against a virtual ``clk_q`` of 4444 ps with 133.4 ps and multicycles of 4 and 3,
+* keep the hand-off SDC's drivers on the inputs and the clock pins, for which the arcs are made, and its reset bounds (``set_max_delay -ignore_clock_latency``) and exceptions,
+* apply your own on-chip derate to the models' arcs, which are written without derates.
+
+The Twinspot-SCHED hand-off views document gives the exact commands, the models' corrections and their checks. In release 1.0.1 every port check of the models is within 5 ps of the flat block or pessimistic, at both corners of both modes (run ``rel1_eco``).
 
 Power
 -----
@@ -103,7 +112,7 @@ One instance takes 69.8 mW on the workload at the typical corner (run ``rel1_eco
 Sign-off
 --------
 
-The block is judged by the project's sign-off command, in the ``func`` and ``shift`` modes at the slow, typical and fast corners. Run ``rel1_eco`` is signed off for release 1.0: the command gives SIGNOFF PASS, with setup +24.4 ps (``func``, slow corner) and hold +4.1 ps (``shift``, fast corner), and no pin over its slew or capacitance limit, and every own check passes, the clock skew of each domain included. Sign-off's skew between launching and capturing registers is 45.2 ps. Balance the parent's tree to the mean insertion delays of the table.
+The block is judged by the project's sign-off command, in the ``func`` and ``shift`` modes at the slow, typical and fast corners. Run ``rel1_eco`` is signed off for releases 1.0 and 1.0.1, and a clean rebuild of release 1.0.1's commit repeats it exactly: the command gives SIGNOFF PASS, with setup +24.4 ps (``func``, slow corner) and hold +4.1 ps (``shift``, fast corner), and no pin over its slew or capacitance limit, and every own check passes, the clock skew of each domain included. Sign-off's skew between launching and capturing registers is 45.2 ps. Balance the parent's tree to the mean insertion delays of the table.
 
 The sign-off leaves out the following, so you need to cover them at chip level:
 

@@ -1,8 +1,84 @@
 Twinspot-SCHED release notes
 ============================
 
-Release 1.0
------------
+Release 1.0.1
+-------------
+
+Release 1.0.1 is a patch of release 1.0's hand-off views and of how they and
+the GDS are built. The RTL, the constraints that sign-off reads and the
+routed layout are those of release 1.0, and the database is again run
+``rel1_eco``. The release commit is c1baed3, and the record of its runs is
+``runs/release_1.0.1.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+* The GDS and the SPEF are written with fixed dates
+  (``scripts/fixed_dates.py``): zero in the GDS library and structure
+  headers and ``not recorded`` in the SPEF's ``*DATE`` line. They were the
+  only bytes by which a clean rebuild of release 1.0 differed, and they made
+  its sign-off run fail on the manifest.
+* The timing models are built in three steps (``write_timing_model``, the
+  flat block timed in OpenSTA at each load of the output tables, and
+  ``scripts/handoff_model.py``). The arcs are made with the hand-off SDC's
+  drivers in place, less the delay that each driver has into the model's pin
+  at the top, the capture domain's uncertainty is folded into the setup
+  checks, the resets get checks without the clock's latency, and an early
+  view of each mode and corner (``*_early.lib``) holds the outputs' early
+  arrivals for hold.
+* The ``shift`` hand-off SDC holds the scan path selection at the 10,704 SE
+  pins of the scan flops instead of at the ports, so that OpenSTA times the
+  6,910 registers behind the clock gates, and sets the port budgets again
+  from the register that sign-off's helper picks with every register
+  clocked (``scripts/handoff_shift_case.tcl``).
+* ``make handoff-check`` compares each path group of the hand-off SDCs with
+  sign-off, checks that every register is clocked, and judges the resets and
+  output hold in the models. ``make handoff-faults`` builds a model without
+  each correction and shows the check failing on it.
+* The plan describes the front end as built: its credit return stands
+  beside the command encoder's register that it reads, in the south-east
+  corner, and its request path among the queue RAMs
+  (``runs/front_end_placement.rst``).
+
+Verdict
+~~~~~~~
+
+From a clean checkout of c1baed3 with an empty build folder, ``make signoff
+FLOW_VARIANT=rel1 NUM_CORES=12 RECORD=1 RELEASE=1`` took 2 h 35 min: the
+flow to GDS 1 h 24 min, the ECO (no edit) 7 min, the views 12 min, the
+recording sign-off run 21 min, the release run 23 min and the own checks
+9 min. The recording run gave SIGNOFF PASS with 30 checks passed, every
+``[[rebuilt]]`` entry equal and the recorded figures unchanged. The release
+run gave SIGNOFF PASS with 31 checks passed, all nine faults caught and the
+record equal (18 of 18). ``make checks`` passed every own check. Every
+committed view came out byte for byte, the manifest included, and the GDS
+equals release 1.0's once release 1.0's date fields are zeroed. The figures
+are release 1.0's (setup +24.4 ps, hold +4.1 ps, IR drop 2.56%, 69.8 mW).
+
+The views' findings, before and after (run ``rel1_eco``):
+
+=============================  ============================================  ==============================
+Finding                        Release 1.0                                   Release 1.0.1
+=============================  ============================================  ==============================
+``scan_in`` into ``clk_q``     +104.2 ps optimistic (setup, ``func`` slow)   0.000 ps
+Outputs, slow corner           up to +8.5 ps optimistic                      0.20 to 1.93 ps pessimistic
+Output hold                    not modelled (up to +410.5 ps)                at most +1.51 ps
+Resets                         not judged (+102.5 to +210.6 ps)              0.00 ps
+``shift`` SDC in OpenSTA       6,910 registers unclocked, setup 356.9 ps     every path group within
+                               off sign-off at the slow corner               0.04 ps of sign-off
+=============================  ============================================  ==============================
+
+What is open
+~~~~~~~~~~~~
+
+* The models carry no on-chip variation. With the project's derates they
+  are up to 55 ps optimistic on ``ring_in_data[0]`` setup, so a top must
+  derate their arcs by at least the block's own figures.
+* The ECO's rerouting step is still not shown to give a database that
+  passes sign-off; this release needed no edit.
+* 77,930 placed cells against the plan's 50,000 (``signoff/pending``).
+* Sign-off's coverage limits are those of release 1.0.
+
 
 Release 1.0 is the Twinspot-SCHED block of the frozen RTL (commit 5930e33)
 as built, judged and handed over from run ``rel1_eco``. Its sign-off
@@ -70,6 +146,17 @@ The flow's inputs of f49d796 and a598374 are the same except the ECO script.
 a598374. A second clean run, of commit 0a0ddef, repeated every database
 through global route byte for byte, and was stopped in detailed routing to
 leave memory to the sign-off run.
+
+A later clean rebuild of commit 5d586cc (``make signoff FLOW_VARIANT=rel1
+NUM_CORES=12``, with an empty build folder) reached the GDS in 1 h 28 min,
+its ECO edited nothing, and its sign-off run gave **SIGNOFF FAIL**: 30 checks
+passed and ``rebuilt`` failed on ``handoff/MANIFEST.rst`` alone. The detailed
+route repeated iteration by iteration, 11 of the 12 text views were rebuilt
+byte for byte, and all 16 figures of ``runs/signoff.csv`` came out equal.
+Only the GDS and the SPEF had other checksums, because each carried its time
+of writing. Release 1.0's SIGNOFF PASS therefore holds for the database that
+made it, and no clean rebuild of its commit can pass. Release 1.0.1 fixes
+those dates.
 
 Changes since run f3_eco
 ~~~~~~~~~~~~~~~~~~~~~~~~

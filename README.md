@@ -4,14 +4,30 @@ Twinspot-SCHED is the fairness-aware DRAM command scheduler of one DDR5-7200 sub
 
 ![Routed layout, run rel1_eco](doc/images/layout.png)
 
-Routed layout of run `rel1_eco` (release 1.0) from the flow's final report: the ten register files are the blocks along the north edge (queue RAMs) and on the west edge (rank RAMs), with the M5 to M9 power grid over the whole block. `doc/images/placement.png` shows the routed cells by unit, made by `make pictures`; how each cell is attributed to its unit is in `runs/full_pass_f3.rst`.
+Routed layout of run `rel1_eco` (releases 1.0 and 1.0.1) from the flow's final report: the ten register files are the blocks along the north edge (queue RAMs) and on the west edge (rank RAMs), with the M5 to M9 power grid over the whole block. `doc/images/placement.png` shows the routed cells by unit, made by `make pictures`; how each cell is attributed to its unit is in `runs/full_pass_f3.rst`.
+
+## Release 1.0.1
+
+**Release 1.0.1 is signed off, and it rebuilds to SIGNOFF PASS.** It patches release 1.0's hand-off views and makes the GDS and the SPEF repeat, on the same database, run `rel1_eco`. From a clean checkout of its release commit c1baed3 with an empty build folder, one `make signoff FLOW_VARIANT=rel1 NUM_CORES=12 RECORD=1 RELEASE=1` built the flow to GDS in 1 h 24 min on twelve threads, its ECO edited nothing, and both sign-off runs gave **SIGNOFF PASS**: the recording run with 30 checks passed, and `--release` with 31, all nine faults caught and the 18 items of the record equal. `make checks` passed every own check, and the whole command took 2 h 35 min. Every committed view was rebuilt byte for byte, the manifest's GDS and SPEF checksums included, and the GDS equals release 1.0's except for the date fields that it now leaves at zero (`runs/release_1.0.1.rst`).
+
+`make handoff-check` passes at every view, and `make handoff-faults` shows each check failing on its bad inputs (`doc/handoff.rst`):
+
+| Finding | Release 1.0 | Release 1.0.1 |
+|---|---|---|
+| `scan_in` into `clk_q` registers, model minus flat | +104.2 ps (setup, `func`, slow) | 0.000 ps |
+| Outputs, slow corner | up to +8.5 ps | 0.20 to 1.93 ps pessimistic |
+| Output hold | not modelled (up to +410.5 ps) | early views, at most +1.51 ps |
+| Resets | not judged (+102.5 to +210.6 ps) | 0.00 ps |
+| `shift` SDC in OpenSTA | 6,910 registers unclocked | every path group within 0.04 ps of sign-off |
+
+Still open: the ECO's rerouting step is not shown to pass sign-off (`runs/eco_f3.rst`), the models carry no on-chip variation, and the placed cells (77,930 and 3,703 taps) stand above the plan's 50,000 (`signoff/pending`). The plan now describes the front end as built (`runs/front_end_placement.rst`).
 
 ## Release 1.0
 
-**Release 1.0 is signed off.** Its database is run `rel1_eco`: the flow from a clean checkout of commit f49d796 (`make signoff FLOW_VARIANT=rel1 NUM_CORES=12`, 1 h 16 min to GDS on twelve threads), whose ECO, with the fix of commit 0a0ddef, edited nothing. On commit a598374, `signoff run signoff/twinspot_sched.toml -D variant=rel1_eco --record` gives **SIGNOFF PASS** (29 checks passed) and `signoff run ... --release` gives **SIGNOFF PASS** too (30 checks passed, all nine faults caught, the figures equal to the record). `make checks` passes every own check, including the clock skew that run `f3_eco` missed (`clk_mc` 51 ps against 80 ps, 95 ps before). The release notes (`doc/release_notes.rst`) and the run record (`runs/release_1.0.rst`) give the steps, the figures and what stays open:
+**Release 1.0 was signed off on the database that made it, but its commit does not rebuild to SIGNOFF PASS.** A clean rebuild of commit 5d586cc reached the same figures and views, and its sign-off run failed `rebuilt` on `handoff/MANIFEST.rst` alone, because the GDS and the SPEF carried their time of writing (`doc/release_notes.rst`). Release 1.0.1 fixes this. As first released, its database is run `rel1_eco`: the flow from a clean checkout of commit f49d796 (`make signoff FLOW_VARIANT=rel1 NUM_CORES=12`, 1 h 16 min to GDS on twelve threads), whose ECO, with the fix of commit 0a0ddef, edited nothing. On commit a598374, `signoff run signoff/twinspot_sched.toml -D variant=rel1_eco --record` gives **SIGNOFF PASS** (29 checks passed) and `signoff run ... --release` gives **SIGNOFF PASS** too (30 checks passed, all nine faults caught, the figures equal to the record). `make checks` passes every own check, including the clock skew that run `f3_eco` missed (`clk_mc` 51 ps against 80 ps, 95 ps before). The release notes (`doc/release_notes.rst`) and the run record (`runs/release_1.0.rst`) give the steps, the figures and what stays open:
 
 * The ECO's rerouting step (sizing and buffering on the routed database) is still not shown to give a database that passes sign-off (`runs/eco_f3.rst`); release 1.0 did not need it.
-* The hand-off checks leave two misses (`doc/handoff.rst`): the `shift` SDC does not give sign-off's slacks in OpenSTA, which drops the rising arc of clock gates whose test enable is held at 1, and the models stay up to 8.5 ps optimistic on outputs at the slow corner and 104 ps on two scan inputs in `func` mode.
+* The hand-off checks left two misses, both closed in release 1.0.1: the `shift` SDC did not give sign-off's slacks in OpenSTA, which drops the rising arc of clock gates whose test enable is held at 1, and the models stayed up to 8.5 ps optimistic on outputs at the slow corner and 104 ps on two scan inputs in `func` mode.
 * The placed cells (77,930 and 3,703 taps) stand well above the plan's 50,000 (`signoff/pending`).
 * `make signoff` was not repeated end to end from one clean checkout of the release commit: the flow ran from f49d796, whose flow inputs equal the release commit's except the ECO script, and a second clean run of commit 0a0ddef gave byte-identical databases through global route before it was stopped (`runs/release_1.0.rst`).
 
@@ -21,7 +37,7 @@ The RTL is frozen at commit 5930e33, whose RTL files are unchanged since commit 
 
 ## Targets and results
 
-Figures of run `rel1_eco` come from the flow run `rel1` (a clean checkout of commit f49d796, `make signoff FLOW_VARIANT=rel1 NUM_CORES=12`), its ECO on commit 0a0ddef (`make signoff-eco`, which edited nothing), `signoff run signoff/twinspot_sched.toml -D variant=rel1_eco --record` on commit a598374, and `make FLOW_VARIANT=rel1_eco checks` on commit 0a0ddef. Rows marked `f3_eco` or `f1` give the earlier figure where it helps to judge the change.
+The release 1.0.1 run repeated every figure below exactly (`runs/release_1.0.1.rst`). Figures of run `rel1_eco` come from the flow run `rel1` (a clean checkout of commit f49d796, `make signoff FLOW_VARIANT=rel1 NUM_CORES=12`), its ECO on commit 0a0ddef (`make signoff-eco`, which edited nothing), `signoff run signoff/twinspot_sched.toml -D variant=rel1_eco --record` on commit a598374, and `make FLOW_VARIANT=rel1_eco checks` on commit 0a0ddef. Rows marked `f3_eco` or `f1` give the earlier figure where it helps to judge the change.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -79,7 +95,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It runs `signoff run signoff/twinspot_sched.toml --only lock,design,bench,coverage,mutants` in the background, and beside it the flow through placement on eight threads, the floorplan and scan check of the placed design (`make check-floorplan`) and `signoff run --early` on the placed database; either failing fails CI, and the sign-off part's output is printed when both have ended. On a clean clone of commit 5c67ae5 with an empty HOME and nothing else running, `.ci/run` passed in 17 min 20 s, within the 20 minutes that CI aims at (39 minutes on commit 8e2a839 with the parts one after the other).
+It runs `signoff run signoff/twinspot_sched.toml --only lock,design,bench,coverage,mutants` in the background, and beside it the flow through placement on eight threads, the floorplan and scan check of the placed design (`make check-floorplan`) and `signoff run --early` on the placed database; either failing fails CI, and the sign-off part's output is printed when both have ended. On a clean clone of commit 5c67ae5 with an empty HOME and nothing else running, `.ci/run` passed in 17 min 20 s, within the 20 minutes that CI aims at (39 minutes on commit 8e2a839 with the parts one after the other). On commit c1baed3 it passed in 21 min 15 s, at the lowest priority beside the release run's placement and clock tree.
 
 | Command | Does |
 |---|---|
@@ -94,9 +110,9 @@ It runs `signoff run signoff/twinspot_sched.toml --only lock,design,bench,covera
 | `make scan-sim` | Shift a pattern through every scan chain of the placed netlist |
 | `make early` | `signoff run --early` on the placed database |
 | `make pictures` | The pictures of the routed design in `doc/images` |
-| `make handoff`, `make handoff-check`, `make handoff-update` | Hand-off views of the routed database, their checks, and their copy into `handoff/` (`doc/handoff.rst`) |
+| `make handoff`, `make handoff-check`, `make handoff-faults`, `make handoff-update` | Hand-off views of the routed database, their checks, the checks on bad inputs, and the views' copy into `handoff/` (`doc/handoff.rst`) |
 | `make model` | Murphi models, outside CI |
-| `make results` | Every result above from a clean flow folder |
+| `make results` | Every result above from a clean flow folder, the hand-off checks included |
 
 Set `FLOW_VARIANT` to keep runs apart (run `rel1` was `make signoff FLOW_VARIANT=rel1 NUM_CORES=12`), and `NUM_CORES` to pin the thread count, since runs repeat exactly at a fixed count.
 
@@ -113,7 +129,7 @@ Only SIGNOFF PASS from the `signoff` command signs the block off. The project's 
 | `slvt-share` | SLVT at most 25% of cells | PASS, 9.1% |
 | `utilization` | Outline, aspect, long edge and 54% at the floorplan | PASS |
 | `crossing-report` | Exceptions among `clk_mc`, `clk_fe` and `clk_q` against the constraints and the RTL, and the skew at every crossing on the routed parasitics | PASS, 23 ps at worst |
-| `handoff-check` | Hand-off views: abstract against the ports and the pin plan, timing models against the flat block (5 ps), SDC against the sign-off slacks (1 ps) | Abstract PASS; SDC PASS in `func`, FAIL in `shift`; models FAIL at three of four views (outputs up to +8.5 ps at the slow corner, `scan_in[0]` and `scan_in[1]` +104 ps in `func`), PASS in `shift` at the fast corner; every check fails on its bad input (`handoff-faults`) |
+| `handoff-check` | Hand-off views: abstract against the ports and the pin plan, timing models against the flat block (at most 5 ps optimistic, resets and output hold included), SDC against each of sign-off's path groups (1 ps) with every register clocked | PASS at every view (release 1.0.1 views, commit c1baed3): models from -4.30 to +1.51 ps, SDCs within 0.04 ps; every check fails on each of its bad inputs (`handoff-faults`) |
 
 The block is one flat level, so flat timing across a hierarchy does not apply. Items that are not met stand in `signoff/pending` with their figures, under the command's keys, or under keys without a colon for the project's own targets.
 
