@@ -14,8 +14,7 @@ File                                    Contents                                
 ``twinspot_sched.lef``                  Abstract: outline, signal pins, supply pins and obstructions  ``write_abstract_lef``, then ``scripts/handoff_abstract.tcl``
 ``twinspot_sched_<mode>_<corner>.lib``  Timing model of each mode at each corner, late arrivals       ``scripts/handoff_timing.tcl``, ``scripts/handoff_measure.tcl``,
                                         (setup view)                                                  ``scripts/handoff_model.py``
-``twinspot_sched_<mode>_<corner>        The same model with early arrivals (hold view)                as above
-_early.lib``
+``twinspot_sched_*_early.lib``          The same model with early arrivals (hold view)                as above
 ``twinspot_sched_<mode>_<corner>.sdc``  Standalone constraints of each mode at each corner            ``write_sdc`` in ``scripts/handoff_timing.tcl``
 ``twinspot_sched.v.gz``                 Routed netlist without tap, filler and decap cells            ``write_verilog`` in ``scripts/handoff_abstract.tcl``, ``gzip -n``
 ``crossing_report.txt``                 Crossing report of the routed block (acceptance test 1)       ``make crossing-report``
@@ -32,7 +31,7 @@ You build the views from a finished variant with::
    make FLOW_VARIANT=rel1_eco handoff
    make FLOW_VARIANT=rel1_eco handoff-check
 
-``make handoff`` writes every view into ``build/handoff/<variant>/``, runs ``make crossing-report`` for the crossing report and writes the manifest last. Each timing view takes one OpenROAD session for the constraints and, side by side, one OpenROAD session for ``write_timing_model`` and eight OpenSTA sessions on the netlist and the SPEF, all with one corner loaded. ``make -j2 HANDOFF_THREADS=4 handoff`` builds every view in about 15 minutes. When the views are right, ``make handoff-update`` copies them into ``handoff/`` for a commit.
+``make handoff`` writes every view into ``build/handoff/<variant>/``, runs ``make crossing-report`` for the crossing report and writes the manifest last. Each timing view takes one OpenROAD session for the constraints and, side by side, one OpenROAD session for ``write_timing_model`` and eight OpenSTA sessions on the netlist and the SPEF, all with one corner loaded. ``make handoff`` built every view and the crossing report in 11 min 40 s in the release run of 1.0.1. When the views are right, ``make handoff-update`` copies them into ``handoff/`` for a commit.
 
 The sign-off configuration names each committed view in a ``[[rebuilt]]`` entry against its build, so a sign-off run of the variant fails when a committed view is not the one just built. Every generated file names its generator and its run in a header.
 
