@@ -95,7 +95,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It runs `signoff run signoff/twinspot_sched.toml --only lock,design,bench,coverage,mutants` in the background, and beside it the flow through placement on eight threads, the floorplan and scan check of the placed design (`make check-floorplan`) and `signoff run --early` on the placed database; either failing fails CI, and the sign-off part's output is printed when both have ended. On a clean clone of commit 5c67ae5 with an empty HOME and nothing else running, `.ci/run` passed in 17 min 20 s, within the 20 minutes that CI aims at (39 minutes on commit 8e2a839 with the parts one after the other). On commit c1baed3 it passed in 21 min 15 s, at the lowest priority beside the release run's placement and clock tree.
+It runs `signoff run signoff/twinspot_sched.toml --only lock,design,bench,coverage,mutants` in the background, and beside it the flow through placement on eight threads, the floorplan and scan check of the placed design (`make check-floorplan`) and `signoff run --early` on the placed database; either failing fails CI, and the sign-off part's output is printed when both have ended. On a clean clone of commit 5c67ae5 with an empty HOME and nothing else running, `.ci/run` passed in 17 min 20 s, within the 20 minutes that CI aims at (39 minutes on commit 8e2a839 with the parts one after the other). On commit c1baed3 it passed in 21 min 15 s, at the lowest priority beside the release run's placement and clock tree, and on commit b36c874 in 20 min 25 s with nothing else running, over the aim (`signoff/pending`), though the steps that CI runs are those of commit 5c67ae5.
 
 | Command | Does |
 |---|---|
