@@ -236,7 +236,7 @@ The port accepts one request per ``clk_fe`` beat, and DDR5 allows one column com
 Ranking
 -------
 
-Every source has a 6-bit rank, unique among the 64 sources, and a higher rank wins. After ``rst_q_n``, source *s* has rank 63 − *s*.
+Every source has a 6-bit rank and a higher rank wins. The ranking rule below gives each source a rank unique among the 64 sources. After ``rst_q_n``, source *s* has rank 63 − *s*. While ``RANK_CTRL.fr_fcfs`` is in effect every source has rank 0 instead (see FR-FCFS fallback).
 
 Counts
 ~~~~~~
@@ -268,6 +268,29 @@ At each quantum boundary every node receives the same totals (the sums over the 
 6. Insertion shuffle: a step counter *j* starts at 0 when the ranking is applied and advances by one every ``shuffle_interval`` ``clk_q`` cycles, wrapping at *n* (0 disables the shuffle). The position of member *s* is 0 if *k(s)* = *j*, *k(s)* + 1 if *k(s)* < *j*, and *k(s)* otherwise. Its rank is 63 − *L* − position.
 
 So the least nice source spends *n* − 1 of every *n* shuffle steps at the bottom, and each member is lifted to the top of the cluster once per round.
+
+FR-FCFS fallback
+~~~~~~~~~~~~~~~~
+
+``RANK_CTRL.fr_fcfs`` turns the ranking off, so that a channel whose ranking misbehaves can run plain FR-FCFS: row hit first, then oldest, then lower bank index, within the timing rules. With the bit at 0 the block behaves exactly as release 1.0.1.
+
+==========================  ===========================================================================================================
+Event                       Effect on the ranks in force
+==========================  ===========================================================================================================
+Shadow takes 1              Every rank is 0 from the ``clk_q`` edge at which the ``clk_q`` shadow takes the bit, without waiting for the
+                            ring. A broken or silent ring does not delay it.
+Shadow holds 1              Every rank is 0 on every ``clk_q`` cycle, shuffle steps and applied rankings included. The latency cluster,
+                            the bandwidth cluster and the shuffle have no effect.
+Shadow takes 0              The ranking last applied at a common apply cycle, with its current shuffle step, is in force from that
+                            ``clk_q`` edge. After ``rst_q_n`` that is the reset ranking until the node's next common apply cycle.
+``rst_q_n``                 The shadow is reset to 0, so the reset ranking is in force until the fresh copy arrives. With ``hclk`` at
+                            4.0 ns and no AHB transfer held, the copy arrives within 16 ``clk_q`` cycles of the first ``clk_q`` edge
+                            at which ``rst_q_n`` is high, and every rank is 0 again from that edge.
+``hresetn`` alone           The ranks in force do not change. ``RANK_CTRL`` reloads ``fr_fcfs`` from the shadow with the other fields,
+                            so it reads 1 again once ``hresetn`` has ended and the reload is done.
+==========================  ===========================================================================================================
+
+The windows take the new ranks as they take any rank change, within ``WINDOW_DEPTH`` ``clk_mc`` cycles of the ``clk_q`` edge. Event counting, both rank RAMs, the ranking computation and every ring message are the same with the bit set and clear, so the other nodes of the ring rank as before. Requests in flight keep their order within a bank, and a switch in either direction loses, duplicates or reorders no request of one source to one line and breaks no DDR5 timing rule.
 
 Ranking ring
 ------------
@@ -324,13 +347,13 @@ Offset   Name              Type  Fields
 0x018    ``TIMING2``       RW    3:0 ``t_rrd_s``, 7:4 ``t_rrd_l``, 15:8 ``t_faw``, 23:16 ``t_wtr_s``, 31:24 ``t_wtr_l``
 0x01C    ``TIMING3``       RW    7:0 ``t_rtw``, 15:8 ``t_rfcsb``, 23:16 ``t_refsbrd``
 0x020    ``REFRESH``       RW    13:0 ``t_refi``, 18:16 ``refresh_urgent``
-0x030    ``RANK_CTRL``     RW    0 ``master``, 13:8 ``cluster_threshold`` (θ), 31:16 ``ring_timeout``
+0x030    ``RANK_CTRL``     RW    0 ``master``, 1 ``fr_fcfs``, 13:8 ``cluster_threshold`` (θ), 31:16 ``ring_timeout``
 0x034    ``QUANTUM``       RW    15:0 ``quantum``, 31:16 ``shuffle_interval``
 =======  ================  ====  ===========================================================================================
 
 Field widths are those of the configuration (for example ``t_rcd`` is 6 bits), and bits above a field's width read as 0. The reset values are those in the DRAM timing table, and ``RANK_CTRL`` = 0x0200_0400, ``QUANTUM`` = 0x0400_8000.
 
-Writes change only the AHB registers. Writing 1 to ``CTRL.apply`` copies them, as one set, into the ``clk_mc`` and ``clk_q`` shadows that the scheduler uses. While an apply is in progress, a write to any register is held with wait states until the copy is done. The ``clk_mc`` shadow is copied between two commands, so a timing rule that changes applies to pairs of commands whose second command comes after the copy. The ``clk_q`` shadow takes effect at the next quantum, except ``master`` and ``ring_timeout``, which take effect at once.
+Writes change only the AHB registers. Writing 1 to ``CTRL.apply`` copies them, as one set, into the ``clk_mc`` and ``clk_q`` shadows that the scheduler uses. While an apply is in progress, a write to any register is held with wait states until the copy is done. The ``clk_mc`` shadow is copied between two commands, so a timing rule that changes applies to pairs of commands whose second command comes after the copy. The ``clk_q`` shadow takes effect at the next quantum, except ``master``, ``fr_fcfs`` and ``ring_timeout``, which take effect at once.
 
 When ``rst_mc_n`` or ``rst_q_n`` ends, that domain requests a fresh copy of the AHB registers and stays idle until it arrives, so its shadow always equals what software last wrote. ``STATUS`` shows when each domain is ready.
 
@@ -351,4 +374,4 @@ In functional use ``scan_en`` and ``test_mode`` must be 0. Shift runs at up to 1
 Revision
 --------
 
-The RTL is frozen at commit 5930e33, whose RTL files are those of commit 1d27831. The ports, registers and rules above describe that RTL. A later change to the RTL, and to this document with it, needs a reason from a report, a review or a failing test, and comes with the test that shows it.
+Release 1.0.1 is the RTL frozen at commit 5930e33, whose RTL files are those of commit 1d27831. Release 1.1 adds ``RANK_CTRL.fr_fcfs`` and nothing else. It is made as a change to that RTL, kept as a patch that the build applies to a copy, and the RTL is frozen again with it. The ports, registers and rules above describe release 1.1. A later change to the RTL, and to this document with it, needs a reason from a report, a review or a failing test, and comes with the test that shows it.
