@@ -291,6 +291,8 @@ handoff: handoff-views handoff-crossing
 	cp $(FINAL_ODB:.odb=.gds) $(HANDOFF_BUILD)/twinspot_sched.gds
 	cp $(FINAL_SPEF) $(HANDOFF_BUILD)/twinspot_sched.spef
 	python3 scripts/fixed_dates.py $(HANDOFF_BUILD)/twinspot_sched.gds $(HANDOFF_BUILD)/twinspot_sched.spef
+	python3 scripts/handoff_chain_table.py $(PLATFORM_RESULTS)/scan_chains.txt \
+	  $(HANDOFF_BUILD)/twinspot_sched_scan_chains.rst $(FLOW_VARIANT)
 	python3 scripts/handoff_manifest.py $(HANDOFF_BUILD) $(HANDOFF_BUILD)/twinspot_sched.gds \
 	  $(HANDOFF_BUILD)/twinspot_sched.spef $(FLOW_VARIANT)
 
@@ -388,7 +390,8 @@ handoff-update:
 	cp $(HANDOFF_BUILD)/twinspot_sched.lef $(HANDOFF_BUILD)/twinspot_sched.v.gz \
 	  $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_BUILD)/$(view).sdc $(HANDOFF_BUILD)/$(view).lib \
 	    $(HANDOFF_BUILD)/$(view)_early.lib) \
-	  $(HANDOFF_BUILD)/crossing_report.txt $(HANDOFF_BUILD)/MANIFEST.rst handoff/
+	  $(HANDOFF_BUILD)/crossing_report.txt $(HANDOFF_BUILD)/twinspot_sched_scan_chains.rst \
+	  $(HANDOFF_BUILD)/MANIFEST.rst handoff/
 
 # Each hand-off check on its bad input from tests/cases, and the Liberty
 # check on models built without each of their corrections. The target
@@ -441,3 +444,62 @@ handoff-faults:
 	grep -E "^FAIL  clocked/shift/SS" $(HANDOFF_FAULTS)/shift_case.log || status=1; \
 	if [ $$status -ne 0 ]; then echo "HANDOFF FAULTS FAIL: a check passed a bad input"; exit 1; fi; \
 	echo "HANDOFF FAULTS PASS: every check failed on its bad input"
+
+# Release 1.1: the FR-FCFS fallback bit, as a functional ECO on release
+# 1.0.1's routed database. The frozen RTL and flow in rtl/ and flow/ rebuild
+# that database; the change lives as patches in eco/, which eco-src applies
+# to a copy.
+RELEASE_BASE    := rel1
+BASE_RESULTS    := $(FLOW_WORK)/results/asap7/twinspot_sched/$(RELEASE_BASE)_eco
+ECO_SRC         := $(BUILD)/eco/src
+ECO_SYNTH       := rel11_synth
+ECO_SYNTH_RESULTS := $(FLOW_WORK)/results/asap7/twinspot_sched/$(ECO_SYNTH)
+FUNCTIONAL_ECO  := rel11
+FUNCTIONAL_RESULTS := $(FLOW_WORK)/results/asap7/twinspot_sched/$(FUNCTIONAL_ECO)
+FUNCTIONAL_REPORTS := $(FLOW_WORK)/reports/asap7/twinspot_sched/$(FUNCTIONAL_ECO)
+ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-src eco-synth eco-base eco-fr-fcfs
+
+# Patched copy of the RTL, the testbench and the design description
+eco-src:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "== applying $$patch"; \
+	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward < $$patch; \
+	done
+	python3 eco/design_paths.py $(ECO_SRC)/design.json $(ECO_SRC)
+
+# The new RTL synthesized as the flow does, with the forcing kept apart
+eco-synth: eco-src
+	rm -rf $(FLOW_WORK)/*/asap7/twinspot_sched/$(ECO_SYNTH)
+	$(ORFS) FLOW_VARIANT=$(ECO_SYNTH) SYNTH_SCRIPT=$(CURDIR)/eco/synth.tcl \
+	  RTL_FILES="$$(ls $(CURDIR)/$(ECO_SRC)/rtl/*.sv)" synth
+
+# Release 1.0.1's routed database, rebuilt from the frozen RTL and flow when
+# missing, and held to the release's GDS checksum
+eco-base:
+	test -f $(BASE_RESULTS)/6_final.odb || $(MAKE) --no-print-directory FLOW_VARIANT=$(RELEASE_BASE) eco
+	built=$$(sha256sum < $(BASE_RESULTS)/6_final.gds | cut -d' ' -f1); \
+	released=$$(awk '$$2 == "twinspot_sched.gds" { print $$1 }' eco/release_1.0.1.sha256); \
+	echo "release 1.0.1 GDS: built $$built, released $$released"; \
+	if [ -n "$$released" ] && [ "$$built" = "$$released" ]; then echo "BASE CHECKSUM PASS"; \
+	else echo "BASE CHECKSUM FAIL"; exit 1; fi
+
+# The functional ECO: patch, legalize, stitch, route the changed nets
+eco-fr-fcfs: eco-base eco-synth
+	rm -rf $(FLOW_WORK)/*/asap7/twinspot_sched/$(FUNCTIONAL_ECO)
+	mkdir -p $(FUNCTIONAL_RESULTS) $(FUNCTIONAL_REPORTS) $(FLOW_WORK)/logs/asap7/twinspot_sched/$(FUNCTIONAL_ECO)
+	cp $(BASE_RESULTS)/{2_floorplan.odb,scan_chains.txt,6_final.odb,6_final.sdc,6_final.spef} $(FUNCTIONAL_RESULTS)/
+	cp $(ECO_SYNTH_RESULTS)/1_2_yosys.v $(FUNCTIONAL_RESULTS)/
+	CELL_LIST=$(FUNCTIONAL_RESULTS)/eco_start_cells.txt ODB=$(BASE_RESULTS)/6_final.odb \
+	  $(OPENROAD) -threads 1 eco/cells.tcl
+	python3 eco/patch.py --netlist $(ECO_SYNTH_RESULTS)/1_2_yosys.json \
+	  --old-cells $(FUNCTIONAL_RESULTS)/eco_start_cells.txt --kept u_rank_engine.u_vector.u_force \
+	  --tcl $(FUNCTIONAL_RESULTS)/eco_patch.tcl --report $(FUNCTIONAL_REPORTS)/eco_patch_size.txt
+	ECO_PATCH=$(FUNCTIONAL_RESULTS)/eco_patch.tcl \
+	  $(ORFS) FLOW_VARIANT=$(FUNCTIONAL_ECO) RUN_SCRIPT=$(CURDIR)/eco/apply.tcl RUN_LOG_NAME_STEM=6_eco run
+	$(ORFS) FLOW_VARIANT=$(FUNCTIONAL_ECO) do-6_report do-gds
+	python3 scripts/fixed_dates.py $(FUNCTIONAL_RESULTS)/6_final.gds $(FUNCTIONAL_RESULTS)/6_final.spef
