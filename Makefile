@@ -205,7 +205,8 @@ CI_SIGNOFF_LOG := $(BUILD)/ci_signoff.log
 ci:
 	mkdir -p $(BUILD)
 	status=0; \
-	signoff run signoff/twinspot_sched.toml --only lock,design,bench,coverage,mutants -j 6 \
+	$(MAKE) --no-print-directory eco-src > $(BUILD)/ci_eco_src.log 2>&1 || { cat $(BUILD)/ci_eco_src.log; exit 1; }; \
+	signoff run signoff/twinspot_sched_eco.toml --only lock,design,bench,coverage,mutants -j 6 \
 	  > $(CI_SIGNOFF_LOG) 2>&1 & signoff_pid=$$!; \
 	$(MAKE) --no-print-directory NUM_CORES=8 ci-flow || status=1; \
 	wait $$signoff_pid || status=1; \
@@ -476,7 +477,7 @@ eco-src:
 eco-synth: eco-src
 	rm -rf $(FLOW_WORK)/*/asap7/twinspot_sched/$(ECO_SYNTH)
 	$(ORFS) FLOW_VARIANT=$(ECO_SYNTH) SYNTH_SCRIPT=$(CURDIR)/eco/synth.tcl \
-	  RTL_FILES="$$(ls $(CURDIR)/$(ECO_SRC)/rtl/*.sv)" synth
+	  RTL_FILES="$(sort $(abspath $(wildcard $(ECO_SRC)/rtl/*.sv)))" synth
 
 # Release 1.0.1's routed database, rebuilt from the frozen RTL and flow when
 # missing, and held to the release's GDS checksum
@@ -498,8 +499,10 @@ eco-fr-fcfs: eco-base eco-synth
 	  $(OPENROAD) -threads 1 eco/cells.tcl
 	python3 eco/patch.py --netlist $(ECO_SYNTH_RESULTS)/1_2_yosys.json \
 	  --old-cells $(FUNCTIONAL_RESULTS)/eco_start_cells.txt --kept u_rank_engine.u_vector.u_force \
+	  --new-registers 'u_ahb_regs.rank_regs[55]$$*' 'u_rank_engine.fr_fcfs_now$$*' \
+	  --clock-group 'u_rank_engine.fr_fcfs_now$$*=rank_cfg\[\d+\]\$$.*' \
 	  --tcl $(FUNCTIONAL_RESULTS)/eco_patch.tcl --report $(FUNCTIONAL_REPORTS)/eco_patch_size.txt
-	ECO_PATCH=$(FUNCTIONAL_RESULTS)/eco_patch.tcl \
+	ECO_PATCH=$(FUNCTIONAL_RESULTS)/eco_patch.tcl ECO_TREE_BUFFER=BUFx4f_ASAP7_75t_L ECO_TREE_FANOUT=16 \
 	  $(ORFS) FLOW_VARIANT=$(FUNCTIONAL_ECO) RUN_SCRIPT=$(CURDIR)/eco/apply.tcl RUN_LOG_NAME_STEM=6_eco run
 	$(ORFS) FLOW_VARIANT=$(FUNCTIONAL_ECO) do-6_report do-gds
 	python3 scripts/fixed_dates.py $(FUNCTIONAL_RESULTS)/6_final.gds $(FUNCTIONAL_RESULTS)/6_final.spef

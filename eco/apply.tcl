@@ -52,24 +52,14 @@ proc eco_new_cell { name master source } {
   return $inst
 }
 
-# Add a register as the scan twin of its synthesized flop, on the leaf clock
-# net and the scan enable net of a register of its own group
-proc eco_new_flop { name master sibling } {
+# Add a register as the scan twin of its synthesized flop. Its clock and
+# scan enable come later from the nearest register of its group.
+proc eco_new_flop { name master candidates } {
   if { ![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive vt] } {
     utl::error FLW 703 "ECO: register $name has no scan twin for $master"
   }
-  set block [ord::get_db_block]
-  set other [$block findInst $sibling]
-  if { $other == "NULL" } {
-    utl::error FLW 704 "ECO: no register $sibling"
-  }
-  set inst [eco_new_cell $name SDFHx${drive}_ASAP7_75t_${vt} $sibling]
-  foreach pin {CLK SE} {
-    set net [[$other findITerm $pin] getNet]
-    [$inst findITerm $pin] connect $net
-    eco_touch $net
-  }
-  dict set ::eco_siblings $name $sibling
+  eco_new_cell $name SDFHx${drive}_ASAP7_75t_${vt} $name
+  dict set ::eco_clock_candidates $name $candidates
 }
 
 proc eco_net { ref } {
@@ -153,6 +143,7 @@ proc eco_rewire_output { port ref } {
 
 # Apply the netlist patch
 set ::eco_siblings [dict create]
+set ::eco_clock_candidates [dict create]
 source $::env(ECO_PATCH)
 utl::info FLW 710 "ECO: [llength $::eco_cells] cells and [llength $::eco_nets] nets added by the patch"
 
@@ -238,6 +229,33 @@ foreach inst $::eco_cells {
   if { ![dict exists $placed [$inst getName]] } {
     utl::error FLW 712 "ECO: no placed neighbour for [$inst getName]"
   }
+}
+
+# Clock each new register from the nearest register of its group
+dict for {name candidates} $::eco_clock_candidates {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach candidate $candidates {
+    set other [$block findInst $candidate]
+    if { $other == "NULL" } {
+      utl::error FLW 704 "ECO: no register $candidate"
+    }
+    lassign [$other getLocation] other_x other_y
+    set distance [expr { abs($other_x - $x) + abs($other_y - $y) }]
+    if { $best eq "" || $distance < [lindex $best 0] } {
+      set best [list $distance $other]
+    }
+  }
+  set sibling [lindex $best 1]
+  foreach pin {CLK SE} {
+    set net [[$sibling findITerm $pin] getNet]
+    [$inst findITerm $pin] connect $net
+    eco_touch $net
+  }
+  dict set ::eco_siblings $name [$sibling getName]
+  utl::info FLW 709 [format "ECO: %s clocked with %s, %.1f um away" $name [$sibling getName] \
+    [ord::dbu_to_microns [lindex $best 0]]]
 }
 
 # Buffer every new net with more loads than a leaf buffer should drive

@@ -34,7 +34,7 @@ synth -top $::env(DESIGN_NAME) -run :fine
 # Keep the rank forcing apart while mapping. Its inputs are then the
 # unchanged next ranks, which the ECO finds at the D pins of the routed
 # database's rank registers, so only the forcing gates are new.
-setattr -mod -set keep_hierarchy 1 rank_force
+setattr -mod -set keep_hierarchy 1 rank_force$*
 flatten
 opt_clean -purge
 map_cells
@@ -43,7 +43,7 @@ delete t:\$print
 opt_clean -purge
 
 # Flatten the mapped netlist, so that the forcing gates keep their path
-setattr -mod -unset keep_hierarchy rank_force
+setattr -mod -unset keep_hierarchy rank_force$*
 flatten
 opt_clean -purge
 

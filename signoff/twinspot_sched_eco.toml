@@ -148,6 +148,14 @@ from = ["u_ahb_regs.timing_regs", "u_ahb_regs.rank_regs"]
 to = ["timing_cfg", "rank_cfg"]
 reason = "configuration copies, held in hclk until the synchronized acknowledge, loaded on the synchronized copy request"
 
+# The fallback bit reaches the rank registers in the cycle the shadow takes
+# it, through the same copy select as the shadow
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.rank_regs"]
+to = ["rank_vec", "rank_changing"]
+reason = "RANK_CTRL.fr_fcfs is held in hclk until the synchronized acknowledge and selected into the clk_q rank registers only on the synchronized copy request, in the cycle the shadow loads it"
+
 [[crossing]]
 scheme = "qualified"
 from = ["timing_cfg", "rank_cfg", "u_ahb_regs.mc_hold", "u_ahb_regs.q_hold_valid", "u_ahb_regs.q_hold_quanta"]
