@@ -33,7 +33,7 @@ OPENROAD = openroad -no_init -exit
 
 .PHONY: help synth floorplan place cts route finish units check-floorplan clock-report \
         scan-sim early ci-flow ci model results clean-flow final-clock-report \
-        final-scan-sim checks signoff signoff-eco eco four-state divided-clocks slvt-share \
+        final-scan-sim checks signoff signoff-flow signoff-eco eco four-state divided-clocks slvt-share \
         utilization crossing-report pictures excerpts congestion-map handoff handoff-views handoff-crossing \
         handoff-check handoff-update handoff-faults
 
@@ -123,8 +123,12 @@ eco: $(FINAL_ODB)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	python3 scripts/fixed_dates.py $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.spef
 
+# FOUR_STATE_ROOT names a project tree with its own rtl/ and tb/, such as
+# the patched copy of release 1.1
+FOUR_STATE_ROOT ?= .
+
 four-state:
-	scripts/four_state_sim.sh $(BUILD)/four_state
+	$(FOUR_STATE_ROOT)/scripts/four_state_sim.sh $(BUILD)/four_state
 
 # The RTL clock generation against the synthesized netlist's generated
 # clocks, then the routed clock generation with its SDF against routed STA
@@ -173,7 +177,7 @@ checks: $(FINAL_ODB)
 SIGNOFF_RUN = signoff run signoff/twinspot_sched.toml -D variant=$(ECO_VARIANT) \
   --out $(BUILD)/signoff/twinspot_sched.$(ECO_VARIANT) -j $(NUM_CORES)
 
-signoff: clean-flow
+signoff-flow: clean-flow
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory signoff-eco
 
@@ -459,14 +463,19 @@ FUNCTIONAL_ECO  := rel11
 FUNCTIONAL_RESULTS := $(FLOW_WORK)/results/asap7/twinspot_sched/$(FUNCTIONAL_ECO)
 FUNCTIONAL_REPORTS := $(FLOW_WORK)/reports/asap7/twinspot_sched/$(FUNCTIONAL_ECO)
 ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
+# Release 1.0.1 was routed on twelve threads, and only that count rebuilds
+# its bytes
+RELEASE_BASE_CORES := 12
 
-.PHONY: eco-src eco-synth eco-base eco-fr-fcfs
+.PHONY: eco-src eco-synth eco-base eco-fr-fcfs eco-picture
 
 # Patched copy of the RTL, the testbench and the design description
 eco-src:
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/scripts
 	cp -r rtl tb design.json $(ECO_SRC)/
+	cp scripts/four_state_sim.sh $(ECO_SRC)/scripts/
 	for patch in $(ECO_PATCHES); do \
 	  echo "== applying $$patch"; \
 	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward < $$patch; \
@@ -482,7 +491,8 @@ eco-synth: eco-src
 # Release 1.0.1's routed database, rebuilt from the frozen RTL and flow when
 # missing, and held to the release's GDS checksum
 eco-base:
-	test -f $(BASE_RESULTS)/6_final.odb || $(MAKE) --no-print-directory FLOW_VARIANT=$(RELEASE_BASE) eco
+	test -f $(BASE_RESULTS)/6_final.odb || \
+	  $(MAKE) --no-print-directory FLOW_VARIANT=$(RELEASE_BASE) NUM_CORES=$(RELEASE_BASE_CORES) eco
 	built=$$(sha256sum < $(BASE_RESULTS)/6_final.gds | cut -d' ' -f1); \
 	released=$$(awk '$$2 == "twinspot_sched.gds" { print $$1 }' eco/release_1.0.1.sha256); \
 	echo "release 1.0.1 GDS: built $$built, released $$released"; \
@@ -506,3 +516,34 @@ eco-fr-fcfs: eco-base eco-synth
 	  $(ORFS) FLOW_VARIANT=$(FUNCTIONAL_ECO) RUN_SCRIPT=$(CURDIR)/eco/apply.tcl RUN_LOG_NAME_STEM=6_eco run
 	$(ORFS) FLOW_VARIANT=$(FUNCTIONAL_ECO) do-6_report do-gds
 	python3 scripts/fixed_dates.py $(FUNCTIONAL_RESULTS)/6_final.gds $(FUNCTIONAL_RESULTS)/6_final.spef
+
+# Release 1.1 sign-off from a clean flow folder: the 1.0.1 base, the
+# functional ECO, its views, the sign-off command and the own checks.
+# RECORD and RELEASE work as for signoff-flow.
+ECO_SIGNOFF_RUN = signoff run signoff/twinspot_sched_eco.toml -D variant=$(FUNCTIONAL_ECO) \
+  --out $(BUILD)/signoff/twinspot_sched.$(FUNCTIONAL_ECO) -j $(NUM_CORES)
+
+signoff:
+	rm -rf $(foreach variant,$(RELEASE_BASE) $(RELEASE_BASE)_eco $(ECO_SYNTH) $(FUNCTIONAL_ECO), \
+	  $(FLOW_WORK)/*/asap7/twinspot_sched/$(variant))
+	$(MAKE) --no-print-directory eco-fr-fcfs
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(FUNCTIONAL_ECO) handoff
+	$(if $(RELEASE),$(MAKE) --no-print-directory FLOW_VARIANT=$(FUNCTIONAL_ECO) handoff-update)
+	status=0; \
+	$(if $(RECORD),$(ECO_SIGNOFF_RUN) --record || status=1;) \
+	$(if $(or $(RELEASE),$(if $(RECORD),,plain)),$(ECO_SIGNOFF_RUN) $(if $(RELEASE),--release) || status=1;) \
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(FUNCTIONAL_ECO) FOUR_STATE_ROOT=$(ECO_SRC) checks || status=1; \
+	exit $$status
+
+# Layout picture of the ECO database with the added cells marked
+eco-picture:
+	mkdir -p $(BUILD)/pictures/$(FUNCTIONAL_ECO)
+	LAYOUT_ODB=$(FUNCTIONAL_RESULTS)/6_final.odb CELL_LIST=$(BUILD)/pictures/$(FUNCTIONAL_ECO)/cells.txt \
+	  $(OPENROAD) -threads 2 scripts/unit_map.tcl
+	python3 scripts/unit_attribution.py $(BUILD)/pictures/$(FUNCTIONAL_ECO)/cells.txt \
+	  $(BUILD)/pictures/$(FUNCTIONAL_ECO)/unit_map.txt
+	sed -n 's/^added \([^ ]*\) .*/\1/p' $(FUNCTIONAL_REPORTS)/6_eco_patch.txt > $(BUILD)/pictures/$(FUNCTIONAL_ECO)/added.txt
+	klayout -zz -r scripts/layout_picture.py -rd map=$(BUILD)/pictures/$(FUNCTIONAL_ECO)/unit_map.txt \
+	  -rd marked=$(BUILD)/pictures/$(FUNCTIONAL_ECO)/added.txt \
+	  -rd out=doc/images/layout_release_1.1.png -rd run=$(FUNCTIONAL_ECO)
+	rm -f doc/images/layout_release_1.1.png.oas

@@ -1,7 +1,9 @@
 # Layout picture by unit
 #
 # Run as: klayout -zz -r scripts/layout_picture.py -rd map=UNIT_MAP -rd out=PICTURE.png -rd run=RUN
-# UNIT_MAP comes from scripts/unit_attribution.py.
+# UNIT_MAP comes from scripts/unit_attribution.py. -rd marked=FILE draws the
+# instances that FILE names (one a line) on top, enlarged, as cells added by
+# an ECO.
 
 import sys
 
@@ -37,12 +39,20 @@ legend = [
     ("tap", "well tap", 0xA0A0A0),
     ("filler", "filler", 0xF2F2F2),
     ("unattributed", "unattributed", 0xFF00FF),
+    ("eco", "added by the ECO", 0xFF0000),
 ]
 colours = {unit: colour for unit, _, colour in legend}
 
 map_file = globals().get("map")
 target = globals().get("out", "placement.png")
 run = globals().get("run", "")
+marked_file = globals().get("marked")
+marked = set()
+if marked_file:
+    with open(marked_file) as handle:
+        marked = {line.split()[0] for line in handle if line.strip()}
+    if not marked:
+        sys.exit(f"layout_picture: {marked_file} names no instance")
 if not map_file:
     sys.exit("layout_picture: no unit map given")
 
@@ -66,6 +76,7 @@ def write_text(text, x, y, height, layer, vertical=False):
 
 
 # Read the unit map. Fillers go first so that cells are drawn over them.
+marked_boxes = []
 count = 0
 die = None
 macros = []
@@ -79,12 +90,19 @@ with open(map_file) as handle:
             sys.exit(f"layout_picture: {map_file}:{number}: line not understood")
         unit = fields[0]
         box = db.DBox(*[float(value) for value in fields[1:5]])
+        if fields[5] in marked:
+            marked_boxes.append(box.enlarged(0.8, 0.8))
+            marked.discard(fields[5])
         top.shapes(layers[unit]).insert(box)
         if unit == "macro":
             macros.append((fields[5], box))
         count += 1
 if die is None:
     sys.exit(f"layout_picture: {map_file} has no die line")
+if marked:
+    sys.exit(f"layout_picture: {len(marked)} marked instances are not in the map, such as {sorted(marked)[0]}")
+for box in marked_boxes:
+    top.shapes(layers["eco"]).insert(box)
 print("layout_picture: read", count, "instances")
 
 # Outline and macro names
@@ -102,7 +120,7 @@ y = die.top - row
 write_text(f"Run {run}, cells by unit" if run else "Cells by unit", x, y + 1.0, 3.2, ink)
 y -= row * 1.3
 for unit, label, _ in legend:
-    if unit == "unattributed" and top.shapes(layers[unit]).is_empty():
+    if unit in ("unattributed", "eco") and top.shapes(layers[unit]).is_empty():
         continue
     swatch = db.DBox(x, y, x + 5.0, y + 3.2)
     top.shapes(layers[unit]).insert(swatch)
