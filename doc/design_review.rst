@@ -145,3 +145,43 @@ A second reading of the plan against the requirements found the cases below. Eac
      - not applicable as stated
      - The port budgets count from the mean clock arrival at the port registers (the PHY's capture tree is balanced to it), so insertion delay does not reduce them. What remains is that the DFI registers sit near the mean arrival of ``clk_mc`` and that the tree meets 350 ps.
      - Trial clock tree measured by the insertion and skew script, and the ``clocks`` check of sign-off.
+
+Release 1.1 review
+------------------
+
+The plan's change for release 1.1, the FR-FCFS fallback bit made as a functional ECO on release 1.0.1's routed database, was reviewed before the change was written. The run that closes each finding is recorded in ``runs/release_1.1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R18
+     - The bit took effect only at a common apply cycle. With the ring broken no apply cycle comes, so the fallback never takes effect. After ``rst_q_n`` alone the node kept its reset ranking for up to two quanta while the bit read 1.
+     - serious
+     - The rank registers are forced from the ``clk_q`` edge at which the shadow takes the bit, without the ring, and again when the fresh copy arrives after ``rst_q_n``. The interface specification states the bound (16 ``clk_q`` cycles).
+     - ``test=fr_fcfs``: ``ring_in_valid`` cut at the master; ``rst_q_n`` and ``hresetn`` each pulsed alone with the bit set and a quantum of 1,000 cycles.
+   * - R19
+     - Gating only the load at the apply cycle left the shuffle and the latency group running, so the first shuffle step after the switch lifted latency-group sources above the others again.
+     - serious
+     - The forcing sits between the rank derivation and the rank registers, so it holds on every ``clk_q`` cycle, shuffle steps included.
+     - ``test=fr_fcfs`` with a shuffle interval of 1 and a non-empty latency group, checked through the issue order (the bench does not reach inside the block).
+   * - R20
+     - Forcing 64 six-bit ranks costs about 400 gates and a buffer tree, which might not fit among the rank engine's cells with every existing cell fixed.
+     - serious
+     - The patch is sized against the free sites around the rank registers before the RTL is frozen again (``eco/patch_size.tcl``). The timing ECO may size cells and add buffers but moves no existing cell.
+     - The patch-size report, sign-off timing of both modes on the ECO database, and ``[frozen]``.
+   * - R21
+     - Two new scan registers change chain lengths, and the plan asked both for the nearest chain and for chains within one register of each other.
+     - serious
+     - Each new register goes into the shortest chain of its clock set, beside the register of its own clock tree that adds the least wire. The chain table is a hand-off view.
+     - The scan-shift simulation through every chain of the ECO database, and the chain table written from the same chain file.
+   * - R22
+     - ``[frozen]`` placement counts a removed cell, so removing fillers for the new cells fails it unless excepted, and the rebuilt start database must be the released one.
+     - minor
+     - The fillers removed for new cells are listed as exceptions with their reason. ``make eco-base`` compares the rebuilt GDS with release 1.0.1's checksum.
+     - ``[frozen]`` in the release 1.1 sign-off run, and the checksum line of ``make eco-base``.
