@@ -467,7 +467,7 @@ ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
 # its bytes
 RELEASE_BASE_CORES := 12
 
-.PHONY: eco-src eco-synth eco-base eco-fr-fcfs eco-picture
+.PHONY: eco-src eco-synth eco-base eco-fr-fcfs eco-picture eco-mutants
 
 # Patched copy of the RTL, the testbench and the design description
 eco-src:
@@ -505,6 +505,7 @@ eco-fr-fcfs: eco-base eco-synth
 	mkdir -p $(FUNCTIONAL_RESULTS) $(FUNCTIONAL_REPORTS) $(FLOW_WORK)/logs/asap7/twinspot_sched/$(FUNCTIONAL_ECO)
 	cp $(BASE_RESULTS)/{2_floorplan.odb,scan_chains.txt,6_final.odb,6_final.sdc,6_final.spef} $(FUNCTIONAL_RESULTS)/
 	cp $(ECO_SYNTH_RESULTS)/1_2_yosys.v $(FUNCTIONAL_RESULTS)/
+	cp $(BASE_RESULTS)/scan_chains.txt $(FUNCTIONAL_RESULTS)/scan_chains_start.txt
 	CELL_LIST=$(FUNCTIONAL_RESULTS)/eco_start_cells.txt ODB=$(BASE_RESULTS)/6_final.odb \
 	  $(OPENROAD) -threads 1 eco/cells.tcl
 	python3 eco/patch.py --netlist $(ECO_SYNTH_RESULTS)/1_2_yosys.json \
@@ -512,7 +513,7 @@ eco-fr-fcfs: eco-base eco-synth
 	  --new-registers 'u_ahb_regs.rank_regs[55]$$*' 'u_rank_engine.fr_fcfs_now$$*' \
 	  --clock-group 'u_rank_engine.fr_fcfs_now$$*=rank_cfg\[\d+\]\$$.*' \
 	  --tcl $(FUNCTIONAL_RESULTS)/eco_patch.tcl --report $(FUNCTIONAL_REPORTS)/eco_patch_size.txt
-	ECO_PATCH=$(FUNCTIONAL_RESULTS)/eco_patch.tcl ECO_TREE_BUFFER=BUFx4f_ASAP7_75t_L ECO_TREE_FANOUT=16 \
+	ECO_PATCH=$(FUNCTIONAL_RESULTS)/eco_patch.tcl ECO_TREE_BUFFER=BUFx4f_ASAP7_75t_L ECO_TREE_FANOUT=16 ECO_ROUTE_MEMORY_GB=16 \
 	  $(ORFS) FLOW_VARIANT=$(FUNCTIONAL_ECO) RUN_SCRIPT=$(CURDIR)/eco/apply.tcl RUN_LOG_NAME_STEM=6_eco run
 	$(ORFS) FLOW_VARIANT=$(FUNCTIONAL_ECO) do-6_report do-gds
 	python3 scripts/fixed_dates.py $(FUNCTIONAL_RESULTS)/6_final.gds $(FUNCTIONAL_RESULTS)/6_final.spef
@@ -532,7 +533,8 @@ signoff:
 	status=0; \
 	$(if $(RECORD),$(ECO_SIGNOFF_RUN) --record || status=1;) \
 	$(if $(or $(RELEASE),$(if $(RECORD),,plain)),$(ECO_SIGNOFF_RUN) $(if $(RELEASE),--release) || status=1;) \
-	$(MAKE) --no-print-directory FLOW_VARIANT=$(FUNCTIONAL_ECO) FOUR_STATE_ROOT=$(ECO_SRC) checks || status=1; \
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(FUNCTIONAL_ECO) FOUR_STATE_ROOT=$(ECO_SRC) \
+	  CHECKS="$(CHECKS) eco-mutants" checks || status=1; \
 	exit $$status
 
 # Layout picture of the ECO database with the added cells marked
@@ -547,3 +549,8 @@ eco-picture:
 	  -rd marked=$(BUILD)/pictures/$(FUNCTIONAL_ECO)/added.txt \
 	  -rd out=doc/images/layout_release_1.1.png -rd run=$(FUNCTIONAL_ECO)
 	rm -f doc/images/layout_release_1.1.png.oas
+
+# Mutants of the release 1.1 change, each on a patched copy of HEAD; every
+# one must fail a bench run
+eco-mutants:
+	MUTANT_OUT=$(CURDIR)/$(BUILD)/eco_mutants MUTANT_JOBS=3 MUTANT_THREADS=4 tests/eco_mutants/run.sh

@@ -116,6 +116,7 @@ proc eco_connect { inst_name pin ref } {
 proc eco_rewire_d { name ref } {
   set iterm [[[ord::get_db_block] findInst $name] findITerm D]
   eco_touch [$iterm getNet]
+  lappend ::eco_lost [$iterm getNet]
   $iterm disconnect
   set net [eco_net $ref]
   $iterm connect $net
@@ -135,6 +136,7 @@ proc eco_rewire_output { port ref } {
   }
   set input [[lindex $drivers 0] findITerm A]
   eco_touch [$input getNet]
+  lappend ::eco_lost [$input getNet]
   $input disconnect
   set new [eco_net $ref]
   $input connect $new
@@ -144,42 +146,53 @@ proc eco_rewire_output { port ref } {
 # Apply the netlist patch
 set ::eco_siblings [dict create]
 set ::eco_clock_candidates [dict create]
+set ::eco_lost {}
 source $::env(ECO_PATCH)
 utl::info FLW 710 "ECO: [llength $::eco_cells] cells and [llength $::eco_nets] nets added by the patch"
 
-# Sweep gates whose outputs drive nothing
+# Sweep the gates that drove only the loads the patch took away
 set removed_logic {}
-set changed 1
-while { $changed } {
-  set changed 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if { [$master getType] ne "CORE" || [dict exists $fill_masters [$master getName]]
-         || [string match TAPCELL* [$master getName]] || [string match *DFF* [$master getName]]
-         || [string match SDF* [$master getName]] || [string match ICG* [$master getName]]
-         || [string match DLL* [$master getName]] } {
-      continue
-    }
-    set outputs 0
-    set used 0
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isOutputSignal] } {
-        incr outputs
-        set net [$iterm getNet]
-        if { $net != "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0) } {
-          set used 1
-        }
-      }
-    }
-    if { $outputs > 0 && !$used } {
-      foreach iterm [$inst getITerms] {
-        eco_touch [$iterm getNet]
-      }
-      lappend removed_logic [$inst getName]
-      odb::dbInst_destroy $inst
-      set changed 1
+while { [llength $::eco_lost] > 0 } {
+  set net [lindex $::eco_lost 0]
+  set ::eco_lost [lrange $::eco_lost 1 end]
+  if { [llength [$net getBTerms]] > 0 } {
+    continue
+  }
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
     }
   }
+  if { $driver eq "" || $loads > 0 || [lsearch -exact $::eco_cells $driver] >= 0 } {
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  if { [regexp {^(SDF|DFF|ICG|DLL|TIE)} $master] || [llength [$driver getITerms]] == 0 } {
+    continue
+  }
+  set used 0
+  foreach iterm [$driver getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" && [$iterm getNet] != $net } {
+      set used 1
+    }
+  }
+  if { $used } {
+    continue
+  }
+  foreach iterm [$driver getITerms] {
+    set input [$iterm getNet]
+    if { $input != "NULL" && [$iterm isInputSignal] } {
+      eco_touch $input
+      lappend ::eco_lost $input
+    }
+  }
+  eco_touch $net
+  lappend removed_logic [$driver getName]
+  odb::dbInst_destroy $driver
 }
 foreach net [dict values $::eco_touched] {
   if { [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
@@ -394,7 +407,7 @@ proc chain_flops { chains index } {
   return $count
 }
 
-set chains [read_chains $::env(RESULTS_DIR)/scan_chains.txt]
+set chains [read_chains $::env(RESULTS_DIR)/scan_chains_start.txt]
 set stitched {}
 dict for {name sibling} $::eco_siblings {
   set inst [$block findInst $name]
@@ -500,43 +513,67 @@ set moves [lsort -real $moves]
 utl::info FLW 722 [format "ECO: legalization moved the new cells %.2f um at most, %.2f um at the median" \
   [lindex $moves end] [lindex $moves [expr { [llength $moves] / 2 }]]]
 
-# Put back every filler that no new cell overlaps
+# Put back every filler that no new cell overlaps, and fill what the new
+# cells leave of the others with fill of the same row, widest first
 set boxes {}
 foreach inst $::eco_cells {
   set box [$inst getBBox]
   lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+set fill_widths {}
+foreach master $::env(FILL_CELLS) {
+  set object [eco_master $master]
+  lappend fill_widths [list [$object getWidth] $object]
+}
+set fill_widths [lsort -integer -decreasing -index 0 $fill_widths]
 set removed_fillers {}
+set added_fillers {}
 foreach filler $fillers {
   lassign $filler name master x y orient status
   set master_object [eco_master $master]
   set x1 [expr { $x + [$master_object getWidth] }]
   set y1 [expr { $y + [$master_object getHeight] }]
-  set overlap 0
+  set covers {}
   foreach box $boxes {
     lassign $box bx0 by0 bx1 by1
     if { $x < $bx1 && $bx0 < $x1 && $y < $by1 && $by0 < $y1 } {
-      set overlap 1
-      break
+      lappend covers [list [expr { max($bx0, $x) }] [expr { min($bx1, $x1) }]]
     }
   }
-  if { $overlap } {
-    lappend removed_fillers $name
+  if { [llength $covers] == 0 } {
+    set inst [odb::dbInst_create $block $master_object $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
     continue
   }
-  set inst [odb::dbInst_create $block $master_object $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus $status
-}
-filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
-global_connect
-set added_fillers {}
-foreach inst [$block getInsts] {
-  if { [string match ECO_FILLER_* [$inst getName]] } {
-    lappend added_fillers [$inst getName]
+  lappend removed_fillers $name
+  set start $x
+  foreach cover [concat [lsort -integer -index 0 $covers] [list [list $x1 $x1]]] {
+    lassign $cover cover_x0 cover_x1
+    while { $start < $cover_x0 } {
+      set gap [expr { $cover_x0 - $start }]
+      set chosen ""
+      foreach entry $fill_widths {
+        if { [lindex $entry 0] <= $gap } {
+          set chosen [lindex $entry 1]
+          break
+        }
+      }
+      if { $chosen eq "" } {
+        utl::error FLW 726 "ECO: a gap of $gap database units beside a new cell takes no fill cell"
+      }
+      set inst [odb::dbInst_create $block $chosen ECO_FILLER_[llength $added_fillers]]
+      $inst setOrient $orient
+      $inst setLocation $start $y
+      $inst setPlacementStatus $status
+      lappend added_fillers [$inst getName]
+      incr start [$chosen getWidth]
+    }
+    set start [expr { max($start, $cover_x1) }]
   }
 }
+global_connect
 utl::info FLW 720 "ECO: [llength $removed_fillers] fillers removed for new cells, [llength $added_fillers] added in the gaps left"
 set placement_violations [check_placement -verbose]
 if { $placement_violations ne "" && $placement_violations != 0 } {
@@ -551,9 +588,20 @@ foreach net [dict values $::eco_touched] {
   }
 }
 utl::info FLW 723 "ECO: [llength $route_nets] nets to route"
+# Wait for memory, since the machine may be routing another database
+while { 1 } {
+  set meminfo [open /proc/meminfo]
+  regexp {MemAvailable:\s+(\d+) kB} [read $meminfo] -> available
+  close $meminfo
+  if { $available / 1048576 >= $::env(ECO_ROUTE_MEMORY_GB) } {
+    break
+  }
+  utl::info FLW 725 "[expr { $available / 1048576 }] GB available, waiting for $::env(ECO_ROUTE_MEMORY_GB) GB before routing"
+  after 60000
+}
 source $::env(FLOW_DIR)/eco_route.tcl
-eco_route_nets $route_nets
-set violations [drt::detailed_route_num_drvs]
+set violations [eco_route_nets [lmap net $route_nets { $net getName }] $::env(RESULTS_DIR)/eco_route \
+  -droute_end_iter 64 -verbose 1]
 if { $violations > 0 || ![design_is_routed] } {
   orfs_write_db $::env(RESULTS_DIR)/6_eco-failed.odb
   utl::error FLW 724 "ECO: routing leaves $violations violations"

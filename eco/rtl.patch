@@ -1,15 +1,3 @@
-diff --git a/design.json b/design.json
-index 1743996..e4b29cc 100644
---- a/design.json
-+++ b/design.json
-@@ -15,6 +15,7 @@
-     "rtl/rank_compute.sv",
-     "rtl/rank_engine.sv",
-     "rtl/rank_events.sv",
-+    "rtl/rank_force.sv",
-     "rtl/rank_ram.sv",
-     "rtl/rank_vector.sv",
-     "rtl/refresh.sv",
 diff --git a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
 index 02642bb..7fbb28a 100644
 --- a/rtl/ahb_regs.sv
