@@ -513,6 +513,141 @@ set moves [lsort -real $moves]
 utl::info FLW 722 [format "ECO: legalization moved the new cells %.2f um at most, %.2f um at the median" \
   [lindex $moves end] [lindex $moves [expr { [llength $moves] / 2 }]]]
 
+
+# Route the new and changed nets alone
+set route_nets {}
+foreach net [dict values $::eco_touched] {
+  if { [$net getSigType] eq "SIGNAL" || [$net getSigType] eq "CLOCK" } {
+    lappend route_nets $net
+  }
+}
+utl::info FLW 723 "ECO: [llength $route_nets] nets to route"
+# Wait for memory, since the machine may be routing another database
+while { 1 } {
+  set meminfo [open /proc/meminfo]
+  regexp {MemAvailable:\s+(\d+) kB} [read $meminfo] -> available
+  close $meminfo
+  if { $available / 1048576 >= $::env(ECO_ROUTE_MEMORY_GB) } {
+    break
+  }
+  utl::info FLW 725 "[expr { $available / 1048576 }] GB available, waiting for $::env(ECO_ROUTE_MEMORY_GB) GB before routing"
+  after 60000
+}
+source $::env(FLOW_DIR)/eco_route.tcl
+
+# Read the router's markers as boxes in database units, with their nets
+proc read_markers { file } {
+  set block [ord::get_db_block]
+  set markers {}
+  set channel [open $file]
+  set nets {}
+  foreach line [split [read $channel] "\n"] {
+    if { [regexp {srcs:(.*)$} $line -> sources] } {
+      set nets {}
+      foreach source $sources {
+        if { [regsub {^net:} $source {} name] } {
+          lappend nets $name
+        }
+      }
+    } elseif { [regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x0 y0 x1 y1] } {
+      lappend markers [list [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] $nets]
+    }
+  }
+  close $channel
+  return $markers
+}
+
+# Route the ECO's nets. Where the router leaves a marker at a new cell, that
+# cell is placed again away from it and only its nets are routed again,
+# since the held wiring around it cannot move.
+set route_folder $::env(RESULTS_DIR)/eco_route
+set names [lmap net $route_nets { $net getName }]
+set route_set [dict create]
+foreach name $names {
+  dict set route_set $name 1
+}
+set moved_again {}
+for { set attempt 1 } { 1 } { incr attempt } {
+  set report $route_folder/eco_route_drc_$attempt.rpt
+  set violations [eco_route_nets $names $route_folder -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+    -verbose 1 -output_drc $report]
+  utl::info FLW 727 "ECO: routing attempt $attempt of [llength $names] nets leaves $violations violations"
+  if { $violations == 0 } {
+    break
+  }
+  if { $attempt == $::env(ECO_ROUTE_ATTEMPTS) } {
+    orfs_write_db $::env(RESULTS_DIR)/6_eco-failed.odb
+    utl::error FLW 724 "ECO: routing leaves $violations violations after $attempt attempts"
+  }
+
+  # Find the new cells at the markers
+  set markers [read_markers $report]
+  if { [llength $markers] == 0 } {
+    utl::error FLW 728 "ECO: $violations violations but no marker in $report"
+  }
+  set margin [ord::microns_to_dbu 0.3]
+  set culprits [dict create]
+  set names {}
+  foreach marker $markers {
+    lassign $marker x0 y0 x1 y1 nets
+    foreach inst $::eco_cells {
+      set box [$inst getBBox]
+      if { [$box xMin] - $margin < $x1 && $x0 < [$box xMax] + $margin
+           && [$box yMin] - $margin < $y1 && $y0 < [$box yMax] + $margin } {
+        dict set culprits [$inst getName] $inst
+      }
+    }
+    foreach name $nets {
+      if { [dict exists $route_set $name] } {
+        lappend names $name
+      }
+    }
+  }
+  if { [dict size $culprits] == 0 } {
+    orfs_write_db $::env(RESULTS_DIR)/6_eco-failed.odb
+    utl::error FLW 729 "ECO: no new cell at the markers of $report"
+  }
+
+  # Place them again with a blockage over their present sites
+  set blockages {}
+  foreach inst [dict values $culprits] {
+    set box [$inst getBBox]
+    lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { ![dict exists $culprits [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  set placement_violations [check_placement -verbose]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  if { $placement_violations ne "" && $placement_violations != 0 } {
+    utl::error FLW 730 "ECO: placing cells again leaves $placement_violations placement violations"
+  }
+
+  # Route their nets and the marked ones again, every other wire held
+  foreach inst [dict values $culprits] {
+    lappend moved_again [$inst getName]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [dict exists $route_set [$net getName]] } {
+        lappend names [$net getName]
+      }
+    }
+  }
+  set names [lsort -unique $names]
+  utl::info FLW 731 "ECO: [dict size $culprits] new cells placed again, [llength $names] nets to route again"
+}
+
 # Put back every filler that no new cell overlaps, and fill what the new
 # cells leave of the others with fill of the same row, widest first
 set boxes {}
@@ -580,33 +715,6 @@ if { $placement_violations ne "" && $placement_violations != 0 } {
   utl::error FLW 721 "ECO: fill leaves $placement_violations placement violations"
 }
 
-# Route the new and changed nets alone
-set route_nets {}
-foreach net [dict values $::eco_touched] {
-  if { [$net getSigType] eq "SIGNAL" || [$net getSigType] eq "CLOCK" } {
-    lappend route_nets $net
-  }
-}
-utl::info FLW 723 "ECO: [llength $route_nets] nets to route"
-# Wait for memory, since the machine may be routing another database
-while { 1 } {
-  set meminfo [open /proc/meminfo]
-  regexp {MemAvailable:\s+(\d+) kB} [read $meminfo] -> available
-  close $meminfo
-  if { $available / 1048576 >= $::env(ECO_ROUTE_MEMORY_GB) } {
-    break
-  }
-  utl::info FLW 725 "[expr { $available / 1048576 }] GB available, waiting for $::env(ECO_ROUTE_MEMORY_GB) GB before routing"
-  after 60000
-}
-source $::env(FLOW_DIR)/eco_route.tcl
-set violations [eco_route_nets [lmap net $route_nets { $net getName }] $::env(RESULTS_DIR)/eco_route \
-  -droute_end_iter 64 -verbose 1]
-if { $violations > 0 || ![design_is_routed] } {
-  orfs_write_db $::env(RESULTS_DIR)/6_eco-failed.odb
-  utl::error FLW 724 "ECO: routing leaves $violations violations"
-}
-
 # Write the patch summary that sign-off's figures must match
 set channel [open $::env(REPORTS_DIR)/6_eco_patch.txt w]
 puts $channel "# Written by eco/apply.tcl"
@@ -618,6 +726,7 @@ puts $channel "  dead gates [llength $removed_logic]"
 puts $channel "  fillers [llength $removed_fillers]"
 puts $channel "nets_rerouted [llength $route_nets]"
 puts $channel "stitched $stitched"
+puts $channel "placed_again $moved_again"
 foreach name $removed_logic {
   puts $channel "removed_gate $name"
 }
