@@ -5,7 +5,9 @@ import argparse
 import re
 import sys
 
-FIXES = ("drivers", "tables", "uncertainty", "resets", "early")
+FIXES = ("drivers", "tables", "uncertainty", "resets", "early", "derates")
+WAYS = ("derated", "plain")
+MARGIN_MATCH_PS = 0.1
 
 
 def fail(message):
@@ -48,9 +50,10 @@ def number(text, path):
 
 def read_measures(paths):
     loads = []
-    outputs = {}
-    inputs = {}
-    pins = {}
+    outputs = {way: {} for way in WAYS}
+    inputs = {way: {} for way in WAYS}
+    pins = {way: {} for way in WAYS}
+    margins = {way: {} for way in WAYS}
     for path in paths:
         load = None
         with open(path) as stream:
@@ -58,23 +61,37 @@ def read_measures(paths):
                 fields = line.split()
                 if not fields:
                     continue
+                way = "derated"
+                if fields[0] == "plain":
+                    way = "plain"
+                    fields = fields[1:]
                 if fields[0] == "pin" and len(fields) == 6:
-                    pins[fields[1]] = tuple(float(field) for field in fields[2:])
+                    pins[way][fields[1]] = tuple(float(field) for field in fields[2:])
                 elif fields[0] == "output" and len(fields) == 11:
                     load = float(fields[2])
                     values = [number(field, path) for field in fields[3:]]
-                    outputs.setdefault(fields[1], {})[load] = values
+                    outputs[way].setdefault(fields[1], {})[load] = values
                 elif fields[0] == "input" and len(fields) == 4:
-                    inputs.setdefault(fields[1], {})[fields[2]] = float(fields[3])
+                    inputs[way].setdefault(fields[1], {})[fields[2]] = float(fields[3])
+                elif fields[0] == "margin" and len(fields) == 6 and fields[3] in ("max", "min") \
+                        and fields[4] in ("rise", "fall"):
+                    margins[way][tuple(fields[1:5])] = float(fields[5])
                 else:
                     fail(f"{path}: line not understood: {line.strip()}")
         if load is not None:
             loads.append((load, path))
     if not loads:
         fail("no output measured")
-    if not pins:
-        fail("no pin delay measured")
-    return sorted(loads), outputs, inputs, pins
+    for way in WAYS:
+        if not pins[way]:
+            fail(f"no pin delay measured, {way}")
+        if not margins[way]:
+            fail(f"no input margin measured, {way}")
+        if not inputs[way]:
+            fail(f"no input slack measured, {way}")
+        if set(outputs[way]) != set(outputs["derated"]):
+            fail(f"outputs measured {way} are not those measured with derates")
+    return sorted(loads), outputs, inputs, pins, margins
 
 
 def format_values(values):
@@ -94,7 +111,11 @@ def main():
     args = parser.parse_args()
 
     uncertainty, budget_clock, reset_bound = read_sdc(args.sdc)
-    loads, outputs, inputs, pins = read_measures(args.measures)
+    loads, outputs, inputs, pins, margins = read_measures(args.measures)
+
+    # Figures of the flat block with its derates, or without them
+    way = "plain" if "derates" in args.without else "derated"
+    outputs, inputs, pins = outputs[way], inputs[way], pins[way]
     if "drivers" in args.without:
         pins = {port: (0.0, 0.0, 0.0, 0.0) for port in pins}
     load_values = [load for load, _ in loads]
@@ -133,7 +154,9 @@ def main():
     related = None
     kind = None
     table = None
-    changes = {"clock_driver": 0, "tables": 0, "uncertainty": 0, "resets": 0}
+    changes = {"clock_driver": 0, "tables": 0, "uncertainty": 0, "resets": 0, "derates": 0}
+    derate_shift = {}
+    largest_mismatch = (0.0, None)
     template_checked = False
     for line in raw:
         late_line = early_line = line
@@ -202,6 +225,24 @@ def main():
                     values = [resets[pin] - pins[pin][data] for _ in values]
                     changes["resets"] += 1
                 else:
+                    # Derates of the flat block, as the change in the margin that
+                    # write_timing_model finds, since it times the block without them
+                    if kind in ("setup_rising", "hold_rising"):
+                        key = (pin, related, "max" if kind == "setup_rising" else "min",
+                               "rise" if data == 0 else "fall")
+                        for table_way in WAYS:
+                            if key not in margins[table_way]:
+                                fail(f"{pin} {kind} {key[3]}: no margin measured at {related}, {table_way}")
+                        for value in values:
+                            mismatch = value - margins["plain"][key]
+                            if abs(mismatch) > abs(largest_mismatch[0]):
+                                largest_mismatch = (mismatch, f"{pin} {kind} {key[3]}")
+                        shift = margins[way][key] - margins["plain"][key]
+                        values = [value + shift for value in values]
+                        previous = derate_shift.get((pin, kind), shift)
+                        derate_shift[(pin, kind)] = max(previous, shift)
+                        if way == "derated":
+                            changes["derates"] += 1
                     if kind == "setup_rising":
                         values = [value + pins[clock][0] - pins[pin][data] for value in values]
                     elif kind == "hold_rising":
@@ -219,6 +260,12 @@ def main():
 
     if not template_checked:
         fail("no clock-to-output table found in the raw model")
+
+    # The derates move the checks by the change in the measured margins, which
+    # holds only while the margins without derates are write_timing_model's own
+    if abs(largest_mismatch[0]) > MARGIN_MATCH_PS:
+        fail(f"the measured margins differ from write_timing_model's checks by "
+             f"{largest_mismatch[0]:+.3f} ps at {largest_mismatch[1]}")
     for port in resets:
         if "resets" not in args.without and not any(f'pin("{port}")' in line or f"pin({port})" in line for line in raw):
             fail(f"reset {port} has no pin in the raw model")
@@ -232,14 +279,28 @@ def main():
         text = re.sub(r'^(\s*comment : )"[^"]*";', lambda m: f'{m.group(1)}"{note}";', text, count=1, flags=re.M)
         return text
 
+    if way == "derated":
+        late_what = "late arrivals with the block's late derates (setup view, read_liberty)"
+        early_what = "early arrivals with the block's early derates (hold view, read_liberty -min)"
+    else:
+        late_what = "late arrivals without derates (setup view, read_liberty)"
+        early_what = "early arrivals without derates (hold view, read_liberty -min)"
     with open(args.late, "w") as stream:
-        stream.write(finish(late, "", "late arrivals (setup view)"))
+        stream.write(finish(late, "", late_what))
     with open(args.early, "w") as stream:
-        stream.write(finish(early, "_early", "early arrivals (hold view, read_liberty -min)"))
+        stream.write(finish(early, "_early", early_what))
 
     print(f"Driver delays at the top measured at {len(pins)} pins")
     print(f"Arcs less the drivers' delays at the top: {changes['clock_driver']}")
     print(f"Output tables rewritten: {changes['tables']}")
+    print(f"Checks moved by the block's derates: {changes['derates']}")
+    for kind in ("setup_rising", "hold_rising"):
+        shifts = [(shift, pin) for (pin, check), shift in derate_shift.items() if check == kind]
+        if shifts and way == "derated":
+            shift, pin = max(shifts)
+            print(f"Largest derate shift, {kind}: {shift:+.3f} ps at {pin}")
+    print(f"Largest difference of write_timing_model's checks from the measured margins: "
+          f"{largest_mismatch[0]:+.3f} ps at {largest_mismatch[1]}")
     for port, fold in sorted(folds.items()):
         print(f"Capture uncertainty folded into {port}: {fold:+.3f} ps")
     for port, margin in sorted(resets.items()):
