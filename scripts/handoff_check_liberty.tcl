@@ -49,6 +49,9 @@ foreach line [split [string map [list "\\\n" " "] [read $channel]] "\n"] {
   }
 }
 close $channel
+if { [lsearch -regexp $commands {^set_timing_derate\M}] < 0 } {
+  fail "$::env(VIEW_SDC) sets no derates"
+}
 
 # Slack of every port, setup and hold, or INF where nothing is timed
 proc port_slacks { } {
@@ -161,7 +164,8 @@ close $channel
 
 # Port budgets on the top. The model is timed at its own pins, so each budget
 # that started at a register's clock arrival in the block takes that arrival
-# as a number.
+# as a number. With derates the top derates its own cells, the drivers, and
+# keeps the model's arcs as written, since they hold the block's derates.
 proc top_constraints { commands arrivals derated } {
   set lines {}
   set divided {}
@@ -208,6 +212,12 @@ proc top_constraints { commands arrivals derated } {
       continue
     }
     lappend lines $command
+  }
+
+  if { $derated } {
+    foreach early_late {early late} {
+      lappend lines "set_timing_derate -$early_late -cell_delay -cell_check 1.0 \[get_lib_cells */twinspot_sched\]"
+    }
   }
 
   # Give each divided clock's paths to and from clk_mc the divided clock's
@@ -262,7 +272,7 @@ puts "Clock ports left out: $clock_ports"
 
 set report [open $::env(WORK_DIR)/comparison.txt w]
 puts $report [format "%-8s %-26s %-6s %-6s %12s %12s %9s" way port side check flat model difference]
-foreach way {plain derated} {
+foreach way {derated plain} {
   set worst 0.0
   set worst_item none
   set compared 0
@@ -298,24 +308,34 @@ foreach way {plain derated} {
         set worst_item "$item ($direction, flat [format %.3f $flat_slack] ps, model [format %.3f $model_slack] ps)"
       }
       if { $difference > $tolerance } {
-        lappend over "$item [format %+.1f $difference]"
+        lappend over [list "$item [format %+.1f $difference]" $difference]
       } elseif { $difference < -$tolerance } {
-        lappend pessimistic "$item [format %+.1f $difference]"
+        lappend pessimistic [list "$item [format %+.1f $difference]" $difference]
       }
     }
   }
-  set label [expr { $way eq "plain" ? "without derates" : "with the project derates" }]
-  puts [format "INFO  %s  %d checks judged, largest difference %+.2f ps at %s" \
-    $label $compared $worst $worst_item]
-  if { $way eq "plain" } {
-    result [expr { $compared > 0 }] "compared" "$compared port checks judged"
+
+  # List the largest differences first
+  set over [lmap entry [lsort -real -decreasing -index 1 $over] { lindex $entry 0 }]
+  set pessimistic [lmap entry [lsort -real -increasing -index 1 $pessimistic] { lindex $entry 0 }]
+
+  # Judge the derated timing, for which the models are written. Without
+  # derates the models are pessimistic by the block's derates, which is
+  # reported only.
+  if { $way eq "derated" } {
+    puts [format "INFO  with derates  %d checks judged, largest difference %+.2f ps at %s" \
+      $compared $worst $worst_item]
+    result [expr { $compared > 0 }] "compared" "$compared port checks judged with derates"
     result [expr { [llength $missing] == 0 }] "arcs" \
       "[llength $missing] port checks timed flat have no arc in the model [lrange $missing 0 5]"
     result [expr { [llength $extra] == 0 }] "extra arcs" \
       "[llength $extra] port checks of the model are not timed flat [lrange $extra 0 5]"
     result [expr { [llength $over] == 0 }] "slack" \
-      "[llength $over] port checks optimistic by more than $tolerance ps [lrange $over 0 5]"
-    puts "INFO  [llength $pessimistic] port checks pessimistic by more than $tolerance ps [lrange $pessimistic 0 5]"
+      "[llength $over] port checks optimistic by more than $tolerance ps with derates [lrange $over 0 5]"
+    puts "INFO  [llength $pessimistic] port checks pessimistic by more than $tolerance ps with derates [lrange $pessimistic 0 5]"
+  } else {
+    puts [format "INFO  without derates  %d checks not judged, largest difference %+.2f ps at %s, %d optimistic and %d pessimistic by more than %s ps" \
+      $compared $worst $worst_item [llength $over] [llength $pessimistic] $tolerance]
   }
 }
 close $report
