@@ -405,7 +405,7 @@ handoff-update:
 # passes only when every check fails there with the item that the fault
 # breaks.
 HANDOFF_FAULTS := $(HANDOFF_CHECK_DIR)/faults
-MODEL_FIXES := drivers uncertainty resets early tables
+MODEL_FIXES := drivers uncertainty resets early tables derates
 
 handoff-faults:
 	mkdir -p $(HANDOFF_FAULTS)
@@ -431,6 +431,7 @@ handoff-faults:
 	  case $$fix in \
 	    uncertainty) item='scan_in\[[01]\] setup' ;; \
 	    resets) item='(rst_[a-z_]+|hresetn) setup' ;; \
+	    derates) item='ring_in_[a-z]+(\[[0-9]+\])? setup' ;; \
 	    *) item='[a-z_0-9]+(\[[0-9]+\])? (setup|hold)' ;; \
 	  esac; \
 	  grep -E "^FAIL  slack .*\{$$item" $(HANDOFF_FAULTS)/without_$$fix.log || { echo "model without $$fix: no failure on $$item"; status=1; }; \
