@@ -90,7 +90,7 @@ if { [info exists ::env(MODEL_TOP_SDC)] } {
   foreach lib $::env(LIBS) {
     read_liberty $lib
   }
-  read_liberty -max $::env(MODEL_LIB)
+  read_liberty $::env(MODEL_LIB)
   read_liberty -min $::env(EARLY_LIB)
   read_verilog $::env(WORK_DIR)/model_top.v
   link_design model_top
