@@ -434,14 +434,15 @@ handoff-faults:
 	    derates) item='ring_in_[a-z]+(\[[0-9]+\])? setup' ;; \
 	    *) item='[a-z_0-9]+(\[[0-9]+\])? (setup|hold)' ;; \
 	  esac; \
-	  grep -E "^FAIL  slack .*\{$$item" $(HANDOFF_FAULTS)/without_$$fix.log || { echo "model without $$fix: no failure on $$item"; status=1; }; \
+	  { grep -E "^FAIL  slack " $(HANDOFF_FAULTS)/without_$$fix.log && grep -E "^OPTIMISTIC  $$item " $(HANDOFF_FAULTS)/without_$$fix.log | head -n 3; } \
+	    || { echo "model without $$fix: no failure on $$item"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory HANDOFF_BUILD=$(HANDOFF_FAULTS) HANDOFF_CHECK_DIR=$(HANDOFF_FAULTS) handoff-check-lef \
 	  > $(HANDOFF_FAULTS)/lef.log 2>&1 && status=1; \
 	grep -E "^FAIL  (edges|obstruction)" $(HANDOFF_FAULTS)/lef.log || status=1; \
 	$(MAKE) --no-print-directory HANDOFF_BUILD=$(HANDOFF_FAULTS) HANDOFF_CHECK_DIR=$(HANDOFF_FAULTS) handoff-check-liberty-twinspot_sched_func_slow \
 	  > $(HANDOFF_FAULTS)/liberty.log 2>&1 && status=1; \
-	grep -E "^FAIL  slack .*dfi_init_complete setup" $(HANDOFF_FAULTS)/liberty.log || status=1; \
+	{ grep -E "^FAIL  slack " $(HANDOFF_FAULTS)/liberty.log && grep -E "^OPTIMISTIC  dfi_init_complete setup " $(HANDOFF_FAULTS)/liberty.log; } || status=1; \
 	cat tests/cases/handoff_no_uncertainty.sdc >> $(HANDOFF_FAULTS)/twinspot_sched_func_slow.sdc; \
 	$(MAKE) --no-print-directory HANDOFF_BUILD=$(HANDOFF_FAULTS) HANDOFF_CHECK_DIR=$(HANDOFF_FAULTS) handoff-check-sdc-twinspot_sched_func_slow \
 	  > $(HANDOFF_FAULTS)/sdc.log 2>&1 && status=1; \

@@ -315,8 +315,14 @@ foreach way {derated plain} {
     }
   }
 
-  # List the largest differences first
+  # List the largest differences first, and every optimistic check of the
+  # judged way on a line of its own
   set over [lmap entry [lsort -real -decreasing -index 1 $over] { lindex $entry 0 }]
+  if { $way eq "derated" } {
+    foreach item $over {
+      puts "OPTIMISTIC  $item"
+    }
+  }
   set pessimistic [lmap entry [lsort -real -increasing -index 1 $pessimistic] { lindex $entry 0 }]
 
   # Judge the derated timing, for which the models are written. Without
