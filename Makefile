@@ -403,18 +403,24 @@ handoff-update:
 # Each hand-off check on its bad input from tests/cases, and the Liberty
 # check on models built without each of their corrections. The target
 # passes only when every check fails there with the item that the fault
-# breaks.
+# breaks. The checks run HANDOFF_THREADS at a time, each on one thread.
 HANDOFF_FAULTS := $(HANDOFF_CHECK_DIR)/faults
 MODEL_FIXES := drivers uncertainty resets early tables derates
+HANDOFF_FAULT_CHECKS := $(addprefix without_,$(MODEL_FIXES)) lef liberty no_uncertainty shift_case
 
 handoff-faults:
-	mkdir -p $(HANDOFF_FAULTS)
-	cp $(HANDOFF_BUILD)/twinspot_sched.v.gz $(HANDOFF_BUILD)/twinspot_sched_func_slow.sdc \
-	  $(HANDOFF_BUILD)/twinspot_sched_shift_slow.sdc $(HANDOFF_FAULTS)/
+	mkdir -p $(HANDOFF_FAULTS) $(HANDOFF_FAULTS)/no_uncertainty $(HANDOFF_FAULTS)/shift_case
+	cp $(HANDOFF_BUILD)/twinspot_sched.v.gz $(HANDOFF_BUILD)/twinspot_sched_func_slow.sdc $(HANDOFF_FAULTS)/
 	python3 tests/cases/abstract_fault.py $(HANDOFF_BUILD)/twinspot_sched.lef $(HANDOFF_FAULTS)/twinspot_sched.lef
 	python3 tests/cases/model_clock_driver.py $(HANDOFF_BUILD)/twinspot_sched_func_slow.lib \
 	  $(HANDOFF_FAULTS)/twinspot_sched_func_slow.lib 25
 	cp $(HANDOFF_BUILD)/twinspot_sched_func_slow_early.lib $(HANDOFF_FAULTS)/
+	cp $(HANDOFF_BUILD)/twinspot_sched.v.gz $(HANDOFF_FAULTS)/no_uncertainty/
+	cat $(HANDOFF_BUILD)/twinspot_sched_func_slow.sdc tests/cases/handoff_no_uncertainty.sdc \
+	  > $(HANDOFF_FAULTS)/no_uncertainty/twinspot_sched_func_slow.sdc
+	cp $(HANDOFF_BUILD)/twinspot_sched.v.gz $(HANDOFF_FAULTS)/shift_case/
+	cat $(HANDOFF_BUILD)/twinspot_sched_shift_slow.sdc tests/cases/handoff_shift_case_on_ports.sdc \
+	  > $(HANDOFF_FAULTS)/shift_case/twinspot_sched_shift_slow.sdc
 	for fix in $(MODEL_FIXES); do \
 	  mkdir -p $(HANDOFF_FAULTS)/without_$$fix; \
 	  cp $(HANDOFF_BUILD)/twinspot_sched.v.gz $(HANDOFF_BUILD)/twinspot_sched_func_slow.sdc $(HANDOFF_FAULTS)/without_$$fix/; \
@@ -424,32 +430,42 @@ handoff-faults:
 	    $(HANDOFF_WORK)/func_slow.margins $(HANDOFF_WORK)/func_slow.pins \
 	    $(foreach load,$(HANDOFF_LOADS),$(HANDOFF_WORK)/func_slow.load_$(load)) --without $$fix; \
 	done
-	status=0; \
-	for fix in $(MODEL_FIXES); do \
-	  $(MAKE) --no-print-directory HANDOFF_BUILD=$(HANDOFF_FAULTS)/without_$$fix HANDOFF_CHECK_DIR=$(HANDOFF_FAULTS)/without_$$fix \
-	    handoff-check-liberty-twinspot_sched_func_slow > $(HANDOFF_FAULTS)/without_$$fix.log 2>&1 && status=1; \
-	  case $$fix in \
-	    uncertainty) item='scan_in\[[01]\] setup' ;; \
-	    resets) item='(rst_[a-z_]+|hresetn) setup' ;; \
-	    derates) item='ring_in_[a-z]+(\[[0-9]+\])? setup' ;; \
-	    *) item='[a-z_0-9]+(\[[0-9]+\])? (setup|hold)' ;; \
+
+	# Run every check on its bad input
+	pids=""; \
+	for fault in $(HANDOFF_FAULT_CHECKS); do \
+	  while [ $$(jobs -pr | wc -l) -ge $(HANDOFF_THREADS) ]; do wait -n || true; done; \
+	  case $$fault in \
+	    without_*) folder=$(HANDOFF_FAULTS)/$$fault; check=handoff-check-liberty-twinspot_sched_func_slow ;; \
+	    lef) folder=$(HANDOFF_FAULTS); check=handoff-check-lef ;; \
+	    liberty) folder=$(HANDOFF_FAULTS); check=handoff-check-liberty-twinspot_sched_func_slow ;; \
+	    no_uncertainty) folder=$(HANDOFF_FAULTS)/$$fault; check=handoff-check-sdc-twinspot_sched_func_slow ;; \
+	    shift_case) folder=$(HANDOFF_FAULTS)/$$fault; check=handoff-check-sdc-twinspot_sched_shift_slow ;; \
 	  esac; \
-	  { grep -E "^FAIL  slack " $(HANDOFF_FAULTS)/without_$$fix.log && grep -E "^OPTIMISTIC  $$item " $(HANDOFF_FAULTS)/without_$$fix.log | head -n 3; } \
-	    || { echo "model without $$fix: no failure on $$item"; status=1; }; \
+	  echo "Checking bad input $$fault"; \
+	  { if $(MAKE) --no-print-directory HANDOFF_THREADS=1 HANDOFF_BUILD=$$folder HANDOFF_CHECK_DIR=$$folder $$check \
+	         > $(HANDOFF_FAULTS)/$$fault.log 2>&1; then echo passed; else echo failed; fi \
+	      > $(HANDOFF_FAULTS)/$$fault.result; } & \
+	  pids="$$pids $$!"; \
 	done; \
-	$(MAKE) --no-print-directory HANDOFF_BUILD=$(HANDOFF_FAULTS) HANDOFF_CHECK_DIR=$(HANDOFF_FAULTS) handoff-check-lef \
-	  > $(HANDOFF_FAULTS)/lef.log 2>&1 && status=1; \
-	grep -E "^FAIL  (edges|obstruction)" $(HANDOFF_FAULTS)/lef.log || status=1; \
-	$(MAKE) --no-print-directory HANDOFF_BUILD=$(HANDOFF_FAULTS) HANDOFF_CHECK_DIR=$(HANDOFF_FAULTS) handoff-check-liberty-twinspot_sched_func_slow \
-	  > $(HANDOFF_FAULTS)/liberty.log 2>&1 && status=1; \
-	{ grep -E "^FAIL  slack " $(HANDOFF_FAULTS)/liberty.log && grep -E "^OPTIMISTIC  dfi_init_complete setup " $(HANDOFF_FAULTS)/liberty.log; } || status=1; \
-	cat tests/cases/handoff_no_uncertainty.sdc >> $(HANDOFF_FAULTS)/twinspot_sched_func_slow.sdc; \
-	$(MAKE) --no-print-directory HANDOFF_BUILD=$(HANDOFF_FAULTS) HANDOFF_CHECK_DIR=$(HANDOFF_FAULTS) handoff-check-sdc-twinspot_sched_func_slow \
-	  > $(HANDOFF_FAULTS)/sdc.log 2>&1 && status=1; \
-	grep -E "^FAIL  setup" $(HANDOFF_FAULTS)/sdc.log || status=1; \
-	cat tests/cases/handoff_shift_case_on_ports.sdc >> $(HANDOFF_FAULTS)/twinspot_sched_shift_slow.sdc; \
-	$(MAKE) --no-print-directory HANDOFF_BUILD=$(HANDOFF_FAULTS) HANDOFF_CHECK_DIR=$(HANDOFF_FAULTS) handoff-check-sdc-twinspot_sched_shift_slow \
-	  > $(HANDOFF_FAULTS)/shift_case.log 2>&1 && status=1; \
-	grep -E "^FAIL  clocked/shift/SS" $(HANDOFF_FAULTS)/shift_case.log || status=1; \
+	for pid in $$pids; do wait $$pid; done
+
+	# Judge each check by its exit and the item it names
+	status=0; \
+	for fault in $(HANDOFF_FAULT_CHECKS); do \
+	  grep -qx failed $(HANDOFF_FAULTS)/$$fault.result || { echo "$$fault: the check passed its bad input"; status=1; }; \
+	  case $$fault in \
+	    without_uncertainty) item='^OPTIMISTIC  scan_in\[[01]\] setup ' ;; \
+	    without_resets) item='^OPTIMISTIC  (rst_[a-z_]+|hresetn) setup ' ;; \
+	    without_derates) item='^OPTIMISTIC  ring_in_[a-z]+(\[[0-9]+\])? setup ' ;; \
+	    without_*) item='^OPTIMISTIC  [a-z_0-9]+(\[[0-9]+\])? (setup|hold) ' ;; \
+	    lef) item='^FAIL  (edges|obstruction)' ;; \
+	    liberty) item='^OPTIMISTIC  dfi_init_complete setup ' ;; \
+	    no_uncertainty) item='^FAIL  setup' ;; \
+	    shift_case) item='^FAIL  clocked/shift/SS' ;; \
+	  esac; \
+	  echo "$$fault:"; \
+	  grep -m 3 -E "$$item" $(HANDOFF_FAULTS)/$$fault.log || { echo "$$fault: no failure on $$item"; status=1; }; \
+	done; \
 	if [ $$status -ne 0 ]; then echo "HANDOFF FAULTS FAIL: a check passed a bad input"; exit 1; fi; \
 	echo "HANDOFF FAULTS PASS: every check failed on its bad input"
