@@ -13,8 +13,9 @@ File                                    Contents                                
 ======================================  ============================================================  ==================================================================
 ``twinspot_sched.lef``                  Abstract: outline, signal pins, supply pins and obstructions  ``write_abstract_lef``, then ``scripts/handoff_abstract.tcl``
 ``twinspot_sched_<mode>_<corner>.lib``  Timing model of each mode at each corner, late arrivals       ``scripts/handoff_timing.tcl``, ``scripts/handoff_measure.tcl``,
-                                        (setup view)                                                  ``scripts/handoff_model.py``
-``twinspot_sched_*_early.lib``          The same model with early arrivals (hold view)                as above
+                                        with the block's late derates (setup view)                    ``scripts/handoff_model.py``
+``twinspot_sched_*_early.lib``          The same model with early arrivals and early derates (hold    as above
+                                        view)
 ``twinspot_sched_<mode>_<corner>.sdc``  Standalone constraints of each mode at each corner            ``write_sdc`` in ``scripts/handoff_timing.tcl``
 ``twinspot_sched.v.gz``                 Routed netlist without tap, filler and decap cells            ``write_verilog`` in ``scripts/handoff_abstract.tcl``, ``gzip -n``
 ``crossing_report.txt``                 Crossing report of the routed block (acceptance test 1)       ``make crossing-report``
@@ -56,27 +57,46 @@ Each model describes the block as one cell ``twinspot_sched`` with:
 * a setup and a hold check of every timed input against the clock pin that captures it, the resets included,
 * a clock-to-output arc of every output launched by a register, as a table over the output load.
 
-Every view comes in two files. ``twinspot_sched_<mode>_<corner>.lib`` holds the late clock-to-output delays, for setup. ``twinspot_sched_<mode>_<corner>_early.lib`` holds the early ones, for hold, and the same checks. In OpenSTA you read the pair of a corner with ``read_liberty -max`` and ``read_liberty -min``.
+Every view comes in two files. ``twinspot_sched_<mode>_<corner>.lib`` holds the late clock-to-output delays, for setup. ``twinspot_sched_<mode>_<corner>_early.lib`` holds the early ones, for hold, and the same checks. Both carry the block's on-chip variation, as described below. In OpenSTA you read the late file with ``read_liberty`` and then the early file of the same corner with ``read_liberty -min``.
 
 The models are built in three steps for each view:
 
 1. ``write_timing_model`` writes the checks of the inputs from the routed parasitics, with the hand-off SDC's drivers on every input, the clock ports included. The divided clocks ``clk_fe`` and ``clk_q`` have no pin in a Liberty cell, so their registers are timed through the divider gates from ``clk_mc``, which they rise with.
-2. ``scripts/handoff_measure.tcl`` times the flat block in OpenSTA with the same drivers. One session gives each input's worst setup slack by capture clock, and seven more, one for each load of the table (1.44 to 92.16 fF), give each output's late and early arrival and transition at that load. A last session reads the model on a top that holds only it, and gives the delay of each input's driver into the model's pin.
+2. ``scripts/handoff_measure.tcl`` times the flat block in OpenSTA with the same drivers and the hand-off SDC's derates, and takes every figure a second time without the derates. One session gives each input's worst setup slack by capture clock, and seven more, one for each load of the table (1.44 to 92.16 fF), give each output's late and early arrival and transition at that load. One more session gives the setup and hold margin of each input at each clock pin, found as ``write_timing_model`` finds them. A last session reads the model on a top that holds only it, and gives the delay of each input's driver into the model's pin, derated as the top derates its own cells.
 3. ``scripts/handoff_model.py`` writes the two files from these figures, as described below.
 
 Note that each load has an OpenSTA session of its own, because a second ``set_load`` in one session gave stale arrivals with the SPEF (run ``f3_eco``).
 
-The steps correct four ways in which ``write_timing_model`` alone is optimistic against the flat block:
+The steps correct five ways in which ``write_timing_model`` alone is optimistic against the flat block:
 
 * **Clock and input drivers.** A driver's delay in the block depends on its edge and on the resistance of the net behind the pin. At the top the same driver sees the model's pin as one lumped capacitance. The clock port's driver takes 29.0 ps into the model's 15.65 fF at the slow corner, and 37.4 ps to the root buffer of the ``clk_mc`` tree inside the block (without derates, run ``rel1_eco``). Each arc is therefore made with the drivers in place, and the delay that the driver has at the top is taken off it. This, and not the wire from the port buffer to the pin, was the 8.5 ps by which release 1.0's outputs were optimistic. The load tables timed on the flat block moved the outputs by about 1 ps.
 * **Capture domain.** The model refers every register to ``clk_mc``, so a port whose paths end at ``clk_fe`` or ``clk_q`` registers gets the uncertainty that the top applies to its budget clock, not the capture clock's. The difference is added to the setup check: ``scan_in[0]`` and ``scan_in[1]`` reach ``clk_q`` scan inputs in ``func`` mode and take 100 ps (133.4 against 33.4 ps).
 * **Resets.** A reset is bounded by ``set_max_delay -ignore_clock_latency``, while ``write_timing_model`` counts the capture clock's insertion into the check. The setup check of each reset is therefore the bound less the flat slack less the driver's delay at the top, the delay to its synchronizer with the flop's setup time.
 * **Output hold.** ``write_timing_model`` writes the late arrival only. The early view holds the early arrival of every output.
+* **On-chip variation.** ``write_timing_model`` sets the SDC's derates aside while it builds the model, so its checks are those of the underated block. Each setup and hold check is therefore moved by the change that the derates make to the same margin on the flat block: the data path late and the clock path early for setup, the reverse for hold. The output tables, the resets' checks and the uncertainty folded into ``scan_in`` come from the flat block timed with its derates.
 
-The models carry no on-chip variation, because the arcs are timed without derates, so the top applies its own derate to them. The checks are single values, independent of the input slew, and the tables hold for the edge that the hand-off SDC's driver gives at ``clk_mc`` (70.9 ps at the slow corner).
+The derates are the block's own (5% early and late on cells and nets, 10% on the register files, which have a typical view only). A top that reads the models must not derate their arcs again, and a top that applies a flat derate to a model's arcs counts the block's variation twice. The margins timed without derates equal ``write_timing_model``'s checks, and ``scripts/handoff_model.py`` fails when any of them differs by more than 0.1 ps, because the correction holds only while the two agree.
+
+The checks are single values, independent of the input slew, and the tables hold for the edge that the hand-off SDC's driver gives at ``clk_mc`` (70.9 ps at the slow corner). The minimum and maximum insertion delays of the clock pins are ``write_timing_model``'s, without derates. They serve the balancing of your clock tree and enter no slack in OpenSTA, since the arcs already hold the insertion delay.
 
 Timing the models at the top
 ----------------------------
+
+You read the views of a mode and corner after your own libraries, and derate your own cells and nets while the block's arcs stay as written:
+
+.. code-block:: tcl
+
+   read_liberty twinspot_sched_func_slow.lib
+   read_liberty -min twinspot_sched_func_slow_early.lib
+   read_verilog top.v
+   link_design top
+   read_sdc top.sdc
+   set_timing_derate -early 0.95
+   set_timing_derate -late 1.05
+   set_timing_derate -early -cell_delay -cell_check 1.0 [get_lib_cells */twinspot_sched]
+   set_timing_derate -late -cell_delay -cell_check 1.0 [get_lib_cells */twinspot_sched]
+
+In OpenSTA a derate on a library cell takes precedence over the design-wide one, so the last two commands keep every instance of the block underated, and ``*/twinspot_sched`` matches the cell in both the late and the early library. Set them after any design-wide ``set_timing_derate`` of your own SDC. The drivers of the hand-off SDC are your cells, and the arcs assume that you derate them as the block's SDC does.
 
 The model's arcs start at ``clk_mc`` or ``hclk``. The budgets of the ``req_*`` ports count in ``clk_fe`` cycles and those of the ``ring_*`` ports in ``clk_q`` cycles, and neither clock has a pin. At the top, these ports are constrained against a virtual clock of the divided period, with the divided clock's uncertainty and a multicycle path to and from ``clk_mc``, as in this excerpt for ``func`` mode:
 
@@ -90,7 +110,7 @@ The model's arcs start at ``clk_mc`` or ``hclk``. The budgets of the ``req_*`` p
    set_multicycle_path 2 -setup -start -from [get_clocks clk_mc] -to [get_clocks clk_fe]
    set_multicycle_path 1 -hold -start -from [get_clocks clk_mc] -to [get_clocks clk_fe]
 
-``clk_q`` takes a period of 4444 ps, an uncertainty of 133.4 ps and multicycles of 4 and 3. The other constraints are those of the hand-off SDC: the clocks, budgets, drivers, loads, case settings and exceptions, with every ``-reference_pin`` replaced by that register's clock arrival, which the model counts from its clock pin. The Liberty check builds exactly this top from each SDC (``top_constraints`` in ``scripts/handoff_check_liberty.tcl``), so its ``model_top_plain.sdc`` in the check's folder is a worked example of every view.
+``clk_q`` takes a period of 4444 ps, an uncertainty of 133.4 ps and multicycles of 4 and 3. The other constraints are those of the hand-off SDC: the clocks, budgets, drivers, loads, case settings and exceptions, with every ``-reference_pin`` replaced by that register's clock arrival, which the model counts from its clock pin. The arrival is the one of the flat block with its derates, the late arrival for a ``-max`` budget and the early arrival for a ``-min`` budget. The Liberty check builds exactly this top from each SDC (``top_constraints`` in ``scripts/handoff_check_liberty.tcl``), so its ``model_top_derated.sdc`` in the check's folder is a worked example of every view, derate commands included.
 
 Constraints
 -----------
@@ -122,15 +142,16 @@ LEF                  Outline against the die, pins against the netlist's ports  
 Liberty              Worst slack of every port's setup and hold, resets and       ``tests/cases/model_clock_driver.py`` (25 ps
                      output hold included, timed on a top that holds only the     of clock driver counted into every
                      pair of models, against the flat routed block with the       ``clk_mc`` arc), and each model built
-                     same SDC budgets. A check more than 5 ps optimistic fails,   without one of its five corrections
-                     without derates.                                             (``--without`` of ``handoff_model.py``)
+                     same SDC budgets and derates, the model's arcs underated     without one of its six corrections
+                     at the top. A check more than 5 ps optimistic fails.         (``--without`` of ``handoff_model.py``),
+                                                                                  the derates included
 SDC                  Worst slack of each path group (setup, hold, output setup,   ``tests/cases/handoff_no_uncertainty.sdc``
                      output hold) of the netlist with the SPEF and the hand-off   (the ``clk_mc`` setup uncertainty dropped),
                      SDC in OpenSTA alone, against the sign-off report, within    ``tests/cases/handoff_shift_case_on_ports.sdc``
                      1 ps, and a clock at both edges of every register clock pin  (the case settings back on the ports)
 ===================  ===========================================================  ============================================
 
-The Liberty check reads each budget's reference register in the flat block and adds its clock arrival to the budget on the model's top, since the model is timed at its own clock pin. It compares the slacks without derates, the condition under which the model is written, and reports the difference with the project's derates as well. A model slack lower than the flat block's (pessimistic) is reported but passes. Note that the output tables and the reset checks are themselves timed on the flat block, so for them the check mainly proves that the top reads the arcs as meant, and the bad inputs show that it fails where a correction is left out.
+The Liberty check reads each budget's reference register in the flat block and adds its clock arrival to the budget on the model's top, since the model is timed at its own clock pin. It judges the slacks with the project's derates, which the models are written for, on a top that derates the drivers and keeps the model's arcs underated with the commands above. A model slack lower than the flat block's (pessimistic) is reported but passes. The check also reports the difference with every derate taken off, flat block and top alike, and does not judge it, because the models then stay pessimistic by the block's derates. Note that the output tables and the reset checks are themselves timed on the flat block, so for them the check mainly proves that the top reads the arcs as meant, and the bad inputs show that it fails where a correction is left out.
 
 Results of run rel1_eco (release 1.0.1)
 ---------------------------------------

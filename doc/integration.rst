@@ -95,12 +95,23 @@ AHB-Lite (west)     4000 ps    1600 ps          2400 ps
 
 The worst port skew at the port registers in ``func`` mode is 23.9 ps on ``clk_fe`` against 111.1 ps and 13.1 ps on ``clk_mc`` against 55.6 ps (sign-off of run ``rel1_eco``). Every port has its buffer beside its pin (``runs/port_buffers.rst``), so the block's own wire does not reach the pin from deep inside it.
 
-For each mode and corner you get a late model for setup and an early model for hold, which you read in OpenSTA with ``read_liberty -max`` and ``read_liberty -min``, and a standalone SDC. The models' arcs start at the ``clk_mc`` and ``hclk`` pins and already hold the block's insertion delay. To time them as the flat block is timed, you must:
+For each mode and corner you get a late model for setup and an early model for hold, and a standalone SDC. In OpenSTA you read the late model with ``read_liberty`` and the early one with ``read_liberty -min``, after your own libraries. The models' arcs start at the ``clk_mc`` and ``hclk`` pins and already hold the block's insertion delay and its on-chip variation: the late model carries the block's late derates and the early model its early derates (5% on cells and nets, 10% on the register files). To time them as the flat block is timed, you must:
 
 * give each budget of the hand-off SDC at the top from your own register, adding the clock arrival of the budget's ``-reference_pin`` in the block to an input delay and taking it off an output delay,
 * time the ``req_*`` ports against a virtual ``clk_fe`` of 2222 ps with an uncertainty of 66.7 ps and multicycles of 2 (setup) and 1 (hold) to and from ``clk_mc``, and the ``ring_*`` ports against a virtual ``clk_q`` of 4444 ps with 133.4 ps and multicycles of 4 and 3,
 * keep the hand-off SDC's drivers on the inputs and the clock pins, for which the arcs are made, and its reset bounds (``set_max_delay -ignore_clock_latency``) and exceptions,
-* apply your own on-chip derate to the models' arcs, which are written without derates.
+* derate your own cells and nets, the drivers included, and never the block's arcs, which would count the block's variation twice.
+
+A design-wide ``set_timing_derate`` reaches the block's arcs too, so follow it with a derate of 1.0 on the block's library cell, which OpenSTA applies in its place:
+
+.. code-block:: tcl
+
+   read_liberty twinspot_sched_func_slow.lib
+   read_liberty -min twinspot_sched_func_slow_early.lib
+   set_timing_derate -early 0.95
+   set_timing_derate -late 1.05
+   set_timing_derate -early -cell_delay -cell_check 1.0 [get_lib_cells */twinspot_sched]
+   set_timing_derate -late -cell_delay -cell_check 1.0 [get_lib_cells */twinspot_sched]
 
 The Twinspot-SCHED hand-off views document gives the exact commands, the models' corrections and their checks. In release 1.0.1 every port check of the models is within 5 ps of the flat block or pessimistic, at both corners of both modes (run ``rel1_eco``).
 
