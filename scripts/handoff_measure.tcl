@@ -200,6 +200,10 @@ if { $margins } {
       lappend inputs $port
     }
   }
+
+  # Launch the inputs from OpenSTA's default arrival clock, as
+  # write_timing_model does. An input delay without a clock starts no
+  # checked path otherwise.
   sta::set_use_default_arrival_clock 1
   set_input_delay 0 $inputs
   foreach way {derated plain} {

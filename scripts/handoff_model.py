@@ -280,8 +280,8 @@ def main():
         return text
 
     if way == "derated":
-        late_what = "late arrivals with the block's late derates (setup view, read_liberty)"
-        early_what = "early arrivals with the block's early derates (hold view, read_liberty -min)"
+        late_what = "late arrivals with the block's late derates, not to be derated at the top (setup view, read_liberty)"
+        early_what = "early arrivals with the block's early derates, not to be derated at the top (hold view, read_liberty -min)"
     else:
         late_what = "late arrivals without derates (setup view, read_liberty)"
         early_what = "early arrivals without derates (hold view, read_liberty -min)"
