@@ -153,10 +153,10 @@ SDC                  Worst slack of each path group (setup, hold, output setup, 
 
 The Liberty check reads each budget's reference register in the flat block and adds its clock arrival to the budget on the model's top, since the model is timed at its own clock pin. It judges the slacks with the project's derates, which the models are written for, on a top that derates the drivers and keeps the model's arcs underated with the commands above. A model slack lower than the flat block's (pessimistic) is reported but passes. The check also reports the difference with every derate taken off, flat block and top alike, and does not judge it, because the models then stay pessimistic by the block's derates. Note that the output tables and the reset checks are themselves timed on the flat block, so for them the check mainly proves that the top reads the arcs as meant, and the bad inputs show that it fails where a correction is left out.
 
-Results of run rel1_eco (release 1.0.1)
----------------------------------------
+Results of run rel1_eco
+-----------------------
 
-The views in ``handoff/`` were built from run ``rel1_eco`` (database ``6_final.odb`` of the flow run ``rel1`` after its ECO, which edited nothing) by ``make -j2 FLOW_VARIANT=rel1_eco handoff`` on commit c1baed3, and checked with ``make -k -j4 FLOW_VARIANT=rel1_eco handoff-check`` and ``make FLOW_VARIANT=rel1_eco handoff-faults`` against the report of release 1.0's recording sign-off run. Every check passes at every view. The release run of 1.0.1, a clean rebuild of c1baed3, wrote every view again byte for byte, and ``make handoff-check`` and ``make handoff-faults`` in its checkout, against its own sign-off report, gave the same results (``runs/release_1.0.1.rst``).
+The views in ``handoff/`` were built from run ``rel1_eco`` (database ``6_final.odb`` of the flow run ``rel1`` after its ECO, which edited nothing, rebuilt for release 1.0.1) by ``make FLOW_VARIANT=rel1_eco handoff`` on commit 45bbeb3, with derates in the models. They were checked with ``make FLOW_VARIANT=rel1_eco handoff-check`` and ``make FLOW_VARIANT=rel1_eco handoff-faults`` against the report of a sign-off run of the same database restricted to timing (``runs/handoff_ocv.rst``). Every check passes at every view. The views of release 1.0.1, without derates, were built on commit c1baed3 and are described in ``runs/release_1.0.1.rst``.
 
 =================  ===========================================================  ==============
 Check              Result                                                       Verdict
@@ -168,9 +168,9 @@ SDC, ``func``      Every path group at both corners equal to sign-off's         
                    within 0.002 ps, every register clocked
 SDC, ``shift``     Every path group at both corners within 0.04 ps of           PASS
                    sign-off's, every register clocked
-Liberty            670 checks in ``func`` and 666 in ``shift`` at each corner;  PASS
-                   model minus flat from -4.30 to +1.51 ps (slow) and from
-                   -1.92 to +0.91 ps (fast)
+Liberty            670 checks in ``func`` and 666 in ``shift`` at each corner,  PASS
+                   with derates; model minus flat from -12.68 to +1.44 ps
+                   (slow) and from -5.92 to +0.87 ps (fast)
 Bad inputs         Each check failed on each of its bad inputs                  PASS
 =================  ===========================================================  ==============
 
@@ -188,9 +188,21 @@ Resets                         not judged, +102.5 to +210.6 ps                0.
 
 The ``shift`` models, built from the new constraints, time 666 port checks at each corner, against 125 in release 1.0, where 1,098 clock gates stopped the clocks.
 
+With the project's derates, release 1.0.1's models on a top that derated their arcs were optimistic by up to 54.99 ps, at ``ring_in_data[0]`` setup in ``shift`` mode at the slow corner. The models with derates, on a top that keeps their arcs underated, are within the figures below (model minus flat block, run ``rel1_eco``):
+
+==============  =======================================  ===================================
+View            Release 1.0.1, with derates              With derates in the models
+==============  =======================================  ===================================
+``func`` slow   -2.03 to +45.22 ps                       -12.68 to +1.44 ps
+``func`` fast   -0.97 to +27.58 ps                       -5.92 to +0.87 ps
+``shift`` slow  -2.03 to +54.99 ps                       -2.90 to +1.44 ps
+``shift`` fast  -0.97 to +32.16 ps                       -1.35 to +0.87 ps
+==============  =======================================  ===================================
+
 Open points
 -----------
 
-* With the project's derates the models are up to 55 ps optimistic at ``ring_in_data[0]`` setup (``shift``, slow corner), because the block's derates act on its inner paths and the register files' 10% while a top derates only the model's arcs. The check reports this and does not judge it. Derate the model's arcs at the top by at least the block's own figures.
+* In ``func`` mode the setup and hold checks of ``req_*`` and ``ring_in_*``, which the top times against the virtual divided clocks, are pessimistic by up to 12.7 ps at the slow corner with derates (4.3 ps without). The cause is not known.
+* The insertion delays of the clock pins carry no derates.
 * The checks are single values. A top whose clock or input edge at the pins differs from the hand-off SDC's driver shifts them by the change in the first gate's delay.
 

@@ -113,7 +113,7 @@ A design-wide ``set_timing_derate`` reaches the block's arcs too, so follow it w
    set_timing_derate -early -cell_delay -cell_check 1.0 [get_lib_cells */twinspot_sched]
    set_timing_derate -late -cell_delay -cell_check 1.0 [get_lib_cells */twinspot_sched]
 
-The Twinspot-SCHED hand-off views document gives the exact commands, the models' corrections and their checks. In release 1.0.1 every port check of the models is within 5 ps of the flat block or pessimistic, at both corners of both modes (run ``rel1_eco``).
+The Twinspot-SCHED hand-off views document gives the exact commands, the models' corrections and their checks. Timed this way with the project's derates, every port check of the models is within 1.44 ps of the flat block or pessimistic, at both corners of both modes (run ``rel1_eco``). The models of release 1.0.1 carried no derates and were up to 55 ps optimistic on a top that derated their arcs.
 
 Power
 -----

@@ -66,7 +66,7 @@ The release 1.0.1 run repeated every figure below exactly (`runs/release_1.0.1.r
 
 Final margins of the signed-off database: setup +24.4 ps (`func`, slow corner), hold +4.1 ps (`shift`, fast corner).
 
-Run records are in `runs/`, with the run table in `runs/runs.csv` and the main sign-off figures in `runs/signoff.csv`. `runs/release_1.0.rst` describes the release runs; `runs/clock_balance.rst` the clock balance after the tree and `runs/port_buffers.rst` the port buffers, both new in it; `runs/full_pass_f3.rst` run `f3`, the classes of the closure before and after, and its sign-off; `runs/full_pass_f1.rst` the first full pass, `runs/eco_f1.rst` its swap-only ECO, `runs/eco_reroute_f1.rst` and `runs/eco_f3.rst` the rerouting ECO's trials. `runs/parasitic_correlation.rst` gives the calibration of the flow's parasitics.
+Run records are in `runs/`, with the run table in `runs/runs.csv` and the main sign-off figures in `runs/signoff.csv`. `runs/release_1.0.rst` describes the release runs and `runs/handoff_ocv.rst` the timing models with the block's derates, built after release 1.0.1; `runs/clock_balance.rst` the clock balance after the tree and `runs/port_buffers.rst` the port buffers, both new in it; `runs/full_pass_f3.rst` run `f3`, the classes of the closure before and after, and its sign-off; `runs/full_pass_f1.rst` the first full pass, `runs/eco_f1.rst` its swap-only ECO, `runs/eco_reroute_f1.rst` and `runs/eco_f3.rst` the rerouting ECO's trials. `runs/parasitic_correlation.rst` gives the calibration of the flow's parasitics.
 
 ## Layout of the repository
 
@@ -129,7 +129,7 @@ Only SIGNOFF PASS from the `signoff` command signs the block off. The project's 
 | `slvt-share` | SLVT at most 25% of cells | PASS, 9.1% |
 | `utilization` | Outline, aspect, long edge and 54% at the floorplan | PASS |
 | `crossing-report` | Exceptions among `clk_mc`, `clk_fe` and `clk_q` against the constraints and the RTL, and the skew at every crossing on the routed parasitics | PASS, 23 ps at worst |
-| `handoff-check` | Hand-off views: abstract against the ports and the pin plan, timing models against the flat block (at most 5 ps optimistic, resets and output hold included), SDC against each of sign-off's path groups (1 ps) with every register clocked | PASS at every view (release 1.0.1 views, commit c1baed3): models from -4.30 to +1.51 ps, SDCs within 0.04 ps; every check fails on each of its bad inputs (`handoff-faults`) |
+| `handoff-check` | Hand-off views: abstract against the ports and the pin plan, timing models against the flat block with the project's derates (at most 5 ps optimistic, resets and output hold included), SDC against each of sign-off's path groups (1 ps) with every register clocked | PASS at every view (views with derates, commit 45bbeb3, run `rel1_eco`): models from -12.68 to +1.44 ps, SDCs within 0.04 ps; every check fails on each of its bad inputs (`handoff-faults`, `runs/handoff_ocv.rst`) |
 
 The block is one flat level, so flat timing across a hierarchy does not apply. Items that are not met stand in `signoff/pending` with their figures, under the command's keys, or under keys without a colon for the project's own targets.
 
