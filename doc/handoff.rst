@@ -32,7 +32,7 @@ You build the views from a finished variant with::
    make FLOW_VARIANT=rel1_eco handoff
    make FLOW_VARIANT=rel1_eco handoff-check
 
-``make handoff`` writes every view into ``build/handoff/<variant>/``, runs ``make crossing-report`` for the crossing report and writes the manifest last. Each timing view takes one OpenROAD session for the constraints and, side by side, one OpenROAD session for ``write_timing_model`` and eight OpenSTA sessions on the netlist and the SPEF, all with one corner loaded. ``make handoff`` built every view and the crossing report in 11 min 40 s in the release run of 1.0.1. When the views are right, ``make handoff-update`` copies them into ``handoff/`` for a commit.
+``make handoff`` writes every view into ``build/handoff/<variant>/``, runs ``make crossing-report`` for the crossing report and writes the manifest last. Each timing view takes one OpenROAD session for the constraints, then one OpenROAD session for ``write_timing_model`` and nine OpenSTA sessions on the netlist and the SPEF, ``HANDOFF_THREADS`` (4) at a time and each on one thread, then one more OpenSTA session for the drivers. Every session has one corner loaded. With three sessions at a time in all, the four models and SDCs of run ``rel1_eco`` took 27 min, and the crossing report, copies and manifest 6 min more (``runs/handoff_ocv.rst``). When the views are right, ``make handoff-update`` copies them into ``handoff/`` for a commit.
 
 The sign-off configuration names each committed view in a ``[[rebuilt]]`` entry against its build, so a sign-off run of the variant fails when a committed view is not the one just built. Every generated file names its generator and its run in a header.
 
@@ -129,7 +129,7 @@ Netlist and parasitics
 Checks
 ------
 
-``make handoff-check`` runs every check of the views. Each prints PASS or FAIL for every item and exits non-zero on a failure, and a missing file or a report that cannot be read fails. ``make handoff-faults`` runs each check on its bad input and passes only when each check fails there on the item that the fault breaks.
+``make handoff-check`` runs every check of the views. Each prints PASS or FAIL for every item and exits non-zero on a failure, and a missing file or a report that cannot be read fails. ``make handoff-faults`` runs each check on its bad input, ``HANDOFF_THREADS`` at a time, and passes only when each check fails there on the item that the fault breaks. The Liberty check names every optimistic port check on an ``OPTIMISTIC`` line of its own, which is where the target looks for the item.
 
 ===================  ===========================================================  ============================================
 Check                What it judges                                               Bad input it fails on
