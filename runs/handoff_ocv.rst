@@ -107,7 +107,9 @@ with release 1.0.1's record to 0.01 ps.
 
 ``make handoff-check`` passed at every view: ``LEF CHECK PASS``, four
 ``SDC CHECK PASS`` (every path group within 0.04 ps of sign-off's) and four
-``LIBERTY CHECK PASS``.
+``LIBERTY CHECK PASS``. After the views were committed, the whole target ran
+once more (``make -k -j4 FLOW_VARIANT=rel1_eco HANDOFF_THREADS=1
+handoff-check``, 2 min) and gave the same nine passes.
 
 ``make handoff-faults`` passed (``HANDOFF FAULTS PASS``, 3 min on four
 single-thread checks at a time). Every check failed on its bad input, with
