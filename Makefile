@@ -33,7 +33,7 @@ OPENROAD = openroad -no_init -exit
 
 .PHONY: help synth floorplan place cts route finish units check-floorplan clock-report \
         scan-sim early ci-flow ci model results clean-flow final-clock-report \
-        final-scan-sim checks signoff signoff-eco eco four-state divided-clocks slvt-share \
+        final-scan-sim checks signoff signoff-eco eco def-compare-faults four-state divided-clocks slvt-share \
         utilization crossing-report pictures excerpts congestion-map handoff handoff-views handoff-crossing \
         handoff-check handoff-update handoff-faults
 
@@ -50,6 +50,7 @@ help:
 	@echo "make divided-clocks                     clk_fe and clk_q in simulation against the generated clocks"
 	@echo "make slvt-share | utilization | crossing-report   reports of the routed database"
 	@echo "make eco                                timing ECO on the routed database, variant FLOW_VARIANT_eco"
+	@echo "make def-compare-faults                 the ECO's DEF wiring comparison on its own DEF and a faulted copy"
 	@echo "make checks                             own checks of the routed design"
 	@echo "make signoff                            clean flow to GDS, sign-off command and own checks"
 	@echo "make model                              Murphi models, outside CI"
@@ -122,6 +123,23 @@ eco: $(FINAL_ODB)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	python3 scripts/fixed_dates.py $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.spef
+
+# The ECO's net-by-net wiring comparison on a DEF against itself, which must
+# pass, and against a copy with one wire moved, one patch dropped and one via
+# changed, which must fail on exactly those three nets
+COMPARE_DEF ?= $(PLATFORM_RESULTS)/6_final.def
+COMPARE_FAULT := $(BUILD)/def_compare/$(FLOW_VARIANT)
+
+def-compare-faults:
+	mkdir -p $(COMPARE_FAULT)
+	python3 scripts/def_net_compare.py $(COMPARE_DEF) $(COMPARE_DEF)
+	python3 tests/cases/def_wire_fault.py $(COMPARE_DEF) $(COMPARE_FAULT)/fault.def
+	status=0; \
+	python3 scripts/def_net_compare.py $(COMPARE_DEF) $(COMPARE_FAULT)/fault.def > $(COMPARE_FAULT)/fault.log || status=$$?; \
+	cat $(COMPARE_FAULT)/fault.log; \
+	if [ $$status -ne 1 ] || ! grep -q " 3 changed," $(COMPARE_FAULT)/fault.log; then \
+	  echo "DEF COMPARE FAULTS FAIL: the comparison did not fail on exactly the three changed nets"; exit 1; fi; \
+	echo "DEF COMPARE FAULTS PASS: the comparison passed the same DEF and failed the changed one"
 
 four-state:
 	scripts/four_state_sim.sh $(BUILD)/four_state

@@ -258,7 +258,8 @@ def main():
             print(f"    + {describe(element)}")
 
     total = len(set(before) | set(after))
-    print(f"def_net_compare: {total} nets compared, {len(changed)} changed,"
+    what = "nets and components" if args.components else "nets"
+    print(f"def_net_compare: {total} {what} compared, {len(changed)} changed,"
           f" {len(allowed_changed)} allowed to change ({len(allowed)} listed)")
     if kinds:
         print("def_net_compare: differing elements by kind: "

@@ -57,11 +57,16 @@ if { "grt" in $steps } {
   global_route -start_incremental
 }
 
-# Legalize with every cell locked, as the ECO does when nothing changed
+# Source the trial's edit, whose cells stay free in legalization
+if { [info exists ::env(TRIAL_EDIT)] } {
+  source $::env(TRIAL_EDIT)
+}
+
+# Legalize with every other cell locked, as the ECO does
 if { "dpl" in $steps } {
   set locked {}
   foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] eq "PLACED" } {
+    if { [$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]] } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -117,7 +122,9 @@ if { "split" in $steps } {
 }
 
 # Take the wires off the nets named for the trial
-if { [info exists ::env(TRIAL_UNROUTE)] } {
+if { [info exists ::env(TRIAL_UNROUTE)] && [info exists ::env(TRIAL_HOLD)] } {
+  puts "TRIAL [llength $::env(TRIAL_UNROUTE)] named nets are routed with every other net held"
+} elseif { [info exists ::env(TRIAL_UNROUTE)] } {
   foreach name $::env(TRIAL_UNROUTE) {
     set net [$block findNet $name]
     if { $net == "NULL" || [$net getWire] == "NULL" } {
@@ -140,9 +147,15 @@ if { "drt" in $steps } {
     lappend arguments {*}$::env(TRIAL_DRT_ARGS)
   }
   set start [clock seconds]
-  detailed_route {*}$arguments
-  puts "TRIAL detailed_route [join $arguments { }]: [expr { [clock seconds] - $start }] s,\
-    [drt::detailed_route_num_drvs] violations"
+  if { [info exists ::env(TRIAL_HOLD)] } {
+    source $::env(TRIAL_HOLD)
+    set violations [eco_route_nets $::env(TRIAL_UNROUTE) [file join [file dirname $::env(TRIAL_AFTER)] scratch] \
+                      {*}$arguments]
+  } else {
+    detailed_route {*}$arguments
+    set violations [drt::detailed_route_num_drvs]
+  }
+  puts "TRIAL detailed_route [join $arguments { }]: [expr { [clock seconds] - $start }] s, $violations violations"
 }
 
 if { "fill" in $steps } {
