@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/eco_route.tcl
 
 # Read the constraints with the tree in place
 set ::clock_tree_built 1
@@ -22,6 +23,11 @@ report_tns -digits 1
 set db [ord::get_db]
 set block [ord::get_db_block]
 set margin [expr { $::env(ECO_SETUP_MARGIN) }]
+
+# ECO_NO_EDIT = 1 leaves out every swap, buffer and repair. With
+# ECO_FORCE_REROUTE = 1 it gives a trial of the rerouting step on a design
+# that the step must leave as it is.
+set no_edit [expr { [info exists ::env(ECO_NO_EDIT)] && $::env(ECO_NO_EDIT) == 1 }]
 
 # Worst setup at the slow corner and worst hold at the fast corner, in each
 # mode, each in an OpenROAD session with that corner alone, as sign-off
@@ -226,7 +232,7 @@ proc slower_twin { master } {
 
 set slowed [dict create]
 set clock_buffers [dict create]
-foreach clock [expr { $skew_aim eq "" ? {} : {clk_mc clk_fe clk_q hclk} }] {
+foreach clock [expr { $skew_aim eq "" || $no_edit ? {} : {clk_mc clk_fe clk_q hclk} }] {
   set arrivals [clock_sink_arrivals $clock]
   if { [dict size $arrivals] == 0 } {
     utl::error FLW 976 "No clock sinks found for $clock"
@@ -350,7 +356,7 @@ foreach pin [dict keys $start_violators] {
   }
 }
 set count 0
-foreach inst [dict keys $drivers] {
+foreach inst [expr { $no_edit ? {} : [dict keys $drivers] }] {
   incr count [swap_to_slvt $inst]
 }
 set undone [keep_clean_swaps $start_violators]
@@ -360,7 +366,7 @@ utl::info FLW 982 "Slew drivers: [dict size $drivers] found, $count swapped, $un
 # ECO_SKIP_PATH_SWAPS = 1 leaves the paths to the second step, as a trial of
 # its sizing and buffering on a design that the swaps would clear.
 set skip_path_swaps [expr { [info exists ::env(ECO_SKIP_PATH_SWAPS)] && $::env(ECO_SKIP_PATH_SWAPS) == 1 }]
-for { set round 1 } { !$skip_path_swaps && $round <= 8 } { incr round } {
+for { set round 1 } { !$skip_path_swaps && !$no_edit && $round <= 8 } { incr round } {
   set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
                -slack_max $margin]
   if { [llength $paths] == 0 } {
@@ -420,6 +426,7 @@ set violations 0
 # ECO_FORCE_REROUTE = 1 runs this step even when the swaps suffice, as a
 # trial of the rerouting ECO on a design that needs none
 set force_reroute [expr { [info exists ::env(ECO_FORCE_REROUTE)] && $::env(ECO_FORCE_REROUTE) == 1 }]
+set repair [expr { !$no_edit }]
 if { $force_reroute || [dict size $clock_buffers] > 0 || $setup_slack < $margin || $hold_slack < 0
      || [dict size $open_violators] > 0 } {
   set rerouted 1
@@ -439,6 +446,9 @@ if { $force_reroute || [dict size $clock_buffers] > 0 || $setup_slack < $margin 
     dict set nets_before [$net getName] [lsort $pins]
   }
 
+  # Write the wiring as read, for the comparison after routing
+  write_def $::env(RESULTS_DIR)/6_eco_before.def
+
   # Repair on the routed parasitics, each repair only where it is needed
   remove_fillers
   global_route -start_incremental
@@ -457,17 +467,17 @@ if { $force_reroute || [dict size $clock_buffers] > 0 || $setup_slack < $margin 
       -buffer_name eco_skew_buf_$count -net_name eco_skew_net_$count
     incr count
   }
-  if { [dict size $open_violators] > 0 || $force_reroute } {
+  if { $repair && ([dict size $open_violators] > 0 || $force_reroute) } {
     repair_design -verbose
   }
-  if { [sta::time_sta_ui [sta::worst_slack_cmd max]] < $margin || $force_reroute } {
+  if { $repair && ([sta::time_sta_ui [sta::worst_slack_cmd max]] < $margin || $force_reroute) } {
     repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose
   }
 
   # Mend only hold misses, and only when the fast corner alone has one. The
   # flow's hold margin would add buffers on hundreds of nets that sign-off
   # passes, and each touched net must be routed again.
-  if { $corner_hold < 0 || $force_reroute } {
+  if { $repair && ($corner_hold < 0 || $force_reroute) } {
     repair_timing -hold -hold_margin 2 -verbose
   }
 
@@ -544,8 +554,8 @@ if { $force_reroute || [dict size $clock_buffers] > 0 || $setup_slack < $margin 
     [dict get $counts moved] moved; [dict size $touched] nets to route"
   global_route -end_incremental
 
-  # Wait for 20 GB of free memory before routing, since the machine is
-  # shared with full flow runs that reach 28 GB in detailed routing
+  # Wait for 32 GB of free memory before routing, since the machine is
+  # shared with full flow runs that reach 30 GB in detailed routing
   while { 1 } {
     set meminfo [open /proc/meminfo]
     set text [read $meminfo]
@@ -554,87 +564,19 @@ if { $force_reroute || [dict size $clock_buffers] > 0 || $setup_slack < $margin 
       utl::error FLW 990 "No MemAvailable line in /proc/meminfo"
     }
     set available [expr { $available / 1048576 }]
-    if { $available >= 20 } {
+    if { $available >= 32 } {
       break
     }
-    utl::info FLW 991 "$available GB available, waiting for 20 GB before routing"
+    utl::info FLW 991 "$available GB available, waiting for 32 GB before routing"
     after 60000
   }
 
-  # Take the wires off every net whose wire ends inside its own pin on a
-  # border of the router's first-pass tiles (seven gcells, no offset). The
-  # flow's router splits wires at those borders, and an incremental pass
-  # gives such a pin to the tile that holds the wire end but none of its
-  # access points, and stops (DRT-1231).
-  set gcells [$block getGCellGrid]
-  set grid_x [$gcells getGridX]
-  set grid_y [$gcells getGridY]
-  set tile_x [expr { 7 * ([lindex $grid_x 1] - [lindex $grid_x 0]) }]
-  set tile_y [expr { 7 * ([lindex $grid_y 1] - [lindex $grid_y 0]) }]
-  set decoder [odb::dbWireDecoder]
-  set split_pins 0
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if { [$net isSpecial] || $wire == "NULL" } {
-      continue
-    }
-    $decoder begin $wire
-    set split 0
-    for { set op [$decoder next] } { $op != 12 && !$split } { set op [$decoder next] } {
-      # Opcodes 4 and 5 are wire points, 12 ends the wire
-      if { $op != 4 && $op != 5 } {
-        continue
-      }
-      lassign [$decoder getPoint] x y
-      if { ($x - [lindex $grid_x 0]) % $tile_x != 0 && ($y - [lindex $grid_y 0]) % $tile_y != 0 } {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        if { $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax] } {
-          utl::info FLW 996 "Wire of [$net getName] ends on a tile border inside\
-            [[$iterm getInst] getName]/[[$iterm getMTerm] getName], routed again"
-          set split 1
-          break
-        }
-      }
-    }
-    if { $split } {
-      odb::dbWire_destroy $wire
-      incr split_pins
-    }
-  }
-  utl::info FLW 997 "$split_pins nets with a wire split on a pin are routed again"
-
-  # Route the changed nets. When the router still names a pin without an
-  # access point, take the wires off that pin's net and route again.
-  for { set attempt 1 } { 1 } { incr attempt } {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
-    } message]
-    set text [utl::teeStringEnd]
-    if { !$failed } {
-      break
-    }
-    if { $attempt == 3 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text \
-                             -> name pin] } {
-      error $message
-    }
-    set inst [$block findInst $name]
-    if { $inst == "NULL" } {
-      set inst [$block findInst [string map {\\ {}} $name]]
-    }
-    if { $inst == "NULL" || [$inst findITerm $pin] == "NULL" } {
-      error $message
-    }
-    set net [[$inst findITerm $pin] getNet]
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-    utl::warn FLW 992 "Attempt $attempt: no access point on $name/$pin, [$net getName] is routed again"
-  }
-  set violations [drt::detailed_route_num_drvs]
+  # Route the touched nets with every other net held. A plain detailed_route
+  # on this routed database checks every net again and reroutes the nets
+  # near any marker that it finds, clock nets among them, and the held nets
+  # need no access points, so wires split on a pin at a tile border stay.
+  set violations [eco_route_nets [dict keys $touched] $::env(RESULTS_DIR)/eco_route \
+                    -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1]
   utl::info FLW 993 "Detailed routing leaves $violations violations"
 
   # Fill and connect supplies
@@ -647,6 +589,34 @@ if { $force_reroute || [dict size $clock_buffers] > 0 || $setup_slack < $margin 
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/6_eco.spef
   read_spef $::env(RESULTS_DIR)/6_eco.spef
+
+  # Compare every other net's wiring with the database as read. The touched
+  # nets and any net that the repairs removed may differ.
+  write_def $::env(RESULTS_DIR)/6_eco_after.def
+  set allowed [dict keys $touched]
+  foreach name [dict keys $nets_before] {
+    if { [$block findNet $name] == "NULL" } {
+      lappend allowed $name
+    }
+  }
+  set channel [open $::env(RESULTS_DIR)/6_eco_routed_nets.txt w]
+  puts $channel [join $allowed "\n"]
+  close $channel
+  set compare_log $::env(REPORTS_DIR)/6_eco_net_compare.log
+  set compare_status [catch {
+    exec python3 $::env(PROJECT_DIR)/scripts/def_net_compare.py \
+      $::env(RESULTS_DIR)/6_eco_before.def $::env(RESULTS_DIR)/6_eco_after.def \
+      --allow-file $::env(RESULTS_DIR)/6_eco_routed_nets.txt > $compare_log 2>@1
+  }]
+  set channel [open $compare_log]
+  set compare_text [read $channel]
+  close $channel
+  if { ![regexp {(\d+) nets compared, (\d+) changed, (\d+) allowed to change} $compare_text -> \
+          compared changed_nets allowed_changed] } {
+    utl::error FLW 939 "No result in the net comparison ($compare_log)"
+  }
+  utl::info FLW 938 "Net comparison: $compared nets, $changed_nets changed outside the ECO's\
+    [llength $allowed] nets, $allowed_changed of those changed ($compare_log)"
 }
 
 # Clock skew after the ECO, as the project's clock report measures it
@@ -700,6 +670,9 @@ if { $violations > 0 } {
 }
 if { $rerouted && ![design_is_routed] } {
   lappend misses "unrouted nets"
+}
+if { $rerouted && ($compare_status != 0 || $changed_nets > 0) } {
+  lappend misses "wiring changed on nets outside the ECO (comparison status $compare_status)"
 }
 if { $hold_slack < 0 } {
   lappend misses "hold slack $hold_slack ps"
