@@ -239,8 +239,10 @@ def main():
         if old is None or new is None:
             kinds["net only in one file"] += 1
             continue
-        for element in set((old - new) + (new - old)):
-            kinds[element[1] if element[0] in ROUTE_STATUS else element[0]] += 1
+        for side, elements in (("gone", old - new), ("new", new - old)):
+            for element, count in elements.items():
+                kind = element[1] if element[0] in ROUTE_STATUS else element[0]
+                kinds[f"{kind} {side}"] += count
 
     for key in changed[:args.show]:
         section, name = key

@@ -114,11 +114,15 @@ if { "split" in $steps } {
       }
     }
     if { $split } {
-      odb::dbWire_destroy $wire
       incr split_pins
+      if { [info exists ::env(TRIAL_HOLD)] } {
+        lappend ::env(TRIAL_UNROUTE) [$net getName]
+      } else {
+        odb::dbWire_destroy $wire
+      }
     }
   }
-  puts "TRIAL $split_pins nets with a wire split on a pin lose their wires"
+  puts "TRIAL $split_pins nets with a wire split on a pin are routed again"
 }
 
 # Take the wires off the nets named for the trial
