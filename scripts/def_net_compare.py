@@ -209,6 +209,8 @@ def main():
     parser.add_argument("--allow", action="append", default=[],
                         help="net that may change (repeatable)")
     parser.add_argument("--allow-file", help="file of nets that may change, one a line")
+    parser.add_argument("--ignore-status", action="store_true",
+                        help="compare routing without its ROUTED, FIXED or COVER status")
     parser.add_argument("--components", action="store_true",
                         help="compare the COMPONENTS section too")
     parser.add_argument("--show", type=int, default=10, help="changed nets to print")
@@ -223,6 +225,12 @@ def main():
     try:
         before = read_nets(args.before, args.components)
         after = read_nets(args.after, args.components)
+        if args.ignore_status:
+            for nets in (before, after):
+                for key, elements in nets.items():
+                    nets[key] = collections.Counter(
+                        {(("ROUTED",) + element[1:] if element[0] in ROUTE_STATUS else element): count
+                         for element, count in elements.items()})
     except (DefError, OSError) as error:
         print(f"def_net_compare: ERROR {error}", flush=True)
         return 2
