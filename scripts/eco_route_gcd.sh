@@ -58,5 +58,7 @@ trial rebuilt_wires TRIAL_STEPS="" TRIAL_PRE_ROUTE="$project/tests/cases/eco_tri
 trial no_patches TRIAL_STEPS=drt TRIAL_PRE_ROUTE="$project/tests/cases/eco_trial_drop_patches.tcl" \
   TRIAL_HOLD_SCRIPT="$project/flow/eco_route.tcl" TRIAL_DROP_PATCHES=1
 SOURCE=$results/6_final.def trial from_def TRIAL_STEPS=drt
+trial held_in_database TRIAL_STEPS=drt TRIAL_PRE_ROUTE="$project/tests/cases/eco_trial_hold_in_database.tcl" \
+  TRIAL_HOLD_SCRIPT="$project/flow/eco_route.tcl"
 ALLOW="--allow _009_ --allow eco_net" trial held_buffer TRIAL_STEPS="fill grt dpl drt" \
   TRIAL_EDIT="$project/tests/cases/eco_trial_gcd_buffer.tcl" TRIAL_HOLD="$project/flow/eco_route.tcl"
