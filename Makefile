@@ -33,7 +33,7 @@ OPENROAD = openroad -no_init -exit
 
 .PHONY: help synth floorplan place cts route finish units check-floorplan clock-report \
         scan-sim early ci-flow ci model results clean-flow final-clock-report \
-        final-scan-sim checks signoff signoff-eco eco def-compare-faults four-state divided-clocks slvt-share \
+        final-scan-sim checks signoff signoff-eco eco eco-gds-check def-compare-faults four-state divided-clocks slvt-share \
         utilization crossing-report pictures excerpts congestion-map handoff handoff-views handoff-crossing \
         handoff-check handoff-update handoff-faults
 
@@ -50,6 +50,7 @@ help:
 	@echo "make divided-clocks                     clk_fe and clk_q in simulation against the generated clocks"
 	@echo "make slvt-share | utilization | crossing-report   reports of the routed database"
 	@echo "make eco                                timing ECO on the routed database, variant FLOW_VARIANT_eco"
+	@echo "make eco-gds-check                      the ECO variant's GDS merge log against the two known warnings"
 	@echo "make def-compare-faults                 the ECO's DEF wiring comparison on its own DEF and a faulted copy"
 	@echo "make checks                             own checks of the routed design"
 	@echo "make signoff                            clean flow to GDS, sign-off command and own checks"
@@ -123,6 +124,19 @@ eco: $(FINAL_ODB)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	python3 scripts/fixed_dates.py $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.spef
+	$(MAKE) --no-print-directory eco-gds-check
+
+# The ECO's GDS merge may give only the two warnings that every merge of this
+# block gives. Any other, such as a path joined at a short end segment or a
+# via that the LEFs do not define, means a shape of the database is missing.
+ECO_MERGE_LOG = $(FLOW_WORK)/logs/asap7/twinspot_sched/$(ECO_VARIANT)/6_1_merge.log
+
+eco-gds-check:
+	test -s $(ECO_MERGE_LOG)
+	@if grep -i "warning" $(ECO_MERGE_LOG) \
+	    | grep -v -e "DEF UNITS does not match reader DBU" -e "Matches GDS_ALLOW_EMPTY"; then \
+	  echo "ECO GDS CHECK FAIL: the merge of $(ECO_VARIANT) warned"; exit 1; fi
+	@echo "ECO GDS CHECK PASS: the merge of $(ECO_VARIANT) gave no other warning"
 
 # The ECO's net-by-net wiring comparison on a DEF against itself, which must
 # pass, and against a copy with one wire moved, one patch dropped and one via
