@@ -61,7 +61,7 @@ proc eco_hold_net { net } {
   return [list $wire $guides]
 }
 
-# Offsets of the patch at the decoder, read from the wire's data because
+# Read the offsets of the patch at the decoder from the wire's data, because
 # the decoder's getRect has no Tcl binding. They count from the point before.
 proc eco_patch_offsets { wire decoder } {
   set index [$decoder getJunctionId]
@@ -205,8 +205,8 @@ proc eco_wire_build { net steps vias } {
   }
 }
 
-# Scratch session: hold every net but the named ones, route those, and write
-# their wires as decoder steps for the ECO's session to copy
+# Hold every net but the named ones in the scratch session, route those, and
+# write their wires as decoder steps for the ECO's session to copy
 proc eco_route_scratch { names layers arguments steps_file } {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -270,12 +270,13 @@ proc eco_route_scratch { names layers arguments steps_file } {
 }
 
 # Route the named nets and nothing else. A scratch session reads the design
-# from a DEF, holds every other signal net and routes; the new wires are then
-# copied into this session's database. The router leaves every held net's
-# wires, vias and patches as they were. Routing in this session would not:
-# on a routed database the router checks every net again and reroutes those
-# near any marker that it finds, clock nets among them.
-# Extra arguments go to detailed_route.
+# from a DEF, holds every other signal net and routes, and the new wires are
+# then copied into this session's database. Held nets keep every wire, via
+# and patch. A plain detailed_route in this session would not keep them,
+# because on a routed database the router checks every net again and
+# reroutes the nets near any marker that it finds, clock nets among them.
+# Nets held in this session instead stop OpenROAD with signal 11 once
+# routing ends. Extra arguments go to detailed_route.
 proc eco_route_nets { names folder args } {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
