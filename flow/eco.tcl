@@ -584,10 +584,24 @@ if { $force_reroute || [dict size $clock_buffers] > 0 || $setup_slack < $margin 
   global_connect
   check_placement -verbose
 
-  # Extract the new wires as the final report does
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/6_eco.spef
+  # Extract the new wires as the final report does, in a session of its own.
+  # OpenRCX rewrites every wire of the database that it extracts and drops
+  # every patch, which breaks minimum area and via enclosure on every net, so
+  # the database that this session writes must never be extracted.
+  set extract_odb $::env(RESULTS_DIR)/6_eco_extract.odb
+  set extract_script $::env(RESULTS_DIR)/6_eco_extract.tcl
+  write_db $extract_odb
+  set channel [open $extract_script w]
+  puts $channel [list read_db $extract_odb]
+  puts $channel "define_process_corner -ext_model_index 0 X"
+  puts $channel [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
+  puts $channel [list write_spef $::env(RESULTS_DIR)/6_eco.spef]
+  close $channel
+  if { [catch { exec openroad -no_init -no_splash -threads [ord::thread_count] -exit $extract_script \
+                  > $::env(LOG_DIR)/6_eco_extract.log 2>@1 } message] } {
+    utl::error FLW 937 "Extraction session failed, see $::env(LOG_DIR)/6_eco_extract.log: $message"
+  }
+  file delete $extract_odb
   read_spef $::env(RESULTS_DIR)/6_eco.spef
 
   # Compare every other net's wiring with the database as read. The touched

@@ -16,7 +16,7 @@ class DefError(Exception):
 
 
 def read_sections(path, with_components):
-    wanted = SECTIONS + (("COMPONENTS",) if with_components else ())
+    wanted = SECTIONS + ("VIAS",) + (("COMPONENTS",) if with_components else ())
     sections = {}
     current = None
     lines = []
@@ -35,6 +35,7 @@ def read_sections(path, with_components):
                 lines.append(stripped)
     if current is not None:
         raise DefError(f"{path}: section {current} has no END line")
+    sections.setdefault("VIAS", "")
     for name in wanted:
         if name not in sections:
             raise DefError(f"{path}: no {name} section")
@@ -65,7 +66,31 @@ def point(tokens, index, last):
     return (x, y, ext), end + 1
 
 
-def parse_path(tokens, index, special):
+def via_layers(vias_text, path_layers):
+    """Metal layers of each block via, and of tech vias named VIAab or VIA9Pad"""
+    layers = {}
+    for name, tokens in statements(vias_text):
+        found = [tokens[i + 1] for i, token in enumerate(tokens[:-1]) if token in ("RECT", "POLYGON")]
+        if "LAYERS" in tokens:
+            at = tokens.index("LAYERS")
+            found += [tokens[at + 1], tokens[at + 3]]
+        layers[name] = {layer for layer in found if layer in path_layers}
+    return layers
+
+
+def other_layer(via, layer, layers):
+    """Layer that a path is on after a via, or None when the via is unknown"""
+    metals = layers.get(via)
+    if metals is None:
+        tech = re.fullmatch(r"VIA(\d)(\d|Pad)", via)
+        if not tech:
+            return None
+        metals = {"M" + tech.group(1), tech.group(2) if tech.group(2) == "Pad" else "M" + tech.group(2)}
+    rest = metals - {layer}
+    return rest.pop() if len(rest) == 1 else None
+
+
+def parse_path(tokens, index, special, layers):
     """One path after ROUTED or NEW. Returns its elements and the next index."""
     elements = []
     layer = tokens[index]
@@ -136,8 +161,8 @@ def parse_path(tokens, index, special):
         if index < len(tokens) and tokens[index] == "DO":
             via.extend(tokens[index:index + 7])
             index += 7
-        elements.append(("VIA", layer, mask, " ".join(via), (last[0], last[1])))
-        layer = layer + ">" + token
+        elements.append(("VIA", mask, " ".join(via), (last[0], last[1])))
+        layer = other_layer(token, layer, layers) or layer + ">" + token
         mask = None
     return elements, index
 
@@ -148,7 +173,7 @@ def rect(tokens, index):
     return tuple(int(value) for value in tokens[index + 1:index + 5]), index + 6
 
 
-def parse_net(tokens, special):
+def parse_net(tokens, special, layers):
     """Every connection, attribute and routing element of one net, as a multiset"""
     elements = collections.Counter()
     index = 0
@@ -164,7 +189,7 @@ def parse_net(tokens, special):
             status = keyword
             index += 2
             while True:
-                path, index = parse_path(tokens, index, special)
+                path, index = parse_path(tokens, index, special, layers)
                 for element in path:
                     elements[(status,) + element] += 1
                 if index < len(tokens) and tokens[index] == "NEW":
@@ -183,11 +208,15 @@ def parse_net(tokens, special):
 def read_nets(path, with_components):
     print(f"def_net_compare: reading {path}", flush=True)
     sections = read_sections(path, with_components)
+    path_layers = set()
+    for section in SECTIONS:
+        path_layers.update(re.findall(r"(?:ROUTED|FIXED|COVER|NOSHIELD|NEW) (\S+)", sections[section]))
+    layers = via_layers(sections["VIAS"], path_layers)
     nets = {}
     for section in SECTIONS:
         for name, tokens in statements(sections[section]):
             try:
-                nets[(section, name)] = parse_net(tokens, section == "SPECIALNETS")
+                nets[(section, name)] = parse_net(tokens, section == "SPECIALNETS", layers)
             except (DefError, ValueError, IndexError) as error:
                 raise DefError(f"{path}: {section} net {name}: {error}") from None
     if with_components:
