@@ -57,6 +57,8 @@ trial rebuilt_wires TRIAL_STEPS="" TRIAL_PRE_ROUTE="$project/tests/cases/eco_tri
   TRIAL_HOLD_SCRIPT="$project/flow/eco_route.tcl"
 trial no_patches TRIAL_STEPS=drt TRIAL_PRE_ROUTE="$project/tests/cases/eco_trial_drop_patches.tcl" \
   TRIAL_HOLD_SCRIPT="$project/flow/eco_route.tcl" TRIAL_DROP_PATCHES=1
+trial extracted TRIAL_STEPS="" TRIAL_PRE_ROUTE="$project/tests/cases/eco_trial_extract.tcl" \
+  TRIAL_RCX_RULES="$flow/platforms/asap7/rcx_patterns.rules"
 SOURCE=$results/6_final.def trial from_def TRIAL_STEPS=drt
 trial held_in_database TRIAL_STEPS=drt TRIAL_PRE_ROUTE="$project/tests/cases/eco_trial_hold_in_database.tcl" \
   TRIAL_HOLD_SCRIPT="$project/flow/eco_route.tcl"
