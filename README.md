@@ -20,7 +20,7 @@ Routed layout of run `rel1_eco` (releases 1.0 and 1.0.1) from the flow's final r
 | Resets | not judged (+102.5 to +210.6 ps) | 0.00 ps |
 | `shift` SDC in OpenSTA | 6,910 registers unclocked | every path group within 0.04 ps of sign-off |
 
-Still open: the ECO's rerouting step is not shown to pass sign-off (`runs/eco_f3.rst`), the models carry no on-chip variation, and the placed cells (77,930 and 3,703 taps) stand above the plan's 50,000 (`signoff/pending`). The plan now describes the front end as built (`runs/front_end_placement.rst`).
+Still open: the ECO's rerouting step is not shown to pass sign-off (`runs/eco_f3.rst`). Its cause is found and the step rebuilt, and a no-edit run of the new step leaves every net of the release database unchanged, but sign-off of that run is still to come (`runs/eco_reroute_cause.rst`). The models carry no on-chip variation, and the placed cells (77,930 and 3,703 taps) stand above the plan's 50,000 (`signoff/pending`). The plan now describes the front end as built (`runs/front_end_placement.rst`).
 
 ## Release 1.0
 
@@ -66,7 +66,7 @@ The release 1.0.1 run repeated every figure below exactly (`runs/release_1.0.1.r
 
 Final margins of the signed-off database: setup +24.4 ps (`func`, slow corner), hold +4.1 ps (`shift`, fast corner).
 
-Run records are in `runs/`, with the run table in `runs/runs.csv` and the main sign-off figures in `runs/signoff.csv`. `runs/release_1.0.rst` describes the release runs; `runs/clock_balance.rst` the clock balance after the tree and `runs/port_buffers.rst` the port buffers, both new in it; `runs/full_pass_f3.rst` run `f3`, the classes of the closure before and after, and its sign-off; `runs/full_pass_f1.rst` the first full pass, `runs/eco_f1.rst` its swap-only ECO, `runs/eco_reroute_f1.rst` and `runs/eco_f3.rst` the rerouting ECO's trials. `runs/parasitic_correlation.rst` gives the calibration of the flow's parasitics.
+Run records are in `runs/`, with the run table in `runs/runs.csv` and the main sign-off figures in `runs/signoff.csv`. `runs/release_1.0.rst` describes the release runs; `runs/clock_balance.rst` the clock balance after the tree and `runs/port_buffers.rst` the port buffers, both new in it; `runs/full_pass_f3.rst` run `f3`, the classes of the closure before and after, and its sign-off; `runs/full_pass_f1.rst` the first full pass, `runs/eco_f1.rst` its swap-only ECO, `runs/eco_reroute_f1.rst` and `runs/eco_f3.rst` the rerouting ECO's trials, and `runs/eco_reroute_cause.rst` the cause of their sign-off failures and the routing step that holds every other net. `runs/parasitic_correlation.rst` gives the calibration of the flow's parasitics.
 
 ## Layout of the repository
 
@@ -102,7 +102,7 @@ It runs `signoff run signoff/twinspot_sched.toml --only lock,design,bench,covera
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | Flow stages to GDS, database saved after each |
 | `make signoff` | Clean flow to GDS, then `make signoff-eco`: the timing ECO, the hand-off views, the full sign-off run on the ECO's database and `make checks` on it. `RECORD=1` records the figures in `runs/signoff.csv`; `RELEASE=1` copies the views into `handoff/` and judges the release bars, after a recording run when both are given. The flow of run `rel1` took 1 h 16 min on twelve threads, its ECO and views about 12 min, a sign-off run 16 min and the own checks about 8 min (`runs/release_1.0.rst`) |
 | `make checks` | The project's own checks of the routed design, listed below |
-| `make eco` | Timing ECO on the routed database, as variant `FLOW_VARIANT_eco` (or `ECO_VARIANT`). It judges setup and hold one corner at a time in sessions of its own, as sign-off does; with `ECO_SKEW_AIM` set, a clock skew step comes first; then SLVT swaps; then buffering, sizing and a reroute of the changed nets where the swaps fall short. That rerouting step has not yet given a database that passes sign-off (`runs/eco_f3.rst`) |
+| `make eco` | Timing ECO on the routed database, as variant `FLOW_VARIANT_eco` (or `ECO_VARIANT`). It judges setup and hold one corner at a time in sessions of its own, as sign-off does; with `ECO_SKEW_AIM` set, a clock skew step comes first; then SLVT swaps; then buffering, sizing and a reroute of the changed nets where the swaps fall short. The reroute holds every other net (`flow/eco_route.tcl`), and the ECO stops when any other net's wiring changed. `ECO_FORCE_REROUTE=1 ECO_NO_EDIT=1` runs the rerouting step with no edit. No rerouting ECO has yet passed sign-off (`runs/eco_reroute_cause.rst`) |
 | `make congestion-map` | Global route usage per tile, hot-spot counts and a text map of a run |
 | `make units` | Cells by unit from the synthesis |
 | `make check-floorplan` | Placed design against the floorplan and scan targets |
