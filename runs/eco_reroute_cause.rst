@@ -25,8 +25,8 @@ its own session and then wrote that session's database as
 routed net. It drops every patch, and it splits segments at each via, which
 leaves short end pieces without extension. The flow's own final report
 writes its database and DEF before it extracts, so a flow run never shows
-this. A swap-only ECO does not extract, which is why run ``f3_eco`` passed
-sign-off on the same routing. The first no-edit run of the new step caught
+this. A swap-only ECO does not extract, which explains why run ``f3_eco``
+passed sign-off on the same routing. The first no-edit run of the new step caught
 the fault with its own net comparison (``FLW-0938``, before the fix below):
 
 .. code-block:: text
@@ -141,9 +141,10 @@ warnings that every merge of this block gives.
 ``scripts/def_net_compare.py`` compares the NETS and SPECIALNETS sections
 net by net: connections, wire segments with their extensions, vias, RECT
 patches and VIRTUAL segments, as multisets, so that path order does not
-count. ``make def-compare-faults`` checks it on a DEF (gcd's here). The DEF
-against itself passes, and a copy with one M2 wire moved by one track, one
-patch dropped and one via changed fails on exactly those three nets.
+count. ``make def-compare-faults`` checks it on a DEF. The DEF against
+itself passes, and a copy with one M2 wire moved by one track, one patch
+dropped and one via changed fails on exactly those three nets. Both gcd's
+DEF and ``rel1_eco_route``'s passed this check (the latter in 59 s).
 
 The step is a trial of its own with ``ECO_FORCE_REROUTE=1 ECO_NO_EDIT=1``,
 which runs it with every swap, buffer and repair left out.
@@ -177,7 +178,8 @@ Hold, fast corner alone (func)         +7.5 ps             +7.5 ps
 ``6_final.gds``                        reference           byte for byte equal
 ``6_final.spef``                       reference           equal but for the fill
                                                            cells' name map
-``make eco`` time, peak memory         \-                  8 min 57 s, 3.5 GB
+``make eco`` time                      \-                  8 min 57 s
+Largest process of ``make eco``        \-                  3.5 GB
 =====================================  ==================  ====================
 
 Its database is ``6_1_fill.odb`` and ``6_final.*`` in
