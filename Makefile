@@ -574,7 +574,7 @@ eco-fr-fcfs: eco-base eco-synth
 	  --clock-group 'u_rank_engine.fr_fcfs_now$$*=rank_cfg\[\d+\]\$$.*' \
 	  --tcl $(FUNCTIONAL_RESULTS)/eco_patch.tcl --report $(FUNCTIONAL_REPORTS)/eco_patch_size.txt
 	ECO_PATCH=$(FUNCTIONAL_RESULTS)/eco_patch.tcl ECO_TREE_BUFFER=BUFx4f_ASAP7_75t_L ECO_TREE_FANOUT=16 ECO_ROUTE_MEMORY_GB=16 \
-	  ECO_ROUTE_ITERATIONS=6 ECO_ROUTE_ATTEMPTS=4 \
+	  ECO_ROUTE_ITERATIONS=6 ECO_ROUTE_ATTEMPTS=10 ECO_ROUTE_RELEASE_AFTER=6 \
 	  $(ORFS) FLOW_VARIANT=$(FUNCTIONAL_ECO) RUN_SCRIPT=$(CURDIR)/eco/apply.tcl RUN_LOG_NAME_STEM=6_eco run
 	$(ORFS) FLOW_VARIANT=$(FUNCTIONAL_ECO) do-6_report do-gds
 	python3 scripts/fixed_dates.py $(FUNCTIONAL_RESULTS)/6_final.gds $(FUNCTIONAL_RESULTS)/6_final.spef

@@ -11,6 +11,7 @@ set ::eco_nets {}
 set ::eco_touched [dict create]
 
 # Record the start
+write_def $::env(RESULTS_DIR)/6_eco_before.def
 set fill_masters {}
 foreach master $::env(FILL_CELLS) {
   dict set fill_masters $master 1
@@ -194,8 +195,10 @@ while { [llength $::eco_lost] > 0 } {
   lappend removed_logic [$driver getName]
   odb::dbInst_destroy $driver
 }
+set ::eco_removed_nets {}
 foreach net [dict values $::eco_touched] {
   if { [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+    lappend ::eco_removed_nets [$net getName]
     dict unset ::eco_touched [$net getName]
     odb::dbNet_destroy $net
   }
@@ -563,11 +566,13 @@ proc read_markers { file } {
 # since the held wiring around it cannot move.
 set route_folder $::env(RESULTS_DIR)/eco_route
 set names [lmap net $route_nets { $net getName }]
+set names_routed $names
 set route_set [dict create]
 foreach name $names {
   dict set route_set $name 1
 }
 set moved_again {}
+set released {}
 for { set attempt 1 } { 1 } { incr attempt } {
   set report $route_folder/eco_route_drc_$attempt.rpt
   set violations [eco_route_nets $names $route_folder -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
@@ -586,7 +591,7 @@ for { set attempt 1 } { 1 } { incr attempt } {
   if { [llength $markers] == 0 } {
     utl::error FLW 728 "ECO: $violations violations but no marker in $report"
   }
-  set margin [ord::microns_to_dbu 0.3]
+  set margin [ord::microns_to_dbu 0.6]
   set culprits [dict create]
   set names {}
   foreach marker $markers {
@@ -601,10 +606,16 @@ for { set attempt 1 } { 1 } { incr attempt } {
     foreach name $nets {
       if { [dict exists $route_set $name] } {
         lappend names $name
+      } elseif { $attempt >= $::env(ECO_ROUTE_RELEASE_AFTER) && [$block findNet $name] != "NULL" } {
+        # Free a held net that a marker names once moving cells has not
+        # cleared it, and report it with the patch
+        dict set route_set $name 1
+        lappend released $name
+        lappend names $name
       }
     }
   }
-  if { [dict size $culprits] == 0 } {
+  if { [dict size $culprits] == 0 && [llength $names] == 0 } {
     orfs_write_db $::env(RESULTS_DIR)/6_eco-failed.odb
     utl::error FLW 729 "ECO: no new cell at the markers of $report"
   }
@@ -724,9 +735,10 @@ puts $channel "  fillers [llength $added_fillers]"
 puts $channel "cells_removed [expr { [llength $removed_logic] + [llength $removed_fillers] }]"
 puts $channel "  dead gates [llength $removed_logic]"
 puts $channel "  fillers [llength $removed_fillers]"
-puts $channel "nets_rerouted [llength $route_nets]"
+puts $channel "nets_rerouted [expr { [llength $route_nets] + [llength [lsort -unique $released]] }]"
 puts $channel "stitched $stitched"
 puts $channel "placed_again $moved_again"
+puts $channel "held_nets_routed [llength [lsort -unique $released]] [lsort -unique $released]"
 foreach name $removed_logic {
   puts $channel "removed_gate $name"
 }
@@ -741,10 +753,44 @@ foreach name $added_fillers {
 }
 close $channel
 
-# Extract the new wires as the final report does
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_eco.spef
+# Compare every other net's wiring with the start. Extraction is left to
+# the final report, which writes its database before it extracts, because
+# OpenRCX rewrites every wire of the session and drops its patches.
+write_def $::env(RESULTS_DIR)/6_eco_after.def
+set allowed [concat $names_routed [lsort -unique $released]]
+
+# The supplies gain the new cells' pins, so their connections differ; their
+# wiring is judged by sign-off's grid and drop checks
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "POWER" || [$net getSigType] eq "GROUND" } {
+    lappend allowed [$net getName]
+  }
+}
+foreach name $::eco_removed_nets {
+  lappend allowed $name
+}
+set channel [open $::env(RESULTS_DIR)/6_eco_routed_nets.txt w]
+puts $channel [join $allowed "\n"]
+close $channel
+set compare_log $::env(REPORTS_DIR)/6_eco_net_compare.log
+set compare_failed [catch {
+  exec python3 $::env(PROJECT_DIR)/scripts/def_net_compare.py \
+    $::env(RESULTS_DIR)/6_eco_before.def $::env(RESULTS_DIR)/6_eco_after.def \
+    --allow-file $::env(RESULTS_DIR)/6_eco_routed_nets.txt > $compare_log 2>@1
+}]
+set channel [open $compare_log]
+set compare_text [read $channel]
+close $channel
+if { ![regexp {(\d+) nets compared, (\d+) changed, (\d+) allowed to change} $compare_text -> \
+        compared changed_nets allowed_changed] } {
+  utl::error FLW 732 "ECO: no result in the net comparison ($compare_log)"
+}
+utl::info FLW 733 "ECO: net comparison of $compared nets, $changed_nets changed outside the ECO's\
+  [llength $allowed] nets ($compare_log)"
+if { $changed_nets > 0 } {
+  orfs_write_db $::env(RESULTS_DIR)/6_eco-failed.odb
+  utl::error FLW 734 "ECO: $changed_nets nets outside the ECO changed their wiring"
+}
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
