@@ -32,7 +32,7 @@ set tree_area [expr { $tree_buffers * [$buffer getWidth] * [$buffer getHeight] }
 # Find the loads: the rank registers
 set x0 ""
 foreach inst [$block getInsts] {
-  if { [regexp {^rank_vec\[\d+\]\$} [$inst getName]] } {
+  if { [regexp {^rank_vec\\?\[\d+\\?\]\$} [$inst getName]] } {
     set box [$inst getBBox]
     if { $x0 eq "" } {
       lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
   if { [$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1 } {
     continue
   }
-  set area [expr { [$box dx] * [$box dy] }]
+  set area [expr { ([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) }]
   set name [[$inst getMaster] getName]
   if { [string match FILLER* $name] || [string match DECAP* $name] } {
     set fill_area [expr { $fill_area + $area }]
