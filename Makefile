@@ -573,8 +573,11 @@ eco-fr-fcfs: eco-base eco-synth
 	  --new-registers 'u_ahb_regs.rank_regs[55]$$*' 'u_rank_engine.fr_fcfs_now$$*' \
 	  --clock-group 'u_rank_engine.fr_fcfs_now$$*=rank_cfg\[\d+\]\$$.*' \
 	  --tcl $(FUNCTIONAL_RESULTS)/eco_patch.tcl --report $(FUNCTIONAL_REPORTS)/eco_patch_size.txt
+	ODB=$(BASE_RESULTS)/6_final.odb ECO_PATCH=$(FUNCTIONAL_RESULTS)/eco_patch.tcl FORCE_LOADS=384 \
+	  ECO_TREE_FANOUT=16 ECO_TREE_BUFFER=BUFx4f_ASAP7_75t_L REPORT=$(FUNCTIONAL_REPORTS)/eco_patch_free_sites.txt \
+	  $(OPENROAD) -threads 1 eco/patch_size.tcl
 	ECO_PATCH=$(FUNCTIONAL_RESULTS)/eco_patch.tcl ECO_TREE_BUFFER=BUFx4f_ASAP7_75t_L ECO_TREE_FANOUT=16 ECO_ROUTE_MEMORY_GB=16 \
-	  ECO_ROUTE_ITERATIONS=6 ECO_ROUTE_ATTEMPTS=10 ECO_ROUTE_RELEASE_AFTER=6 \
+	  ECO_ROUTE_ITERATIONS=6 ECO_ROUTE_ATTEMPTS=10 ECO_ROUTE_RELEASE_AFTER=2 \
 	  $(ORFS) FLOW_VARIANT=$(FUNCTIONAL_ECO) RUN_SCRIPT=$(CURDIR)/eco/apply.tcl RUN_LOG_NAME_STEM=6_eco run
 	$(ORFS) FLOW_VARIANT=$(FUNCTIONAL_ECO) do-6_report do-gds
 	python3 scripts/fixed_dates.py $(FUNCTIONAL_RESULTS)/6_final.gds $(FUNCTIONAL_RESULTS)/6_final.spef

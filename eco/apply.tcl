@@ -606,7 +606,8 @@ for { set attempt 1 } { 1 } { incr attempt } {
     foreach name $nets {
       if { [dict exists $route_set $name] } {
         lappend names $name
-      } elseif { $attempt >= $::env(ECO_ROUTE_RELEASE_AFTER) && [$block findNet $name] != "NULL" } {
+      } elseif { $attempt >= $::env(ECO_ROUTE_RELEASE_AFTER) && [$block findNet $name] != "NULL"
+                 && ![[$block findNet $name] isSpecial] && [[$block findNet $name] getSigType] eq "SIGNAL" } {
         # Free a held net that a marker names once moving cells has not
         # cleared it, and report it with the patch
         dict set route_set $name 1
