@@ -185,8 +185,21 @@ Largest process of ``make eco``        \-                  3.5 GB
 Its database is ``6_1_fill.odb`` and ``6_final.*`` in
 ``build/flow/results/asap7/twinspot_sched/rel1_eco_route`` of this
 worktree. The fill cells are placed again under new names in the database,
-so its bytes differ from ``rel1_eco``'s while its DEF does not. Sign-off of
-this variant has not been run.
+so its bytes differ from ``rel1_eco``'s while its DEF does not.
+
+Sign-off of the no-edit run
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``signoff run signoff/twinspot_sched.toml -D variant=rel1_eco_route --out
+build/signoff/noedit_route -j 4`` ran on commit 87014c6 of main, with the
+variant's results linked into main's build folder. Its hand-off views for
+``rebuilt`` are those that ``make handoff`` built from ``rel1_eco`` on
+branch ``handoff-ocv`` (commit a5b3a1d), whose GDS is the same file. The
+run gives **SIGNOFF PASS**: 31 checks passed, with ``routing`` 6 of 6,
+``drc`` 3 of 3 and ``lvs`` 7 of 7, the three checks that ``f3_eco2`` failed,
+setup +24.4 ps and hold +7.5 ps in ``func``, and ``record`` 18 of 18 against
+``runs/signoff.csv``. Not applicable: ``frozen``, ``antenna`` and
+``levels``. The run took 35 min on four threads beside a routing run.
 
 Rerouting on release 1.0.1
 --------------------------
@@ -225,11 +238,10 @@ wrote no database, and its wires were not judged by sign-off.
 Open points
 -----------
 
-* Sign-off of ``rel1_eco_route`` has not been run, so the three failing
-  checks of ``f3_eco2`` are not yet shown to pass with the fix.
-* No ECO with edits has run the new step on this block. The gcd buffer
-  trial and the held route of 13 nets above are the only runs that route
-  new wires with it, and neither was judged by sign-off or by a DRC deck.
+* The no-edit run routes no net, so its sign-off shows that the step leaves
+  the database as it was, not that new wires routed by it pass. Release
+  1.1's functional ECO (``runs/release_1.1.rst``) is the first run with
+  edits.
 * A held net's non-default rule does not reach the router, so a new wire
   may pass a held clock trunk at the default spacing rather than the
   doubled one. This is a weakness found by reasoning, not seen in a run.
