@@ -19,6 +19,8 @@ File                                    Contents                                
 ``twinspot_sched_<mode>_<corner>.sdc``  Standalone constraints of each mode at each corner            ``write_sdc`` in ``scripts/handoff_timing.tcl``
 ``twinspot_sched.v.gz``                 Routed netlist without tap, filler and decap cells            ``write_verilog`` in ``scripts/handoff_abstract.tcl``, ``gzip -n``
 ``crossing_report.txt``                 Crossing report of the routed block (acceptance test 1)       ``make crossing-report``
+``twinspot_sched_scan_chains.rst``      Scan chain table: chain, clock set, trees, length, scan       ``scripts/handoff_chain_table.py`` from the flow's chain file
+                                        input and output, lockup latches
 ``MANIFEST.rst``                        Sizes and checksums of every view, the GDS and the SPEF       ``scripts/handoff_manifest.py``
 ======================================  ============================================================  ==================================================================
 

@@ -458,11 +458,25 @@ dict for {name sibling} $::eco_siblings {
   }
   lassign $best cost index position name_a name_b
 
-  # Splice it in between the two
+  # Splice it in between the two. The link beside its neighbour is too
+  # short to hold in shift, so its scan input comes through delay buffers.
   set scan_input [[$block findInst $name_b] findITerm SI]
   set link [$scan_input getNet]
   $scan_input disconnect
-  [$inst findITerm SI] connect $link
+  set delayed $link
+  lassign [$inst getLocation] flop_x flop_y
+  for { set stage 0 } { $stage < $::env(ECO_SCAN_HOLD_BUFFERS) } { incr stage } {
+    set buffer_name eco_scan_hold_[llength $stitched]_$stage
+    set buffer [eco_new_cell $buffer_name $::env(ECO_SCAN_HOLD_CELL) $buffer_name]
+    $buffer setLocation $flop_x $flop_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $delayed
+    set delayed [odb::dbNet_create $block ${buffer_name}_out]
+    lappend ::eco_nets $delayed
+    eco_touch $delayed
+    [$buffer findITerm Y] connect $delayed
+  }
+  [$inst findITerm SI] connect $delayed
   set output [eco_net [list q $name QN]]
   $scan_input connect $output
   eco_touch $link

@@ -18,8 +18,6 @@ with open(report) as handle:
             removed_gates.append(fields[1])
         elif fields and fields[0] == "removed_filler":
             removed_fillers.append(fields[1])
-if not removed_fillers:
-    sys.exit(f"FROZEN EXCEPT FAIL: no removed filler in {report}")
 
 
 def quoted(name):
@@ -27,12 +25,16 @@ def quoted(name):
 
 
 # Rewrite the except list and its reason in place
-names = removed_gates + removed_fillers
+# Fillers are not placement changes to the check, and an exception that
+# matches no change fails, so only the gates are listed
+names = removed_gates
+if not names:
+    sys.exit(f"FROZEN EXCEPT FAIL: no removed gate in {report}")
 listing = "except = [\n" + "".join(f"  {quoted(name)},\n" for name in names) + "]"
-reason = (f"reason = \"the ECO removes {len(removed_fillers)} fillers where its new cells are placed, "
-          f"and {len(removed_gates)} gates of the old read path of ahb_hrdata[1] that drive nothing once "
-          "the new read path is in; every other start cell keeps its place (list written by "
-          "eco/frozen_except.py from the ECO's patch report)\"")
+reason = (f"reason = \"the ECO removes {len(removed_gates)} gates of the old read path of ahb_hrdata[1], "
+          "which drive nothing once the new read path is in; every other start cell keeps its place, and the "
+          f"{len(removed_fillers)} fillers removed where new cells go are not placement changes to this check "
+          "(list written by eco/frozen_except.py from the ECO's patch report)\"")
 with open(toml) as handle:
     text = handle.read()
 text, count = re.subn(r"^except = \[.*?^\]|^except = \[[^\n]*\]", listing, text, flags=re.S | re.M)
@@ -43,4 +45,4 @@ if count != 1:
     sys.exit(f"FROZEN EXCEPT FAIL: no reason line of [frozen] in {toml}")
 with open(toml, "w") as handle:
     handle.write(text)
-print(f"FROZEN EXCEPT: {len(removed_gates)} gates and {len(removed_fillers)} fillers written to {toml}")
+print(f"FROZEN EXCEPT: {len(removed_gates)} gates written to {toml}, {len(removed_fillers)} removed fillers not listed")

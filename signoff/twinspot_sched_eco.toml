@@ -20,8 +20,14 @@ gds = "build/flow/results/asap7/twinspot_sched/$variant/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/twinspot_sched/$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FROZEN_EXCEPT"]
-reason = "FROZEN_REASON"
+except = [
+  "_129805_",
+  "_129802_",
+  "_129803_",
+  "_129804_",
+  "_129801_",
+]
+reason = "the ECO removes 5 gates of the old read path of ahb_hrdata[1], which drive nothing once the new read path is in; every other start cell keeps its place, and the 564 fillers removed where new cells go are not placement changes to this check (list written by eco/frozen_except.py from the ECO's patch report)"
 
 # Unused port bits
 [[allow]]
@@ -145,7 +151,7 @@ reason = "level handshakes between hclk and the clk_mc and clk_q sides of the co
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.timing_regs", "u_ahb_regs.rank_regs"]
-to = ["timing_cfg", "rank_cfg"]
+to = ["timing_cfg", "rank_cfg", "u_rank_engine.fr_fcfs_now"]
 reason = "configuration copies, held in hclk until the synchronized acknowledge, loaded on the synchronized copy request"
 
 # The fallback bit reaches the rank registers in the cycle the shadow takes
@@ -158,7 +164,7 @@ reason = "RANK_CTRL.fr_fcfs is held in hclk until the synchronized acknowledge a
 
 [[crossing]]
 scheme = "qualified"
-from = ["timing_cfg", "rank_cfg", "u_ahb_regs.mc_hold", "u_ahb_regs.q_hold_valid", "u_ahb_regs.q_hold_quanta"]
+from = ["timing_cfg", "rank_cfg", "u_rank_engine.fr_fcfs_now", "u_ahb_regs.mc_hold", "u_ahb_regs.q_hold_valid", "u_ahb_regs.q_hold_quanta"]
 to = ["u_ahb_regs.timing_regs", "u_ahb_regs.rank_regs", "u_ahb_regs.mc_status", "u_ahb_regs.q_status_valid", "u_ahb_regs.q_status_quanta"]
 reason = "snapshots of the shadows and the status, held on the clk_mc and clk_q side until the synchronized acknowledge, loaded in hclk on it"
 
