@@ -242,7 +242,9 @@ ci:
 	mkdir -p $(BUILD)
 	status=0; \
 	$(MAKE) --no-print-directory eco-src > $(BUILD)/ci_eco_src.log 2>&1 || { cat $(BUILD)/ci_eco_src.log; exit 1; }; \
+	rm -rf $(BUILD)/signoff/ci; \
 	signoff run signoff/twinspot_sched_eco.toml --only lock,design,bench,coverage,mutants -j 6 \
+	  --out $(BUILD)/signoff/ci \
 	  > $(CI_SIGNOFF_LOG) 2>&1 & signoff_pid=$$!; \
 	$(MAKE) --no-print-directory NUM_CORES=8 ci-flow || status=1; \
 	wait $$signoff_pid || status=1; \
@@ -315,7 +317,7 @@ HANDOFF_THREADS ?= 4
 REGISTER_FILE_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 
-ifneq ($(filter handoff%,$(MAKECMDGOALS)),)
+ifneq ($(filter handoff% eco-touched-slack,$(MAKECMDGOALS)),)
 platform_libs = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 LIBS_slow := $(call platform_libs,WC_NLDM_LIB_FILES) $(REGISTER_FILE_LIB)
 LIBS_fast := $(call platform_libs,BC_NLDM_LIB_FILES) $(REGISTER_FILE_LIB)
@@ -527,7 +529,7 @@ ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
 # its bytes
 RELEASE_BASE_CORES := 12
 
-.PHONY: eco-src eco-synth eco-base eco-fr-fcfs eco-picture eco-mutants
+.PHONY: eco-src eco-synth eco-base eco-fr-fcfs eco-picture eco-mutants eco-touched-slack
 
 # Patched copy of the RTL, the testbench and the design description
 eco-src:
@@ -619,3 +621,21 @@ eco-picture:
 # one must fail a bench run
 eco-mutants:
 	MUTANT_OUT=$(CURDIR)/$(BUILD)/eco_mutants MUTANT_JOBS=3 MUTANT_THREADS=4 tests/eco_mutants/run.sh
+
+# Worst slack of the paths through the ECO's cells, each mode and corner in
+# a session of its own, on the final report's parasitics
+eco-touched-slack:
+	mkdir -p $(BUILD)/eco_touched_slack
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    side=$$([ $$corner = slow ] && echo max || echo min); \
+	    LIBS="$$([ $$corner = slow ] && echo '$(LIBS_slow)' || echo '$(LIBS_fast)')" \
+	      ODB=$(FUNCTIONAL_RESULTS)/6_final.odb SPEF=$(FUNCTIONAL_RESULTS)/6_final.spef \
+	      SDC=constraints/$$mode.sdc MODE=$$mode CORNER=$$corner SIDE=$$side \
+	      PATCH_REPORT=$(FUNCTIONAL_REPORTS)/6_eco_patch.txt \
+	      $(OPENROAD) -threads 2 eco/touched_slack.tcl > $(BUILD)/eco_touched_slack/$$mode.$$corner.log 2>&1 & \
+	  done; \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	grep -h "TOUCHED SLACK" $(BUILD)/eco_touched_slack/*.log; \
+	[ $$(grep -h "^TOUCHED SLACK [a-z]" $(BUILD)/eco_touched_slack/*.log | wc -l) -eq 4 ] && [ $$status -eq 0 ]

@@ -1,6 +1,54 @@
 Twinspot-SCHED release notes
 ============================
 
+Release 1.1
+-----------
+
+Release 1.1 adds one register field, ``RANK_CTRL.fr_fcfs`` (bit 1), which
+turns the ranking off so that a channel whose ranking misbehaves can run
+plain FR-FCFS: row hit first, then oldest, then lower bank index. The
+change is made as a functional ECO on release 1.0.1's routed database, so
+the block keeps its layout, its pins and its closed timing. The record of
+the runs is ``runs/release_1.1.rst``.
+
+The new field
+~~~~~~~~~~~~~
+
+``fr_fcfs`` is read-write and resets to 0. With it at 0 the block behaves
+exactly as release 1.0.1. ``CTRL.apply`` copies it into the ``clk_q``
+shadow with the other fields, and every source has rank 0 from the ``clk_q``
+edge at which the shadow takes it, without waiting for the ring. Clearing it
+brings back the ranking last applied, at its current shuffle step. After
+``rst_q_n`` the reset ranking is in force until the fresh copy arrives
+(within 16 ``clk_q`` cycles with ``hclk`` at 4.0 ns), and ``hresetn`` alone
+leaves the ranks in force. The interface specification gives the rules
+(section "FR-FCFS fallback"). Ring messages are the same with the bit set
+and clear, so the other fifteen schedulers rank as before.
+
+What changed
+~~~~~~~~~~~~
+
+* The RTL of release 1.0.1 stays in ``rtl/`` and rebuilds its database. The
+  change is kept as patches in ``eco/`` (RTL, testbench and design
+  description), which ``make eco-src`` applies to a copy in
+  ``build/eco/src``. The RTL is frozen again with these patches.
+* Two registers are added: the AHB bit and its ``clk_q`` shadow. The rank
+  registers take 0 through a new forcing stage (``rank_force``) between the
+  rank derivation and the registers, so no logic is added to any ``clk_mc``
+  path.
+* The layout is release 1.0.1's with the ECO's cells added among the rank
+  engine's cells, every existing cell in its place, and only the ECO's nets
+  routed again (``runs/release_1.1.rst`` gives the counts).
+* The new registers are scan registers in the shortest chain of their clock
+  set. The chain table is a new hand-off view
+  (``handoff/twinspot_sched_scan_chains.rst``).
+* The timing models carry the block's derates (``runs/handoff_ocv.rst``).
+  A top reads them without derating the block's arcs again
+  (``doc/integration.rst``).
+* The ECO's routing step holds every other net and routes only the named
+  ones, and the extraction that dropped every patch is gone from the ECO's
+  session (``runs/eco_reroute_cause.rst``).
+
 Release 1.0.1
 -------------
 
