@@ -538,6 +538,28 @@ foreach net [dict values $::eco_touched] {
     lappend route_nets $net
   }
 }
+# Route again the nets whose via or M2 wiring crosses a new cell with
+# obstructions on those layers (the scan flops). The router checks new
+# wires against cells, but a held wire under a new cell becomes a short.
+source $::env(PROJECT_DIR)/eco/overlap.tcl
+set obstructing {}
+foreach inst $::eco_cells {
+  foreach obstruction [[$inst getMaster] getObstructions] {
+    if { [[$obstruction getTechLayer] getName] in {V1 M2} } {
+      lappend obstructing $inst
+      break
+    }
+  }
+}
+set crossing_nets {}
+foreach net [eco_nets_over_cells $obstructing] {
+  if { ![dict exists $::eco_touched [$net getName]] } {
+    lappend crossing_nets [$net getName]
+    lappend route_nets $net
+  }
+}
+utl::info FLW 735 "ECO: [llength $crossing_nets] held nets cross the [llength $obstructing] new cells\
+  with via or M2 obstructions and are routed again: $crossing_nets"
 utl::info FLW 723 "ECO: [llength $route_nets] nets to route"
 # Wait for memory, since the machine may be routing another database
 while { 1 } {
@@ -754,6 +776,7 @@ puts $channel "nets_rerouted [expr { [llength $route_nets] + [llength [lsort -un
 puts $channel "stitched $stitched"
 puts $channel "placed_again $moved_again"
 puts $channel "held_nets_routed [llength [lsort -unique $released]] [lsort -unique $released]"
+puts $channel "crossing_nets_routed [llength $crossing_nets] $crossing_nets"
 foreach name $removed_logic {
   puts $channel "removed_gate $name"
 }

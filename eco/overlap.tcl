@@ -1,8 +1,8 @@
 # Nets whose wiring lies over the new cells
 
 # Return every routed signal net with a wire shape on M1, V1 or M2 that
-# overlaps one of the cells. Such a wire can cover a new cell's pins, and a
-# held net cannot move out of the way.
+# overlaps one of the cells. Such a wire can run into a new cell's pins or
+# obstructions, and a held net cannot move out of the way.
 proc eco_nets_over_cells { cells } {
   set block [ord::get_db_block]
   set boxes {}
