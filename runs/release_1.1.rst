@@ -1,0 +1,130 @@
+Release 1.1: the FR-FCFS fallback bit as a functional ECO
+==========================================================
+
+Release 1.1 adds ``RANK_CTRL.fr_fcfs`` to release 1.0.1 by a functional
+ECO on its routed database (variant ``rel11``). This record gives the base
+rebuild, the patch, the routing, the sign-off run and what stays open. The
+runs were made in the main build folder of this repository, on the commits
+named below; a single ``make signoff RECORD=1 RELEASE=1`` from a clean
+checkout has not been run (see the end).
+
+Base
+----
+
+``make eco FLOW_VARIANT=rel1 NUM_CORES=12`` rebuilt release 1.0.1's database
+from the frozen RTL and flow (commit f29bb94, whose flow inputs are those of
+c1baed3) in 1 h 22 min, with detailed routing going from 30,817 markers to
+none as in the release run. ``make eco-base`` then compares its GDS with the
+checksum of release 1.0.1's manifest, kept in ``eco/release_1.0.1.sha256``:
+
+.. code-block:: text
+
+   release 1.0.1 GDS: built 1f3817a36ed6bfa5199fcd63d0f55d64cb5817a23c8e531a7328c29cf4b26693, released 1f3817a36ed6bfa5199fcd63d0f55d64cb5817a23c8e531a7328c29cf4b26693
+   BASE CHECKSUM PASS
+
+Patch
+-----
+
+``make eco-synth`` synthesizes the patched RTL with the flow's own script,
+except that ``rank_force`` is kept as a module until it is mapped
+(``eco/synth.tcl``). Its inputs are then the unchanged next ranks, which the
+routed database has at the D pins of its rank registers. ``eco/patch.py``
+copies the cone of every register and output that the change reaches, up to
+registers, ports and those cuts, and leaves out the synthesis buffers:
+
+.. code-block:: text
+
+   ECO patch: 396 registers named otherwise than in the database, for example $auto$ff.cc:337:slice$133559; a cone that reaches one fails
+   ECO patch: 429 cells kept apart under u_rank_engine.u_vector.u_force, new registers ['u_ahb_regs.rank_regs[55]$_DFFE_PP_', 'u_rank_engine.fr_fcfs_now$_SDFFE_PN0P_']
+   ECO patch: 428 cells copied, 2 new registers, 385 cuts, 388 changed sinks
+
+The 396 registers with other names are the rank vector's base ranks and
+bandwidth flags, which Yosys packs into memory words differently once the
+rank registers load from the forcing stage. No copied cone reaches one, and
+``equiv`` and ``rtl`` in sign-off compare the whole netlist.
+
+==========================================  =====================================================
+Item                                        Count
+==========================================  =====================================================
+Forcing gates (``rank_force``)              387: 384 AND gates, the XOR and OR of the switch pulse,
+                                            one inverter
+Other copied gates                          41: the next value of the shadow, the AHB bit's
+                                            write and reload, the read path of ``ahb_hrdata[1]``
+New registers                               2 scan flops, ``u_ahb_regs.rank_regs[55]`` (``hclk``)
+                                            and ``u_rank_engine.fr_fcfs_now`` (the ``clk_q`` shadow)
+Buffer tree on the forcing signal           34 BUFx4f, at most 16 loads each, placed by load
+Scan hold buffers                           4 BUFx2 (RVT), two on each new register's scan input
+Registers rewired                           385: the 384 rank registers and ``rank_changing``
+Dead gates swept                            5, the old read path of ``ahb_hrdata[1]``
+==========================================  =====================================================
+
+Before the RTL was frozen again, ``eco/patch_size.tcl`` set the patch
+against the free sites around the rank registers of the 1.0.1 database. It
+fails when the patch needs more than half of them, and was seen to fail on
+a patch of 20,000 cells (98.6%):
+
+.. code-block:: text
+
+   PATCH SIZE: patch cells 430, 41.64 um2
+   PATCH SIZE: tree buffers 24 (BUFx4f_ASAP7_75t_L, 16 loads a buffer), 2.80 um2
+   PATCH SIZE: rank registers' box 3.1 43.7 64.7 125.8 um
+   PATCH SIZE: in that box: cells 2263.8 um2, fill and decap 20044 cells, 1777.0 um2
+   PATCH SIZE: patch needs 2.5% of the free sites there
+   PATCH SIZE PASS
+
+Placement, scan and routing
+---------------------------
+
+``eco/apply.tcl`` places each new cell at the middle of the pins that it
+connects, takes the fillers out, locks every other cell and legalizes. The
+new registers take their clock and scan enable from the nearest register of
+their own clock-gate group, and each is stitched into the shortest chain of
+its clock set, next to a flop of its own tree: the AHB bit into chain 7
+(226 flops, then 227) and the shadow into chain 0 (1,496, then 1,497, so the
+seven ``clk_mc`` chains are equal). No lockup latch was needed.
+
+The changed nets are routed by ``eco_route_nets`` (``flow/eco_route.tcl``,
+``runs/eco_reroute_cause.rst``) with every other net held. Where the router
+leaves a marker at a new cell, that cell goes to another site and only its
+nets are routed again. From the second attempt, a held signal net that a
+marker names is freed and routed again too. Fill goes back where no new
+cell landed, and what a new cell leaves of a removed filler is filled in its
+row. A net-by-net comparison of the DEF before and after fails the ECO when
+any other net changed.
+
+RESULTS_ECO
+
+Sign-off
+--------
+
+RESULTS_SIGNOFF
+
+Faults found on the way
+-----------------------
+
+The first complete ECO database (commit 441ffc0's predecessor, without the
+scan hold buffers) failed four items of a partial sign-off run, each fixed
+in the scripts and the ECO run again:
+
+==============================================  ==================================================
+Failure                                         Fix
+==============================================  ==================================================
+``hold``: the AHB bit's scan input, -2.0 ps      two RVT buffers on each new register's scan input
+(SS) to -7.6 ps (FF), in both modes
+``crossings``: the shadow, named                the shadow added to the configuration copies'
+``u_rank_engine.fr_fcfs_now``, unlisted         ``[[crossing]]`` entries
+``frozen``: 564 removed fillers listed as        only the five swept gates are listed, since
+exceptions that match no change                 fillers are no placement change to the check
+``lvs``: two held nets shorted to the new       held nets whose via or M2 wiring crosses a new
+scan flops' M2 obstructions                     scan flop are routed again
+==============================================  ==================================================
+
+The routing step's first version held every net but the ECO's and moved
+only cells. Its markers fell from 46 to 8 in four attempts and stayed
+there, because some held wiring blocked the only access to a pin; freeing
+the held nets that a marker names cleared them.
+
+Open
+----
+
+RESULTS_OPEN
