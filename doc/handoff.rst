@@ -3,6 +3,8 @@ Twinspot-SCHED hand-off views
 
 Twinspot-SCHED is handed over as a hard block of 185.274 x 133.110 um in ASAP7, with 390 signal ports, ten fakeregfile_64x64 register files and its supply on the M8 and M9 straps of the grid. Every view is written from the routed database that sign-off judged (``6_final.odb`` of the flow variant, with its ``6_final.spef``, ``6_final.gds`` and constraints), so the views describe the same layout as the sign-off report.
 
+Release 1.1's views come from run ``rel11``, release 1.0.1's routed database with the functional ECO of the FR-FCFS fallback bit (``runs/release_1.1.rst``). Against release 1.0.1 they add the scan chain table, because the chip's scan patterns depend on the chains, and the timing models carry the block's derates (``runs/handoff_ocv.rst``).
+
 The text views are committed in ``handoff/``. The GDS and the SPEF are large build products, so ``handoff/MANIFEST.rst`` gives their sizes and sha256 checksums and the run that made them. Both are written with fixed dates (``scripts/fixed_dates.py``), so a rebuild of the run gives the same checksums.
 
 Views
@@ -31,8 +33,8 @@ Building the views
 
 You build the views from a finished variant with::
 
-   make FLOW_VARIANT=rel1_eco handoff
-   make FLOW_VARIANT=rel1_eco handoff-check
+   make FLOW_VARIANT=rel11 handoff
+   make FLOW_VARIANT=rel11 handoff-check
 
 ``make handoff`` writes every view into ``build/handoff/<variant>/``, runs ``make crossing-report`` for the crossing report and writes the manifest last. Each timing view takes one OpenROAD session for the constraints, then one OpenROAD session for ``write_timing_model`` and nine OpenSTA sessions on the netlist and the SPEF, ``HANDOFF_THREADS`` (4) at a time and each on one thread, then one more OpenSTA session for the drivers. Every session has one corner loaded. With three sessions at a time in all, the four models and SDCs of run ``rel1_eco`` took 27 min, and the crossing report, copies and manifest 6 min more (``runs/handoff_ocv.rst``). When the views are right, ``make handoff-update`` copies them into ``handoff/`` for a commit.
 

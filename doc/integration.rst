@@ -3,7 +3,7 @@ Twinspot-SCHED integration
 
 Twinspot-SCHED is the DDR5 command scheduler of one subchannel, a hard block of 185.274 x 133.110 um in ASAP7 with ten fakeregfile_64x64 register files. The chip places sixteen instances, each beside the memory PHY of its subchannel. This guide gives what you need to place, clock, reset, connect and time the block. Ports, protocols and registers are defined in the Twinspot-SCHED interface specification, and the structure behind them in the Twinspot-SCHED design plan.
 
-Every figure here comes from run ``rel1_eco``, the database of releases 1.0 and 1.0.1 (the routed run ``rel1`` after the timing ECO, which found nothing to edit), and is marked with it. Release 1.0.1 changes only the hand-off views and makes the GDS repeat exactly.
+Every figure here comes from run ``rel1_eco``, the database of releases 1.0 and 1.0.1 (the routed run ``rel1`` after the timing ECO, which found nothing to edit), and is marked with it, unless it names run ``rel11``, release 1.1's functional ECO on that database. Release 1.0.1 changes only the hand-off views and makes the GDS repeat exactly. Release 1.1 adds ``RANK_CTRL.fr_fcfs``, about 470 cells among the rank engine's and two scan registers, and keeps the outline, the pins, the grid and the place of every other cell.
 
 Placement
 ---------
@@ -72,6 +72,8 @@ Ranking ring
 The sixteen instances form one ring on ``clk_q`` on the west edge. Connect each ``ring_out_*`` to the next instance's ``ring_in_*``, and the last back to the first. A message takes one ``clk_q`` cycle per node.
 
 Set ``RANK_CTRL.master`` in exactly one instance. Any instance can be the master, because all sixteen apply a new ranking in one common cycle, 4096 ``clk_q`` cycles after the master sends COMMIT. Note that a node which leaves ``rst_q_n`` in the middle of a quantum forwards the hop count unchanged, so the nodes after it apply that quantum's ranking one cycle late. The messages and the timeout are in the interface specification (section "Ranking ring").
+
+From release 1.1, ``RANK_CTRL.fr_fcfs`` turns the ranking of one instance off, so that its channel runs plain FR-FCFS. Write it, then ``CTRL.apply``. It takes effect in that instance as soon as its ``clk_q`` shadow holds it, with or without ring traffic, and its ring messages stay the same, so the other fifteen instances rank as before. Leave ``master`` where it is: a master with the bit set still runs the exchange for the others.
 
 Registers
 ---------

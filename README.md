@@ -6,6 +6,12 @@ Twinspot-SCHED is the fairness-aware DRAM command scheduler of one DDR5-7200 sub
 
 Routed layout of run `rel1_eco` (releases 1.0 and 1.0.1) from the flow's final report: the ten register files are the blocks along the north edge (queue RAMs) and on the west edge (rank RAMs), with the M5 to M9 power grid over the whole block. `doc/images/placement.png` shows the routed cells by unit, made by `make pictures`; how each cell is attributed to its unit is in `runs/full_pass_f3.rst`.
 
+## Release 1.1
+
+Release 1.1 adds `RANK_CTRL.fr_fcfs` (bit 1), a software switch that turns the ranking off so that a channel can fall back to plain FR-FCFS (row hit first, then oldest, then lower bank index). With the bit at 0 the block behaves exactly as release 1.0.1. The interface specification gives the rules (section "FR-FCFS fallback"), and the release notes (`doc/release_notes.rst`) what changed.
+
+The change is a functional ECO on release 1.0.1's routed database, variant `rel11`: `rtl/` and `flow/` still rebuild release 1.0.1, the change lives as patches in `eco/`, and `make signoff` now builds the base (held to release 1.0.1's GDS checksum), the ECO, the views, both sign-off runs and the own checks. README_RELEASE_1_1
+
 ## Release 1.0.1
 
 **Release 1.0.1 is signed off, and it rebuilds to SIGNOFF PASS.** It patches release 1.0's hand-off views and makes the GDS and the SPEF repeat, on the same database, run `rel1_eco`. From a clean checkout of its release commit c1baed3 with an empty build folder, one `make signoff FLOW_VARIANT=rel1 NUM_CORES=12 RECORD=1 RELEASE=1` built the flow to GDS in 1 h 24 min on twelve threads, its ECO edited nothing, and both sign-off runs gave **SIGNOFF PASS**: the recording run with 30 checks passed, and `--release` with 31, all nine faults caught and the 18 items of the record equal. `make checks` passed every own check, and the whole command took 2 h 35 min. Every committed view was rebuilt byte for byte, the manifest's GDS and SPEF checksums included, and the GDS equals release 1.0's except for the date fields that it now leaves at zero (`runs/release_1.0.1.rst`).
