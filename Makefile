@@ -612,8 +612,12 @@ eco-picture:
 	python3 scripts/unit_attribution.py $(BUILD)/pictures/$(FUNCTIONAL_ECO)/cells.txt \
 	  $(BUILD)/pictures/$(FUNCTIONAL_ECO)/unit_map.txt
 	sed -n 's/^added \([^ ]*\) .*/\1/p' $(FUNCTIONAL_REPORTS)/6_eco_patch.txt > $(BUILD)/pictures/$(FUNCTIONAL_ECO)/added.txt
+	awk 'NR == FNR { added[$$1] = 1; next } $$1 == "cell" && ($$3 in added) { print $$5, $$6, $$7, $$8 }' \
+	  $(BUILD)/pictures/$(FUNCTIONAL_ECO)/added.txt $(BUILD)/pictures/$(FUNCTIONAL_ECO)/cells.txt \
+	  > $(BUILD)/pictures/$(FUNCTIONAL_ECO)/added_boxes.txt
+	test $$(wc -l < $(BUILD)/pictures/$(FUNCTIONAL_ECO)/added_boxes.txt) -eq $$(wc -l < $(BUILD)/pictures/$(FUNCTIONAL_ECO)/added.txt)
 	klayout -zz -r scripts/layout_picture.py -rd map=$(BUILD)/pictures/$(FUNCTIONAL_ECO)/unit_map.txt \
-	  -rd marked=$(BUILD)/pictures/$(FUNCTIONAL_ECO)/added.txt \
+	  -rd marked=$(BUILD)/pictures/$(FUNCTIONAL_ECO)/added_boxes.txt \
 	  -rd out=doc/images/layout_release_1.1.png -rd run=$(FUNCTIONAL_ECO)
 	rm -f doc/images/layout_release_1.1.png.oas
 

@@ -2,8 +2,8 @@
 #
 # Run as: klayout -zz -r scripts/layout_picture.py -rd map=UNIT_MAP -rd out=PICTURE.png -rd run=RUN
 # UNIT_MAP comes from scripts/unit_attribution.py. -rd marked=FILE draws the
-# instances that FILE names (one a line) on top, enlarged, as cells added by
-# an ECO.
+# boxes that FILE gives (x0 y0 x1 y1 in um, one a line) on top, enlarged, as
+# cells added by an ECO.
 
 import sys
 
@@ -47,12 +47,15 @@ map_file = globals().get("map")
 target = globals().get("out", "placement.png")
 run = globals().get("run", "")
 marked_file = globals().get("marked")
-marked = set()
+marked_boxes = []
 if marked_file:
     with open(marked_file) as handle:
-        marked = {line.split()[0] for line in handle if line.strip()}
-    if not marked:
-        sys.exit(f"layout_picture: {marked_file} names no instance")
+        for line in handle:
+            if line.strip():
+                marked_boxes.append(db.DBox(*[float(value) for value in line.split()[:4]]).enlarged(0.8, 0.8))
+    if not marked_boxes:
+        print(f"layout_picture: {marked_file} gives no box")
+        sys.exit(1)
 if not map_file:
     sys.exit("layout_picture: no unit map given")
 
@@ -76,7 +79,6 @@ def write_text(text, x, y, height, layer, vertical=False):
 
 
 # Read the unit map. Fillers go first so that cells are drawn over them.
-marked_boxes = []
 count = 0
 die = None
 macros = []
@@ -90,17 +92,12 @@ with open(map_file) as handle:
             sys.exit(f"layout_picture: {map_file}:{number}: line not understood")
         unit = fields[0]
         box = db.DBox(*[float(value) for value in fields[1:5]])
-        if fields[5] in marked:
-            marked_boxes.append(box.enlarged(0.8, 0.8))
-            marked.discard(fields[5])
         top.shapes(layers[unit]).insert(box)
         if unit == "macro":
             macros.append((fields[5], box))
         count += 1
 if die is None:
     sys.exit(f"layout_picture: {map_file} has no die line")
-if marked:
-    sys.exit(f"layout_picture: {len(marked)} marked instances are not in the map, such as {sorted(marked)[0]}")
 for box in marked_boxes:
     top.shapes(layers["eco"]).insert(box)
 print("layout_picture: read", count, "instances")

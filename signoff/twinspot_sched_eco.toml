@@ -27,7 +27,7 @@ except = [
   "_129804_",
   "_129801_",
 ]
-reason = "the ECO removes 5 gates of the old read path of ahb_hrdata[1], which drive nothing once the new read path is in; every other start cell keeps its place, and the 564 fillers removed where new cells go are not placement changes to this check (list written by eco/frozen_except.py from the ECO's patch report)"
+reason = "the ECO removes 5 gates of the old read path of ahb_hrdata[1], which drive nothing once the new read path is in; every other start cell keeps its place, and the 569 fillers removed where new cells go are not placement changes to this check (list written by eco/frozen_except.py from the ECO's patch report)"
 
 # Unused port bits
 [[allow]]
