@@ -49,6 +49,29 @@ What changed
   ones, and the extraction that dropped every patch is gone from the ECO's
   session (``runs/eco_reroute_cause.rst``).
 
+Verdict
+~~~~~~~
+
+RELEASE_1_1_VERDICT
+
+What is open
+~~~~~~~~~~~~
+
+* ``make signoff RECORD=1 RELEASE=1`` has not yet been run from a clean
+  checkout of the release commit. The base, the ECO, the views and the
+  sign-off run were made stage by stage in one build folder, from the
+  commits that ``runs/release_1.1.rst`` names, and the ECO ran from the
+  synthesis of an earlier ``make eco-synth`` of the same patches.
+* The ECO routed 35 held nets again besides its own 892: 5 that crossed
+  the new scan flops' obstructions and 30 that the router's markers named.
+  Their cells did not move and the DEF comparison lists them.
+* The review asked for ``[frozen]`` to list the removed fillers. The check
+  does not count fillers as placement changes and fails an exception that
+  matches nothing, so only the five swept gates are listed.
+* The shadow register is named ``u_rank_engine.fr_fcfs_now`` in the netlist,
+  after the net that Yosys kept, not ``rank_cfg``. The crossings list it.
+* 78,398 placed cells against the plan's 50,000 (``signoff/pending``).
+
 Release 1.0.1
 -------------
 

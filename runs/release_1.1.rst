@@ -92,7 +92,46 @@ cell landed, and what a new cell leaves of a removed filler is filled in its
 row. A net-by-net comparison of the DEF before and after fails the ECO when
 any other net changed.
 
-RESULTS_ECO
+The final ECO run (the scripts of commit 4a1b76b, 12 threads) took 33 min,
+routing included:
+
+.. code-block:: text
+
+   [INFO FLW-0710] ECO: 430 cells and 430 nets added by the patch
+   [INFO FLW-0711] ECO: 5 dead gates swept: _129805_ _129802_ _129803_ _129804_ _129801_
+   [INFO FLW-0713] ECO: eco_net_9 with 384 loads buffered
+   [INFO FLW-0714] ECO: 34 tree buffers
+   [INFO FLW-0722] ECO: legalization moved the new cells 5.63 um at most, 0.33 um at the median
+   [INFO FLW-0735] ECO: 5 held nets cross the 2 new cells with via or M2 obstructions and are routed again
+   [INFO FLW-0723] ECO: 897 nets to route
+   [INFO FLW-0727] ECO: routing attempt 1 of 897 nets leaves 51 violations
+   [INFO FLW-0727] ECO: routing attempt 6 of 3 nets leaves 0 violations
+   [INFO FLW-0720] ECO: 569 fillers removed for new cells, 829 added in the gaps left
+   [INFO FLW-0733] ECO: net comparison of 78762 nets, 0 changed outside the ECO's 934 nets
+
+=====================================  ==========================================================
+Figure                                 Value
+=====================================  ==========================================================
+Cells added                            468 logic cells, and 829 fillers in the gaps they leave
+Cells removed                          5 dead gates, and 569 fillers where the new cells went
+Nets routed again                      927: the patch's 892, 5 held nets crossing the new scan
+                                       flops, 30 held nets that markers named
+Routing attempts                       6; markers 51, then 29, 9, 6, 1 and none
+Wiring changed outside those nets      none of 78,762 nets (DEF compared net by net)
+=====================================  ==========================================================
+
+The worst slack through the ECO's cells, from ``make eco-touched-slack``
+(one mode and corner a session, the final report's parasitics):
+
+======  ====================  =============================================================
+Mode    Setup, slow corner    Hold, fast corner
+======  ====================  =============================================================
+func    +1,556.8 ps           +9.2 ps (the shadow's scan output to the next flop's SI)
+shift   +3,965.9 ps           +124.4 ps
+======  ====================  =============================================================
+
+The change cost no slack on the block's worst paths, so no timing ECO was
+needed, and none was run as a trial. The ECO itself sized no existing cell.
 
 Sign-off
 --------
@@ -102,7 +141,7 @@ RESULTS_SIGNOFF
 Faults found on the way
 -----------------------
 
-The first complete ECO database (commit 441ffc0's predecessor, without the
+The first complete ECO database (the scripts of commit 4e033a3, without the
 scan hold buffers) failed four items of a partial sign-off run, each fixed
 in the scripts and the ECO run again:
 
