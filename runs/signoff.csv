@@ -15,3 +15,21 @@ twinspot_sched,setup_slack_ns,0.024435
 twinspot_sched,synth_cells,71676
 twinspot_sched,timed_endpoints,46786
 twinspot_sched,wire_length_um,595472
+twinspot_sched-1.1,bench_cycles_per_column,2
+twinspot_sched-1.1,bench_fr_fcfs_cycles_per_column,2
+twinspot_sched-1.1,bench_fr_fcfs_idle_activate_latency,7
+twinspot_sched-1.1,bench_idle_activate_latency,7
+twinspot_sched-1.1,cell_area_um2,11461.7
+twinspot_sched-1.1,core_area_um2,23978.8
+twinspot_sched-1.1,die_area_um2,24661.8
+twinspot_sched-1.1,die_aspect,1.39189
+twinspot_sched-1.1,excepted_endpoints,3040
+twinspot_sched-1.1,exceptions,20
+twinspot_sched-1.1,hold_slack_ns,0.004444
+twinspot_sched-1.1,max_delays_ns,19.555
+twinspot_sched-1.1,period_ns,1.111
+twinspot_sched-1.1,power_mw,69.5549
+twinspot_sched-1.1,setup_slack_ns,0.024486
+twinspot_sched-1.1,synth_cells,75788
+twinspot_sched-1.1,timed_endpoints,46794
+twinspot_sched-1.1,wire_length_um,597278
