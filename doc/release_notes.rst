@@ -52,7 +52,30 @@ What changed
 Verdict
 ~~~~~~~
 
-RELEASE_1_1_VERDICT
+On run ``rel11``, ``signoff run signoff/twinspot_sched_eco.toml --record``
+gives **SIGNOFF PASS** with 31 checks passed, ``frozen``, ``equiv`` and
+``rtl`` among them. ``[frozen]`` keeps the ports, pins, pin order, outline
+and placement of the rebuilt 1.0.1 database, with the five swept gates as
+its only exceptions, and its figures match the patch: 468 cells added, 5
+removed, none moved or resized, and 932 nets routed again. Setup is +24.5 ps
+and hold +4.4 ps, the IR drop 2.56% and the power 69.6 mW. ``make checks``
+passes every own check, the scan shift through every chain and the clock
+and crossing reports included, and ``make eco-mutants`` catches all 15
+mutants of the change. The runs, their commits and their times are in
+``runs/release_1.1.rst``.
+
+The two findings of the review of release 1.0.1, before and after:
+
+=====================================  ======================================  ======================================
+Finding                                Release 1.0.1                           Release 1.1
+=====================================  ======================================  ======================================
+A rerouting ECO passes sign-off        not shown: about 20,000 M2 minimum-     no-edit run ``rel1_eco_route``: every
+                                       area, 8,000 M3 corner and 17,600 V1     net unchanged, SIGNOFF PASS; the
+                                       enclosure items on untouched nets,      functional ECO routes 927 nets, SIGNOFF
+                                       ten M2 wire ends lost in the GDS        PASS
+Model minus flat block, derates        up to +55.0 ps optimistic               at most +1.44 ps (run ``rel1_eco``)
+applied                                (``ring_in_data[0]`` setup, ``shift``)
+=====================================  ======================================  ======================================
 
 What is open
 ~~~~~~~~~~~~
@@ -70,7 +93,7 @@ What is open
   matches nothing, so only the five swept gates are listed.
 * The shadow register is named ``u_rank_engine.fr_fcfs_now`` in the netlist,
   after the net that Yosys kept, not ``rank_cfg``. The crossings list it.
-* 78,398 placed cells against the plan's 50,000 (``signoff/pending``).
+* 78,393 placed cells against the plan's 50,000 (``signoff/pending``).
 
 Release 1.0.1
 -------------

@@ -136,7 +136,57 @@ needed, and none was run as a trial. The ECO itself sized no existing cell.
 Sign-off
 --------
 
-RESULTS_SIGNOFF
+``signoff run signoff/twinspot_sched_eco.toml -D variant=rel11 --out
+build/signoff/twinspot_sched.rel11 -j 12 --record`` on commit c795fb9's
+files, with the views of ``make FLOW_VARIANT=rel11 handoff`` committed,
+gives **SIGNOFF PASS**: 31 checks passed, with ``antenna`` and ``levels`` not
+applicable and ``record`` written rather than compared. It took 23 min.
+
+.. code-block:: text
+
+   PASS  rebuilt      17 of 17 items passed, 1 s
+   PASS  frozen       6 of 6 items passed, 253 s
+   PASS  slack        36 of 36 items passed, 316 s
+   PASS  crossings    10 of 10 items passed, 360 s
+   PASS  lvs          7 of 7 items passed, 431 s
+   PASS  drc          3 of 3 items passed, 836 s
+   PASS  gatesim      24 of 24 items passed, 888 s
+   PASS  routing      6 of 6 items passed, 916 s
+   PASS  equiv        6 of 6 items passed, 1221 s
+   PASS  rtl          6 of 6 items passed, 1325 s
+   SIGNOFF PASS twinspot_sched-1.1: 31 passed; not applicable: antenna, levels, record
+
+``frozen`` keeps ports, pins, pin order, outline and placement against the
+rebuilt 1.0.1 database, with the five swept gates as its only exceptions.
+Its figures match the patch: ``cells_added`` 468, ``cells_removed`` 5,
+``cells_moved`` 0, ``cells_resized`` 0, and ``nets_rerouted`` 932, which is
+the ECO's 927 routed nets and the 5 nets that went with the swept gates.
+``equiv`` compares the ECO's netlist with the new synthesis and ``rtl`` with
+the patched RTL; both pass.
+
+==================================  ====================  ====================
+Figure                              Release 1.0.1         Release 1.1
+                                    (``rel1_eco``)        (``rel11``)
+==================================  ====================  ====================
+Setup, ``func``, slow corner        +24.4 ps              +24.5 ps
+Hold, worst (``shift``, fast)       +4.1 ps               +4.4 ps
+Hold, ``func``, fast corner         +7.5 ps               +7.5 ps
+Placed cells                        77,930                78,393
+Static IR drop                      2.56%                 2.56%
+Power, workload                     69.8 mW               69.6 mW
+``cycles_per_column``               2.00                  2.00, and 2.00 with the bit set
+``idle_activate_latency``           7                     7, and 7 with the bit set
+Mutants caught, all / control       30 of 30 / 18 of 20   30 of 30 / 18 of 20
+==================================  ====================  ====================
+
+``make FLOW_VARIANT=rel11 FOUR_STATE_ROOT=build/eco/src checks`` passes every
+own check on the ECO database: the four-state run of the patched RTL, the
+divided clocks, the scan shift through all eight chains (1,497 flops in
+each ``clk_mc`` chain, 227 in the ``hclk`` chain), the clock report
+(``clk_mc`` skew 51 ps, ``hclk`` 29 ps), the SLVT share (9.5%), the
+utilization and the crossing report. ``make eco-mutants`` catches all 15
+mutants of the change (``tests/eco_mutants``). The chain table's generator
+fails on a chain file whose header miscounts its flops.
 
 Faults found on the way
 -----------------------
@@ -166,4 +216,23 @@ the held nets that a marker names cleared them.
 Open
 ----
 
-RESULTS_OPEN
+* A single ``make signoff RECORD=1 RELEASE=1`` from a clean checkout, which
+  rebuilds the base, the ECO and the views in one command, has not been
+  run. The base and the ECO were built stage by stage here: the base by
+  ``make eco FLOW_VARIANT=rel1`` on commit f29bb94, the ECO's synthesis by
+  ``make eco-synth`` before the patches were committed (the RTL of the final
+  patches, checked file by file), and the patch, routing, final report and
+  GDS by the recipe of ``make eco-fr-fcfs`` run step by step. Stage times:
+  base 1 h 22 min, synthesis 7 min, ECO 33 min with its final report and
+  GDS, views 27 min, sign-off 23 min, own checks 10 min.
+* 35 held nets were routed again besides the ECO's own: 5 that crossed the
+  new scan flops' obstructions and 30 that the router's markers named. No
+  cell of theirs moved.
+* The design review expected ``[frozen]`` to need the removed fillers as
+  exceptions. This sign-off does not count fillers as placement changes,
+  and fails an exception that matches nothing, so they are not listed.
+* The shadow register is named ``u_rank_engine.fr_fcfs_now`` after the net
+  that Yosys kept, not ``rank_cfg``.
+* A held net's non-default rule does not reach the scratch router, so a new
+  wire may pass a clock trunk at the default spacing
+  (``runs/eco_reroute_cause.rst``); sign-off's routing and DRC checks pass.
