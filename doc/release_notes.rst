@@ -73,7 +73,7 @@ A rerouting ECO passes sign-off        not shown: about 20,000 M2 minimum-     n
                                        area, 8,000 M3 corner and 17,600 V1     net unchanged, SIGNOFF PASS; the
                                        enclosure items on untouched nets,      functional ECO routes 927 nets, SIGNOFF
                                        ten M2 wire ends lost in the GDS        PASS
-Model minus flat block, derates        up to +55.0 ps optimistic               at most +1.44 ps (run ``rel1_eco``)
+Model minus flat block, derates        up to +55.0 ps optimistic               at most +1.44 ps (run ``rel11``)   
 applied                                (``ring_in_data[0]`` setup, ``shift``)
 =====================================  ======================================  ======================================
 

@@ -18,7 +18,7 @@ The ECO (run `rel11`) adds 468 cells among the rank engine's and in the AHB regi
 
 The picture shows run `rel11` by unit, with the ECO's 468 cells in red: the forcing gates and their buffer tree along the rank vector's registers on the west side, and the new registers and read path among the AHB registers.
 
-Two findings of the review of release 1.0.1 are closed with it. The rerouting ECO failed sign-off because extraction in the ECO's session dropped all 154,647 patches of the database and the router rerouted around its own markers on the clock nets; the ECO now routes only its nets with every other net held, and a no-edit run of the step on the rebuilt 1.0.1 database gives SIGNOFF PASS with every net unchanged (`runs/eco_reroute_cause.rst`). The timing models now carry the block's derates: with derates applied they are at most 1.44 ps optimistic against the flat block where release 1.0.1's were up to 55.0 ps (run `rel1_eco`, `runs/handoff_ocv.rst`).
+Two findings of the review of release 1.0.1 are closed with it. The rerouting ECO failed sign-off because extraction in the ECO's session dropped all 154,647 patches of the database and the router rerouted around its own markers on the clock nets; the ECO now routes only its nets with every other net held, and a no-edit run of the step on the rebuilt 1.0.1 database gives SIGNOFF PASS with every net unchanged (`runs/eco_reroute_cause.rst`). The timing models now carry the block's derates: with derates applied they are at most 1.44 ps optimistic against the flat block where release 1.0.1's were up to 55.0 ps (`make handoff-check` on run `rel11`, all four views pass; `runs/handoff_ocv.rst`).
 
 ## Release 1.0.1
 
