@@ -57,7 +57,8 @@ gives **SIGNOFF PASS** with 31 checks passed, ``frozen``, ``equiv`` and
 ``rtl`` among them. ``[frozen]`` keeps the ports, pins, pin order, outline
 and placement of the rebuilt 1.0.1 database, with the five swept gates as
 its only exceptions, and its figures match the patch: 468 cells added, 5
-removed, none moved or resized, and 932 nets routed again. Setup is +24.5 ps
+removed, none moved or resized, and 932 nets routed again. The ``--release`` run gives SIGNOFF PASS with 32
+checks, all nine faults caught and the record equal. Setup is +24.5 ps
 and hold +4.4 ps, the IR drop 2.56% and the power 69.6 mW. ``make checks``
 passes every own check, the scan shift through every chain and the clock
 and crossing reports included, and ``make eco-mutants`` catches all 15

@@ -164,6 +164,14 @@ the ECO's 927 routed nets and the 5 nets that went with the swept gates.
 ``equiv`` compares the ECO's netlist with the new synthesis and ``rtl`` with
 the patched RTL; both pass.
 
+The same command with ``--release`` instead of ``--record``, on commit
+c0129d6 (the recorded figures committed), gives **SIGNOFF PASS** with 32
+checks passed: all nine faults caught, the six routed ones among them, and
+the record equal (20 of 20). It took 26 min on ten threads.
+``make FLOW_VARIANT=rel11 handoff-check`` passes at every view; with the
+derates applied the models are from -12.68 to +1.44 ps against the flat
+block (``func`` slow), and at most +1.44 ps optimistic in any view.
+
 ==================================  ====================  ====================
 Figure                              Release 1.0.1         Release 1.1
                                     (``rel1_eco``)        (``rel11``)
