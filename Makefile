@@ -255,16 +255,20 @@ ci:
 model:
 	$(MAKE) -C model
 
-# Every result from a clean flow folder: the sign-off run, then the reports
-# and pictures of the stages that it built and the hand-off checks
+# Every result from a clean flow folder: the release 1.1 sign-off run, then
+# the reports and pictures of the stages that it built (the 1.0.1 base run
+# and the functional ECO) and the hand-off checks of the ECO's views
 results:
 	status=0; \
 	$(MAKE) --no-print-directory signoff || status=1; \
 	for target in units check-floorplan clock-report early pictures; do \
+	  $(MAKE) --no-print-directory FLOW_VARIANT=$(RELEASE_BASE) $$target || status=1; \
+	done; \
+	for target in eco-picture eco-touched-slack; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k FLOW_VARIANT=$(ECO_VARIANT) handoff-check || status=1; \
-	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) handoff-faults || status=1; \
+	$(MAKE) --no-print-directory -k FLOW_VARIANT=$(FUNCTIONAL_ECO) handoff-check || status=1; \
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(FUNCTIONAL_ECO) handoff-faults || status=1; \
 	exit $$status
 
 # Pictures of the routed design for the documents: cells by unit, and the
@@ -562,7 +566,9 @@ eco-base:
 	else echo "BASE CHECKSUM FAIL"; exit 1; fi
 
 # The functional ECO: patch, legalize, stitch, route the changed nets
-eco-fr-fcfs: eco-base eco-synth
+# make signoff builds the base and the synthesis as stages of their own
+# first, and sets ECO_INPUTS_BUILT so that they are not made again here
+eco-fr-fcfs: $(if $(ECO_INPUTS_BUILT),,eco-base eco-synth)
 	rm -rf $(FLOW_WORK)/*/asap7/twinspot_sched/$(FUNCTIONAL_ECO)
 	mkdir -p $(FUNCTIONAL_RESULTS) $(FUNCTIONAL_REPORTS) $(FLOW_WORK)/logs/asap7/twinspot_sched/$(FUNCTIONAL_ECO)
 	cp $(BASE_RESULTS)/{2_floorplan.odb,scan_chains.txt,6_final.odb,6_final.sdc,6_final.spef} $(FUNCTIONAL_RESULTS)/
@@ -591,17 +597,26 @@ eco-fr-fcfs: eco-base eco-synth
 ECO_SIGNOFF_RUN = signoff run signoff/twinspot_sched_eco.toml -D variant=$(FUNCTIONAL_ECO) \
   --out $(BUILD)/signoff/twinspot_sched.$(FUNCTIONAL_ECO) -j $(NUM_CORES)
 
+# Each stage's time goes to $(STAGE_TIMES) (scripts/stage_time.sh).
+STAGE_TIMES := $(BUILD)/stage_times.txt
+STAGE = scripts/stage_time.sh $(STAGE_TIMES)
+
 signoff:
 	rm -rf $(foreach variant,$(RELEASE_BASE) $(RELEASE_BASE)_eco $(ECO_SYNTH) $(FUNCTIONAL_ECO), \
 	  $(FLOW_WORK)/*/asap7/twinspot_sched/$(variant))
-	$(MAKE) --no-print-directory eco-fr-fcfs
-	$(MAKE) --no-print-directory FLOW_VARIANT=$(FUNCTIONAL_ECO) handoff
-	$(if $(RELEASE),$(MAKE) --no-print-directory FLOW_VARIANT=$(FUNCTIONAL_ECO) handoff-update)
+	rm -f $(STAGE_TIMES)
+	$(STAGE) base $(MAKE) --no-print-directory eco-base
+	$(STAGE) synthesis $(MAKE) --no-print-directory eco-synth
+	$(STAGE) eco $(MAKE) --no-print-directory ECO_INPUTS_BUILT=1 eco-fr-fcfs
+	$(STAGE) views $(MAKE) --no-print-directory FLOW_VARIANT=$(FUNCTIONAL_ECO) handoff
+	$(if $(RELEASE),$(STAGE) views-update $(MAKE) --no-print-directory FLOW_VARIANT=$(FUNCTIONAL_ECO) handoff-update)
 	status=0; \
-	$(if $(RECORD),$(ECO_SIGNOFF_RUN) --record || status=1;) \
-	$(if $(or $(RELEASE),$(if $(RECORD),,plain)),$(ECO_SIGNOFF_RUN) $(if $(RELEASE),--release) || status=1;) \
-	$(MAKE) --no-print-directory FLOW_VARIANT=$(FUNCTIONAL_ECO) FOUR_STATE_ROOT=$(ECO_SRC) \
+	$(if $(RECORD),$(STAGE) signoff-record $(ECO_SIGNOFF_RUN) --record || status=1;) \
+	$(if $(or $(RELEASE),$(if $(RECORD),,plain)),$(STAGE) signoff$(if $(RELEASE),-release) \
+	  $(ECO_SIGNOFF_RUN) $(if $(RELEASE),--release) || status=1;) \
+	$(STAGE) checks $(MAKE) --no-print-directory FLOW_VARIANT=$(FUNCTIONAL_ECO) FOUR_STATE_ROOT=$(ECO_SRC) \
 	  CHECKS="$(CHECKS) eco-mutants" checks || status=1; \
+	cat $(STAGE_TIMES); \
 	exit $$status
 
 # Layout picture of the ECO database with the added cells marked

@@ -126,7 +126,7 @@ It runs `signoff run signoff/twinspot_sched.toml --only lock,design,bench,covera
 | `make pictures` | The pictures of the routed design in `doc/images` |
 | `make handoff`, `make handoff-check`, `make handoff-faults`, `make handoff-update` | Hand-off views of the routed database, their checks, the checks on bad inputs, and the views' copy into `handoff/` (`doc/handoff.rst`) |
 | `make model` | Murphi models, outside CI |
-| `make results` | Every result above from a clean flow folder, the hand-off checks included |
+| `make results` | Every result above from a clean flow folder: release 1.1's `make signoff`, the reports and pictures of the 1.0.1 base run (`rel1`), the ECO's picture and touched-path slack, and the hand-off checks and faults on the ECO's views (`rel11`) |
 
 Set `FLOW_VARIANT` to keep runs apart (run `rel1` was `make signoff FLOW_VARIANT=rel1 NUM_CORES=12`), and `NUM_CORES` to pin the thread count, since runs repeat exactly at a fixed count.
 
