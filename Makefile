@@ -507,7 +507,7 @@ handoff-faults:
 	    without_*) item='^OPTIMISTIC  [a-z_0-9]+(\[[0-9]+\])? (setup|hold) ' ;; \
 	    lef) item='^FAIL  (edges|obstruction)' ;; \
 	    liberty) item='^OPTIMISTIC  dfi_init_complete setup ' ;; \
-	    no_uncertainty) item='^FAIL  setup' ;; \
+	    no_uncertainty) item='^FAIL  (worst_)?setup/func/SS ' ;; \
 	    shift_case) item='^FAIL  clocked/shift/SS' ;; \
 	  esac; \
 	  echo "$$fault:"; \
