@@ -157,10 +157,12 @@ SDC                  Worst slack of each path group (setup, hold, output setup, 
 
 The Liberty check reads each budget's reference register in the flat block and adds its clock arrival to the budget on the model's top, since the model is timed at its own clock pin. It judges the slacks with the project's derates, which the models are written for, on a top that derates the drivers and keeps the model's arcs underated with the commands above. A model slack lower than the flat block's (pessimistic) is reported but passes. The check also reports the difference with every derate taken off, flat block and top alike, and does not judge it, because the models then stay pessimistic by the block's derates. Note that the output tables and the reset checks are themselves timed on the flat block, so for them the check mainly proves that the top reads the arcs as meant, and the bad inputs show that it fails where a correction is left out.
 
-Results of run rel1_eco
------------------------
+Results of run rel11
+--------------------
 
-The views in ``handoff/`` were built from run ``rel1_eco`` (database ``6_final.odb`` of the flow run ``rel1`` after its ECO, which edited nothing, rebuilt for release 1.0.1) by ``make FLOW_VARIANT=rel1_eco handoff`` on commit 45bbeb3, with derates in the models. They were checked with ``make FLOW_VARIANT=rel1_eco handoff-check`` and ``make FLOW_VARIANT=rel1_eco handoff-faults`` against the report of a sign-off run of the same database restricted to timing (``runs/handoff_ocv.rst``). Every check passes at every view. The views of release 1.0.1, without derates, were built on commit c1baed3 and are described in ``runs/release_1.0.1.rst``.
+The views in ``handoff/`` are release 1.1's. The release run, ``make signoff NUM_CORES=12 RECORD=1 RELEASE=1`` on a clean checkout of commit bead45b, built them from run ``rel11`` (the functional ECO on release 1.0.1's database) with derates in the models, and every one equals the committed copy byte for byte (``runs/release_1.1.rst``). They were checked on that build with ``make FLOW_VARIANT=rel11 handoff-check`` against the report of the run's ``--release`` sign-off, and with ``make FLOW_VARIANT=rel11 handoff-faults`` on commit bc2c435. Every check passes at every view, and every check fails on each of its ten bad inputs. The figures equal those of run ``rel1_eco`` with the same derates (``runs/handoff_ocv.rst``), since the ECO changed no port path. The views of release 1.0.1, without derates, were built on commit c1baed3 and are described in ``runs/release_1.0.1.rst``.
+
+The ``no_uncertainty`` bad input is judged by a failure of the ``setup/func/SS`` group. Until commit bc2c435 any line starting ``FAIL  setup`` counted, and a missing sign-off report prints such a line, so the fault could have passed as caught with no report to judge.
 
 =================  ===========================================================  ==============
 Check              Result                                                       Verdict
@@ -169,8 +171,8 @@ LEF                390 pins on their planned edge and layer, 6 M8 and 8 or 9    
                    M9 straps in each supply pin, M1 to M7 covered except at
                    the pins
 SDC, ``func``      Every path group at both corners equal to sign-off's         PASS
-                   within 0.002 ps, every register clocked
-SDC, ``shift``     Every path group at both corners within 0.04 ps of           PASS
+                   within 0.005 ps, every register clocked
+SDC, ``shift``     Every path group at both corners within 0.042 ps of          PASS
                    sign-off's, every register clocked
 Liberty            670 checks in ``func`` and 666 in ``shift`` at each corner,  PASS
                    with derates; model minus flat from -12.68 to +1.44 ps

@@ -120,12 +120,14 @@ The Twinspot-SCHED hand-off views document gives the exact commands, the models'
 Power
 -----
 
-One instance takes 69.8 mW on the workload at the typical corner (run ``rel1_eco``), with the register files at their Liberty figures, so the figure is an estimate. Sixteen instances therefore take about 1.1 W. The static IR drop inside the block is 2.14% on VDD and 2.56% on VSS against 3%, worst at queue RAM 7 (run ``rel1_eco``), so the chip grid should keep its own drop at the M9 straps within the rest of your budget.
+One instance takes 69.6 mW on the workload at the typical corner (run ``rel11``, release 1.1; 69.8 mW on ``rel1_eco``), with the register files at their Liberty figures, so the figure is an estimate. Sixteen instances therefore take about 1.1 W. The static IR drop inside the block is 2.14% on VDD and 2.56% on VSS against 3%, worst at queue RAM 7 (runs ``rel1_eco`` and ``rel11`` alike), so the chip grid should keep its own drop at the M9 straps within the rest of your budget.
 
 Sign-off
 --------
 
-The block is judged by the project's sign-off command, in the ``func`` and ``shift`` modes at the slow, typical and fast corners. Run ``rel1_eco`` is signed off for releases 1.0 and 1.0.1, and a clean rebuild of release 1.0.1's commit repeats it exactly: the command gives SIGNOFF PASS, with setup +24.4 ps (``func``, slow corner) and hold +4.1 ps (``shift``, fast corner), and no pin over its slew or capacitance limit, and every own check passes, the clock skew of each domain included. Sign-off's skew between launching and capturing registers is 45.2 ps. Balance the parent's tree to the mean insertion delays of the table.
+The block is judged by the project's sign-off command, in the ``func`` and ``shift`` modes at the slow, typical and fast corners. Release 1.1 is run ``rel11``, signed off from a clean checkout: on commit bead45b, one ``make signoff NUM_CORES=12 RECORD=1 RELEASE=1`` rebuilt release 1.0.1's database to its GDS checksum, made the ECO and its views (equal to the committed ones byte for byte), and the command gave SIGNOFF PASS in the recording run and with ``--release``, with ``[frozen]`` holding every port, pin, the outline and every existing cell's place against release 1.0.1. Setup is +24.5 ps (``func``, slow corner) and hold +4.4 ps (``shift``, fast corner), with no pin over its slew or capacitance limit, and every own check passes, the clock skew of each domain included (``runs/release_1.1.rst``). Sign-off's skew between launching and capturing registers is 45.7 ps (run ``rel11``; 45.2 ps on ``rel1_eco``, releases 1.0 and 1.0.1). Balance the parent's tree to the mean insertion delays of the table.
+
+The hold margin is small: +4.4 ps in ``shift`` and +7.5 ps in ``func`` at the fast corner. The block was timed alone with the hand-off SDC's clock drivers, so a parent whose clock reaches the pins with other edges, or whose wires couple into the block's, moves these figures by a few picoseconds. Time hold at the parent on the flat netlist with the block's SPEF as well as on the models, at the fast corner with that corner alone loaded.
 
 The sign-off leaves out the following, so you need to cover them at chip level:
 

@@ -65,6 +65,18 @@ and crossing reports included, and ``make eco-mutants`` catches all 15
 mutants of the change. The runs, their commits and their times are in
 ``runs/release_1.1.rst``.
 
+The release run repeats all of it from a clean checkout. On a fresh clone
+of commit bead45b with an empty build folder, one ``make signoff
+NUM_CORES=12 RECORD=1 RELEASE=1`` rebuilt release 1.0.1's database to its
+GDS checksum, made the ECO, whose GDS and views equal the committed ones
+byte for byte, and gave SIGNOFF PASS in both sign-off runs (31 and 32
+checks, ``rebuilt`` 17 of 17), with every own check and all 15 mutants of
+the change passing after them. It took 3 h 5 min: base 80 min, synthesis 4,
+ECO 27, views 16, the two sign-off runs 21 and 22, own checks 16. On its
+views, ``make FLOW_VARIANT=rel11 handoff-check`` passes and ``make
+FLOW_VARIANT=rel11 handoff-faults`` sees every check fail on its bad inputs,
+the model written without derates among them.
+
 The two findings of the review of release 1.0.1, before and after:
 
 =====================================  ======================================  ======================================
@@ -81,11 +93,6 @@ applied                                (``ring_in_data[0]`` setup, ``shift``)
 What is open
 ~~~~~~~~~~~~
 
-* ``make signoff RECORD=1 RELEASE=1`` has not yet been run from a clean
-  checkout of the release commit. The base, the ECO, the views and the
-  sign-off run were made stage by stage in one build folder, from the
-  commits that ``runs/release_1.1.rst`` names, and the ECO ran from the
-  synthesis of an earlier ``make eco-synth`` of the same patches.
 * The ECO routed 35 held nets again besides its own 892: 5 that crossed
   the new scan flops' obstructions and 30 that the router's markers named.
   Their cells did not move and the DEF comparison lists them.
@@ -94,6 +101,12 @@ What is open
   matches nothing, so only the five swept gates are listed.
 * The shadow register is named ``u_rank_engine.fr_fcfs_now`` in the netlist,
   after the net that Yosys kept, not ``rank_cfg``. The crossings list it.
+* A held net's non-default rule does not reach the ECO's scratch router, so
+  a new wire may pass a clock trunk at the default spacing
+  (``runs/eco_reroute_cause.rst``); sign-off's routing and DRC checks pass.
+* Hold is +4.4 ps at worst (``shift``, fast corner), timed on the block
+  alone. The integration notes ask the parent to time hold on the flat
+  netlist with the block's SPEF too.
 * 78,393 placed cells against the plan's 50,000 (``signoff/pending``).
 
 Release 1.0.1

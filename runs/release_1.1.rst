@@ -3,10 +3,102 @@ Release 1.1: the FR-FCFS fallback bit as a functional ECO
 
 Release 1.1 adds ``RANK_CTRL.fr_fcfs`` to release 1.0.1 by a functional
 ECO on its routed database (variant ``rel11``). This record gives the base
-rebuild, the patch, the routing, the sign-off run and what stays open. The
-runs were made in the main build folder of this repository, on the commits
-named below; a single ``make signoff RECORD=1 RELEASE=1`` from a clean
-checkout has not been run (see the end).
+rebuild, the patch, the routing, the sign-off runs and what stays open.
+The sections from "Base" to "Sign-off" give the runs that were first made
+stage by stage in the main build folder, on the commits that they name.
+The release run, one ``make signoff NUM_CORES=12 RECORD=1 RELEASE=1`` from a
+clean checkout of commit bead45b, repeated every one of them exactly (next
+section).
+
+The release run
+---------------
+
+``make signoff NUM_CORES=12 RECORD=1 RELEASE=1`` ran in a fresh clone of
+commit bead45b beside the project's lock, with an empty build folder under
+``/var/cache``, on a machine with 15 cores and 47 GB. It started at
+20:49:22 UTC and ended at 23:53:54 on 2026-12-22, after 3 h 4 min 32 s,
+with exit status 0. ``make signoff`` wrote the stage times below to
+``build/stage_times.txt`` (``scripts/stage_time.sh``); the flow's steps
+inside the base are the ``Elapsed time`` lines of their logs.
+
+======================================  ==============  ===============================================
+Stage                                   Time            What it did
+======================================  ==============  ===============================================
+``base``: release 1.0.1 rebuilt         80 min 18 s     flow run ``rel1`` on twelve threads (synthesis
+                                                        6 min 1 s, floorplan 1 min 4 s, placement 8 min
+                                                        45 s, clock tree 8 min 37 s, global route 6 min
+                                                        9 s, detailed route 39 min 9 s at 30.1 GB, fill
+                                                        and final report 4 min 2 s), its no-edit ECO
+                                                        ``rel1_eco`` with report and GDS, and the GDS
+                                                        checksum: ``BASE CHECKSUM PASS``
+``synthesis``: the new RTL              3 min 36 s      ``make eco-synth``
+``eco``: the functional ECO             26 min 46 s     patch, placement, scan, routing, final report
+                                                        (3 min 35 s) and GDS of ``rel11``
+``views``                               15 min 34 s     ``make FLOW_VARIANT=rel11 handoff``
+``views-update``                        1 s             ``make handoff-update``: no committed view
+                                                        changed (``git status`` clean)
+``signoff-record``                      20 min 53 s     ``--record``: SIGNOFF PASS, 31 checks;
+                                                        ``runs/signoff.csv`` unchanged
+``signoff-release``                     21 min 45 s     ``--release``: SIGNOFF PASS, 32 checks
+``checks``                              15 min 39 s     ``make checks`` with ``eco-mutants``: every own
+                                                        check passes, 15 of 15 mutants caught
+======================================  ==============  ===============================================
+
+The ECO repeated the stage-by-stage run exactly: the same 430 patch cells,
+5 swept gates, 34 tree buffers, routing attempts with 51, 29, 9, 6, 1 and
+no markers, 569 fillers removed and 829 added, and no net changed outside
+the ECO's 934. Its GDS has the checksum of ``handoff/MANIFEST.rst``
+(``de9496d5...``), and every committed view was rebuilt byte for byte.
+
+.. code-block:: text
+
+   release 1.0.1 GDS: built 1f3817a36ed6bfa5199fcd63d0f55d64cb5817a23c8e531a7328c29cf4b26693, released 1f3817a36ed6bfa5199fcd63d0f55d64cb5817a23c8e531a7328c29cf4b26693
+   BASE CHECKSUM PASS
+   [INFO FLW-0733] ECO: net comparison of 78762 nets, 0 changed outside the ECO's 934 nets
+   SIGNOFF PASS twinspot_sched-1.1: 31 passed; not applicable: antenna, levels, record
+   SIGNOFF PASS twinspot_sched-1.1: 32 passed; not applicable: antenna, levels
+   ECO MUTANTS PASS: 15 of 15 mutants caught
+   Own checks passed
+
+In the release run, ``rebuilt`` passed 17 of 17 items, ``faults`` 9 of 9,
+``record`` 20 of 20, ``frozen`` 6 of 6 (``cells_added`` 468,
+``cells_removed`` 5, ``cells_moved`` 0, ``cells_resized`` 0,
+``nets_rerouted`` 932), and ``equiv`` and ``rtl`` 6 of 6 each. Setup was
++24.5 ps (``func``, slow corner), hold +4.4 ps (``shift``, fast corner),
+the IR drop 2.56%, the power 69.6 mW and 78,393 cells placed. The own
+checks read ``clk_mc`` skew 51 ps, ``clk_fe`` 54 ps, ``clk_q`` 48 ps and
+``hclk`` 29 ps, the scan shift through all eight chains (seven of 1,497
+flops and one of 227) with no bit wrong, and an SLVT share of 9.5%.
+
+The hand-off checks are not part of ``make signoff``. On the release run's
+views and its ``--release`` report, ``make FLOW_VARIANT=rel11
+handoff-check`` passes every view (LEF, the four Liberty pairs with
+derates, from -12.68 to +1.44 ps against the flat block, and the four
+SDCs), and ``make FLOW_VARIANT=rel11 handoff-faults`` on commit bc2c435
+sees every check fail on each of its ten bad inputs, the model written
+without derates among them. A first ``handoff-check`` started before the
+sign-off report existed failed its four SDC checks on the missing report,
+as it should. The same missing report had also matched the pattern by
+which ``handoff-faults`` judged its ``no_uncertainty`` fault, so that the
+fault would have counted as caught for the wrong reason. Commit bc2c435
+ties the pattern to the ``setup/func/SS`` group: on the output of the
+``no_uncertainty`` check run while the report was missing, the old pattern
+matched (``FAIL  setup  build/signoff/twinspot_sched.rel11/report.json is
+missing``) and the new one finds nothing. With the report in place, the
+faults read:
+
+.. code-block:: text
+
+   without_derates:
+   OPTIMISTIC  ring_in_data[0] setup +45.2
+   no_uncertainty:
+   FAIL  worst_setup/func/SS  57.886 ps, sign-off 24.486 ps, difference +33.400 ps (at most 1.0)
+   shift_case:
+   FAIL  clocked/shift/SS  6912 of 10718 register clock pins get no clock, first fe_req_rst$_DFF_P_/CLK
+   HANDOFF FAULTS PASS: every check failed on its bad input
+
+The hand-off check and the faults took 9 min 22 s together, two sessions
+at a time, started after the ``--release`` run while ``make checks`` ran.
 
 Base
 ----
@@ -224,15 +316,6 @@ the held nets that a marker names cleared them.
 Open
 ----
 
-* A single ``make signoff RECORD=1 RELEASE=1`` from a clean checkout, which
-  rebuilds the base, the ECO and the views in one command, has not been
-  run. The base and the ECO were built stage by stage here: the base by
-  ``make eco FLOW_VARIANT=rel1`` on commit f29bb94, the ECO's synthesis by
-  ``make eco-synth`` before the patches were committed (the RTL of the final
-  patches, checked file by file), and the patch, routing, final report and
-  GDS by the recipe of ``make eco-fr-fcfs`` run step by step. Stage times:
-  base 1 h 22 min, synthesis 7 min, ECO 33 min with its final report and
-  GDS, views 27 min, sign-off 23 min, own checks 10 min.
 * 35 held nets were routed again besides the ECO's own: 5 that crossed the
   new scan flops' obstructions and 30 that the router's markers named. No
   cell of theirs moved.

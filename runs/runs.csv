@@ -32,4 +32,4 @@ rel1,release_1.0.rst,2,routed (flow extraction; one corner at a time),77930,1141
 rel1_eco,release_1.0.rst,2,sign-off (routed ECO; no edit; release 1.0),77930,11416,57.8,24.4,0,4.1,0,0
 rel1_eco (1.0.1),release_1.0.1.rst,2,sign-off (clean rebuild of c1baed3; release 1.0.1; equal to rel1_eco),77930,11416,57.8,24.4,0,4.1,0,0
 rel1_eco_route,eco_reroute_cause.rst,2,routed ECO (flow extraction; one corner at a time; no edit through the held-net routing step; SIGNOFF PASS),77930,11416,57.8,24.4,0,7.5,-,0
-rel11,release_1.1.rst,2,sign-off (functional ECO on rel1_eco; release 1.1; SIGNOFF PASS record and release),78393,11462,-,24.5,0,4.4,-,0
+rel11,release_1.1.rst,2,sign-off (functional ECO on rel1_eco; release 1.1; SIGNOFF PASS record and release; repeated byte for byte by make signoff from a clean checkout of bead45b),78393,11462,-,24.5,0,4.4,-,0
