@@ -76,6 +76,9 @@ ECO 27, views 16, the two sign-off runs 21 and 22, own checks 16. On its
 views, ``make FLOW_VARIANT=rel11 handoff-check`` passes and ``make
 FLOW_VARIANT=rel11 handoff-faults`` sees every check fail on its bad inputs,
 the model written without derates among them.
+The release commit is fc198e8: bead45b with the documents and one pattern
+of the hand-off faults. ``signoff run ... --release`` on it, over the
+release run's build, gives SIGNOFF PASS with 32 checks.
 
 The two findings of the review of release 1.0.1, before and after:
 

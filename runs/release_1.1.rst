@@ -100,6 +100,19 @@ faults read:
 The hand-off check and the faults took 9 min 22 s together, two sessions
 at a time, started after the ``--release`` run while ``make checks`` ran.
 
+Release commit
+--------------
+
+The release commit is fc198e8: commit bead45b of the release run, the
+pattern of the ``no_uncertainty`` hand-off fault (bc2c435) and the
+documents; ``git diff bead45b fc198e8 -- rtl constraints flow tb eco
+signoff scripts handoff`` is empty. On the release run's build,
+``signoff run signoff/twinspot_sched_eco.toml -D variant=rel11 --out
+build/signoff/twinspot_sched.rel11.fc198e8 -j 12 --release`` on fc198e8
+gives **SIGNOFF PASS** with 32 checks (``rebuilt`` 17 of 17, ``faults`` 9 of
+9, ``record`` 20 of 20) in 23 min 40 s, and ``make eco-touched-slack`` there
+repeats the touched-path slacks above to the tenth of a picosecond.
+
 Base
 ----
 

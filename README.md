@@ -12,7 +12,7 @@ Release 1.1 adds `RANK_CTRL.fr_fcfs` (bit 1), a software switch that turns the r
 
 The change is a functional ECO on release 1.0.1's routed database, variant `rel11`: `rtl/` and `flow/` still rebuild release 1.0.1, the change lives as patches in `eco/`, and `make signoff` now builds the base (held to release 1.0.1's GDS checksum), the ECO, the views, both sign-off runs and the own checks.
 
-The ECO (run `rel11`) adds 468 cells among the rank engine's and in the AHB registers, removes five gates of the old read path of `ahb_hrdata[1]`, and routes 927 nets again with every other net held: the 892 nets of the patch, 5 held nets that crossed the new scan flops and 30 held nets that the router's markers named. Every other cell keeps its place and every other net its wiring, as a net-by-net comparison of the DEF shows. The two new scan registers went into the shortest chain of their clock set, so the seven `clk_mc` chains are now equal (1,497 flops) and the `hclk` chain has 227. The worst slack through the ECO's cells is +1,556.8 ps for setup and +9.2 ps for hold in `func`, +3,965.9 ps and +124.4 ps in `shift` (`make eco-touched-slack` on the flow's parasitics). On run `rel11`, `signoff run signoff/twinspot_sched_eco.toml --record` (commit c795fb9) gives **SIGNOFF PASS** with 31 checks passed: `[frozen]` against the rebuilt 1.0.1 database (468 cells added, 5 removed, none moved, 932 nets routed again), `equiv` against the new synthesis, `rtl` against the patched RTL, setup +24.5 ps, hold +4.4 ps, IR drop 2.56% and 69.6 mW. With `--release` (commit c0129d6) it gives SIGNOFF PASS with 32 checks, all nine faults caught and the record equal. `make checks` passes every own check on it and `make eco-mutants` catches all 15 mutants of the change. **The release run repeats it from a clean checkout:** on a fresh clone of commit bead45b with an empty build folder, one `make signoff NUM_CORES=12 RECORD=1 RELEASE=1` rebuilt release 1.0.1 (80 min, `BASE CHECKSUM PASS`), synthesized the new RTL (4 min), made the ECO (27 min), the views (16 min, every committed view equal byte for byte), and gave **SIGNOFF PASS** in the recording run (31 checks, 21 min, `runs/signoff.csv` unchanged) and with `--release` (32 checks, `rebuilt` 17 of 17, faults 9 of 9, record 20 of 20, 22 min); `make checks` with `eco-mutants` then passed (16 min). The whole command took 3 h 5 min with exit status 0, and each stage's time is in `runs/release_1.1.rst`. On that run's views, `make FLOW_VARIANT=rel11 handoff-check` passes every view and `make FLOW_VARIANT=rel11 handoff-faults` (commit bc2c435) sees every check fail on its bad inputs.
+The ECO (run `rel11`) adds 468 cells among the rank engine's and in the AHB registers, removes five gates of the old read path of `ahb_hrdata[1]`, and routes 927 nets again with every other net held: the 892 nets of the patch, 5 held nets that crossed the new scan flops and 30 held nets that the router's markers named. Every other cell keeps its place and every other net its wiring, as a net-by-net comparison of the DEF shows. The two new scan registers went into the shortest chain of their clock set, so the seven `clk_mc` chains are now equal (1,497 flops) and the `hclk` chain has 227. The worst slack through the ECO's cells is +1,556.8 ps for setup and +9.2 ps for hold in `func`, +3,965.9 ps and +124.4 ps in `shift` (`make eco-touched-slack` on the flow's parasitics). On run `rel11`, `signoff run signoff/twinspot_sched_eco.toml --record` (commit c795fb9) gives **SIGNOFF PASS** with 31 checks passed: `[frozen]` against the rebuilt 1.0.1 database (468 cells added, 5 removed, none moved, 932 nets routed again), `equiv` against the new synthesis, `rtl` against the patched RTL, setup +24.5 ps, hold +4.4 ps, IR drop 2.56% and 69.6 mW. With `--release` (commit c0129d6) it gives SIGNOFF PASS with 32 checks, all nine faults caught and the record equal. `make checks` passes every own check on it and `make eco-mutants` catches all 15 mutants of the change. **The release run repeats it from a clean checkout:** on a fresh clone of commit bead45b with an empty build folder, one `make signoff NUM_CORES=12 RECORD=1 RELEASE=1` rebuilt release 1.0.1 (80 min, `BASE CHECKSUM PASS`), synthesized the new RTL (4 min), made the ECO (27 min), the views (16 min, every committed view equal byte for byte), and gave **SIGNOFF PASS** in the recording run (31 checks, 21 min, `runs/signoff.csv` unchanged) and with `--release` (32 checks, `rebuilt` 17 of 17, faults 9 of 9, record 20 of 20, 22 min); `make checks` with `eco-mutants` then passed (16 min). The whole command took 3 h 5 min with exit status 0, and each stage's time is in `runs/release_1.1.rst`. On that run's views, `make FLOW_VARIANT=rel11 handoff-check` passes every view and `make FLOW_VARIANT=rel11 handoff-faults` (commit bc2c435) sees every check fail on its bad inputs. The release commit is fc198e8 (bead45b with the documents and one hand-off fault pattern), on which `signoff run ... --release` over the same build gives **SIGNOFF PASS** again (32 checks).
 
 ![Routed layout of release 1.1 with the ECO's cells marked, run rel11](doc/images/layout_release_1.1.png)
 
