@@ -256,14 +256,16 @@ model:
 	$(MAKE) -C model
 
 # Every result from a clean flow folder: the release 1.1 sign-off run, then
-# the reports and pictures of the stages that it built (the 1.0.1 base run
-# and the functional ECO) and the hand-off checks of the ECO's views
+# the reports of the stages that it built (the 1.0.1 base run), the
+# pictures of release 1.0.1's database (rel1_eco) and of the functional ECO,
+# and the hand-off checks of the ECO's views
 results:
 	status=0; \
 	$(MAKE) --no-print-directory signoff || status=1; \
-	for target in units check-floorplan clock-report early pictures; do \
+	for target in units check-floorplan clock-report early; do \
 	  $(MAKE) --no-print-directory FLOW_VARIANT=$(RELEASE_BASE) $$target || status=1; \
 	done; \
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(RELEASE_BASE)_eco pictures || status=1; \
 	for target in eco-picture eco-touched-slack; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \

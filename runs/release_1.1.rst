@@ -113,6 +113,18 @@ gives **SIGNOFF PASS** with 32 checks (``rebuilt`` 17 of 17, ``faults`` 9 of
 9, ``record`` 20 of 20) in 23 min 40 s, and ``make eco-touched-slack`` there
 repeats the touched-path slacks above to the tenth of a picosecond.
 
+``make results`` runs ``make signoff`` and then the reports, pictures and
+hand-off checks that the documents cite. Its later steps were run on the
+release run's build rather than from a clean folder: ``units``,
+``check-floorplan``, ``clock-report`` and ``early`` on ``rel1``, and
+``eco-picture``, all passing, in 2 min 22 s; ``make eco-touched-slack``,
+``handoff-check`` and ``handoff-faults`` as above. ``pictures`` on ``rel1``
+gave a placement picture labelled ``rel1`` where the committed one names
+``rel1_eco``, the same database, so the target now takes the pictures from
+``rel1_eco``, which rebuilds ``doc/images/placement.png``,
+``doc/images/layout.png`` and ``doc/images/layout_release_1.1.png`` byte for
+byte.
+
 Base
 ----
 
