@@ -25,6 +25,7 @@ module ahb_regs
   output logic           timing_valid,
   output rank_config_t   rank_cfg,
   output logic           rank_valid,
+  output logic           fr_fcfs_next,
   input  logic           mc_ready,
   input  logic [15:0]    quanta_applied
 );
@@ -173,6 +174,7 @@ module ahb_regs
       end
       WORD_RANK_CTRL: begin
         read_word[0]     = rank_regs.ring_master;
+        read_word[1]     = rank_regs.fr_fcfs;
         read_word[13:8]  = rank_regs.cluster_threshold;
         read_word[31:16] = rank_regs.ring_timeout;
       end
@@ -249,6 +251,7 @@ module ahb_regs
       case (data_word)
         WORD_RANK_CTRL: begin
           rank_regs.ring_master       <= ahb_hwdata[0];
+          rank_regs.fr_fcfs           <= ahb_hwdata[1];
           rank_regs.cluster_threshold <= ahb_hwdata[13:8];
           rank_regs.ring_timeout      <= ahb_hwdata[31:16];
         end
@@ -468,6 +471,12 @@ module ahb_regs
     else if (q_copy_load)
       rank_cfg <= rank_regs;
   end
+
+  // Look ahead to the shadow's fr_fcfs bit
+  // The rank vector loads this at the edge where the shadow does. Like the
+  // shadow's own input it reads rank_regs across from hclk unsynchronized,
+  // which is safe because writes wait while a copy is in flight.
+  assign fr_fcfs_next = ~q_rst & (q_copy_load ? rank_regs.fr_fcfs : rank_cfg.fr_fcfs);
 
   always_ff @(posedge clk_q) begin
     if (q_rst) begin

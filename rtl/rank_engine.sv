@@ -31,6 +31,8 @@ module rank_engine
   input  logic [5:0]                       theta,
   input  logic [15:0]                      shuffle_interval,
   input  logic                             apply,
+  input  logic                             fr_fcfs_next,
+  input  logic                             fr_fcfs_now,
 
   output logic                             ram0_read_enable,
   output logic [5:0]                       ram0_read_address,
@@ -220,6 +222,8 @@ module rank_engine
     .commit           (commit),
     .shuffle_interval (shuffle_interval),
     .apply            (apply & ranking_ready),
+    .fr_fcfs_next     (fr_fcfs_next),
+    .fr_fcfs_now      (fr_fcfs_now),
     .rank_vec         (rank_vec),
     .rank_changing    (rank_changing),
     .quanta_applied   (quanta_applied)

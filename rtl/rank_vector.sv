@@ -14,6 +14,8 @@ module rank_vector
   input  logic                             commit,
   input  logic [15:0]                      shuffle_interval,
   input  logic                             apply,
+  input  logic                             fr_fcfs_next,
+  input  logic                             fr_fcfs_now,
 
   output logic [NUM_SOURCES*RANK_BITS-1:0] rank_vec,
   output logic                             rank_changing,
@@ -34,6 +36,11 @@ module rank_vector
   logic [RANK_BITS-1:0] next_step;
   logic                 step_now;
   logic [RANK_BITS-1:0] lifted;
+
+  logic [NUM_SOURCES*RANK_BITS-1:0] rank_next;
+  logic [NUM_SOURCES*RANK_BITS-1:0] rank_d;
+  logic                             changing_next;
+  logic                             changing_d;
 
   // Shift in the ranking as the computation produces it
   // The computation stages sources 0 to 63 in order, so after 64 writes entry s
@@ -125,19 +132,40 @@ module rank_vector
     assign above     = bandwidth[source] && base[source] > lifted;
     assign at_lifted = bandwidth[source] && base[source] == lifted;
 
-    always_ff @(posedge clk) begin
+    always_comb begin
       if (at_lifted)
-        rank_vec[RANK_BITS*source +: RANK_BITS] <= top;
+        rank_next[RANK_BITS*source +: RANK_BITS] = top;
       else
-        rank_vec[RANK_BITS*source +: RANK_BITS] <= base[source] - RANK_BITS'(above);
+        rank_next[RANK_BITS*source +: RANK_BITS] = base[source] - RANK_BITS'(above);
     end
   end
 
   // Flag the clk_q cycles that end with a new rank_vec
   // The windows refresh their stored ranks only after such an edge, so a
   // rank that has not moved is not looked up again.
+  assign changing_next = rst | apply | step_now;
+
+  // Override the ranks for FR-FCFS
+  // The shuffle and the base ranks keep running underneath, so clearing
+  // the bit restores the applied ranking at its current shuffle step.
+  rank_force u_force (
+    .fr_fcfs_next  (fr_fcfs_next),
+    .fr_fcfs_now   (fr_fcfs_now),
+    .rank_next     (rank_next),
+    .changing_next (changing_next),
+    .rank_d        (rank_d),
+    .changing_d    (changing_d)
+  );
+
+  // Register the ranks in force
+  for (genvar source = 0; source < NUM_SOURCES; source++) begin : g_rank_reg
+    always_ff @(posedge clk) begin
+      rank_vec[RANK_BITS*source +: RANK_BITS] <= rank_d[RANK_BITS*source +: RANK_BITS];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    rank_changing <= rst | apply | step_now;
+    rank_changing <= changing_d;
   end
 
   // Count applied rankings

@@ -63,7 +63,10 @@ package twinspot_pkg;
   } timing_config_t;
 
   // Ranking and ring shadow, clk_q cycles
+  // fr_fcfs is placed at the top to keep the bit positions, and with them the
+  // flop names, of the release 1.0.1 fields.
   typedef struct packed {
+    logic        fr_fcfs;
     logic        ring_master;
     logic [15:0] quantum;
     logic [15:0] shuffle_interval;
@@ -95,6 +98,7 @@ package twinspot_pkg;
   };
 
   localparam rank_config_t RANK_DEFAULT = {
+    1'b0,  // fr_fcfs
     1'b0,  // ring_master
     16'd32768,  // quantum
     16'd1024,  // shuffle_interval

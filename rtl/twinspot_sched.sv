@@ -102,6 +102,7 @@ module twinspot_sched
   logic           timing_valid;
   rank_config_t   rank_cfg;
   logic           rank_valid;
+  logic           fr_fcfs_next;
   logic           mc_ready;
   logic [15:0]    quanta_applied;
 
@@ -126,6 +127,7 @@ module twinspot_sched
     .timing_valid   (timing_valid),
     .rank_cfg       (rank_cfg),
     .rank_valid     (rank_valid),
+    .fr_fcfs_next   (fr_fcfs_next),
     .mc_ready       (mc_ready),
     .quanta_applied (quanta_applied)
   );
@@ -245,6 +247,8 @@ module twinspot_sched
     .theta              (theta),
     .shuffle_interval   (shuffle_interval),
     .apply              (apply),
+    .fr_fcfs_next       (fr_fcfs_next),
+    .fr_fcfs_now        (rank_cfg.fr_fcfs),
     .ram0_read_enable   (ram0_read_enable),
     .ram0_read_address  (ram0_read_address),
     .ram0_read_data     (ram0_read_data),

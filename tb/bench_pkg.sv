@@ -105,6 +105,13 @@ package bench_pkg;
   int       decided_now_only = 0;
   int       decisions = 0;
 
+  // FR-FCFS state
+  bit       fr_fcfs_applied = 0;
+  bit       ranks_forced = 0;
+  int       rank_zero [NUM_SOURCES];
+  bit       check_source_line = 0;
+  bit       alt_zero = 0;
+
   // Column counts per source for the ring checks
   longint   source_columns [NUM_SOURCES];
   longint   source_hits [NUM_SOURCES];
@@ -123,6 +130,7 @@ package bench_pkg;
   int           drop_node = 0;
   int           drop_kind = 0;
   int           drop_index = 0;
+  bit           ring_cut = 0;
   bit           count_check = 0;
   longint       dut_start_q = 0;
   longint       apply_q = 0;
@@ -155,6 +163,7 @@ package bench_pkg;
     for (int k = 0; k <= CMD_BAD; k++)
       last_seen[k] = NEVER;
     reset_ranks(rank_now);
+    zero_ranks(rank_zero);
     alt_valid       = 1'b0;
     rank_hold_from  = NEVER;
     rank_hold_to    = NEVER;
@@ -171,6 +180,19 @@ package bench_pkg;
       for (int s = 0; s < NUM_SOURCES; s++)
         node_counts[n][s] = '0;
     next_tag        = 0;
+  endfunction
+
+  // Hold the picker check, extending an open hold
+  function automatic void hold_picks(longint from_mc, longint to_mc);
+    if (rank_hold_to >= cycle) begin
+      if (from_mc < rank_hold_from)
+        rank_hold_from = from_mc;
+      if (to_mc > rank_hold_to)
+        rank_hold_to = to_mc;
+    end else begin
+      rank_hold_from = from_mc;
+      rank_hold_to   = to_mc;
+    end
   endfunction
 
   // Queue a new request, or return -1 when every tag is in use

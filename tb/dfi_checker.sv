@@ -268,15 +268,120 @@ module dfi_checker (
     return broken;
   endfunction
 
+  // FR-FCFS reference
+  function automatic string hit_text(int tag, string hit, string miss);
+    if (is_hit(tag))
+      return hit;
+    return miss;
+  endfunction
+
+  function automatic candidate_t candidate(int tag);
+    candidate_t k;
+    k.bank     = requests[tag].bank;
+    k.hit      = is_hit(tag);
+    k.arrival  = requests[tag].order;
+    k.age_low  = age_low(tag);
+    k.age_high = age_high(tag);
+    return k;
+  endfunction
+
+  function automatic int fr_fcfs_best_of(int bank);
+    int best;
+    if (bank_order[bank].size() == 0 || bank_order[bank].size() > WINDOW_DEPTH)
+      return -1;
+    best = -1;
+    foreach (bank_order[bank][i]) begin
+      int t;
+      t = bank_order[bank][i];
+      if (cycle - requests[t].accepted < 40)
+        return -1;
+      if (!eligible(bank, i))
+        continue;
+      if (best < 0 || fr_fcfs_order(candidate(t), candidate(best)) > 0)
+        best = t;
+    end
+    return best;
+  endfunction
+
+  // Count picks that FR-FCFS forbids
+  function automatic int fr_fcfs_broken(command_t c, int tag, bit loud);
+    int winner;
+    int own_best;
+    int broken;
+    broken = 0;
+    winner = served_by(c, tag, rank_zero);
+    if (winner < 0)
+      return 0;
+
+    // Check the choice within the bank
+    own_best = fr_fcfs_best_of(c.bank);
+    if (own_best >= 0 && own_best != winner && fr_fcfs_order(candidate(own_best), candidate(winner)) > 0) begin
+      request_t x;
+      request_t y;
+      x = requests[own_best];
+      y = requests[winner];
+      if (!(x.row == y.row && x.column == y.column && !x.write && !y.write)) begin
+        broken++;
+        if (loud)
+          fail($sformatf("FR-FCFS: %s served source %0d before the %s request of source %0d in the same bank",
+                         describe(c), y.source, hit_text(own_best, "row-hit", "older"), x.source));
+      end
+    end
+
+    // Check the choice between banks
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      int    t;
+      kind_t k;
+      if (b == c.bank || changed_at[b] == cycle - 1 || set_busy_with_refresh(b % 4))
+        continue;
+      t = fr_fcfs_best_of(b);
+      if (t < 0)
+        continue;
+      k = command_for(t);
+      if (!dram.legal(k, b, cycle))
+        continue;
+      if ((c.kind inside {CMD_RD, CMD_WR}) && (k inside {CMD_ACT, CMD_PRE}))
+        continue;
+      if ((c.kind inside {CMD_ACT, CMD_PRE}) && (k inside {CMD_RD, CMD_WR})) begin
+        broken++;
+        if (loud)
+          fail($sformatf("FR-FCFS: %s issued while %s to bank %0d was legal", describe(c), kind_name(k), b));
+        continue;
+      end
+      if (fr_fcfs_order(candidate(t), candidate(winner)) > 0) begin
+        broken++;
+        if (loud)
+          fail($sformatf("FR-FCFS: %s for source %0d (%s, age %0d to %0d) issued while %s to bank %0d for source %0d (%s, age %0d to %0d) was legal",
+                         describe(c), requests[winner].source, hit_text(winner, "hit", "miss"), age_low(winner),
+                         age_high(winner), kind_name(k), b, requests[t].source, hit_text(t, "hit", "miss"),
+                         age_low(t), age_high(t)));
+      end
+    end
+    return broken;
+  endfunction
+
   function automatic void check_pick(command_t c, int tag);
     int now_broken;
     int alt_broken;
     if (cycle >= rank_hold_from && cycle <= rank_hold_to)
       return;
     arbitration_checked++;
-    now_broken = picks_broken(c, tag, rank_now, 1'b1);
     decisions++;
-    if (alt_valid) begin
+
+    // Judge by FR-FCFS, with the ranks underneath as the alternative
+    if (ranks_forced) begin
+      now_broken = fr_fcfs_broken(c, tag, 1'b1);
+      alt_broken = picks_broken(c, tag, rank_now, 1'b0);
+      if (now_broken == 0 && alt_broken > 0)
+        decided_now_only++;
+      return;
+    end
+    now_broken = picks_broken(c, tag, rank_now, 1'b1);
+    if (alt_zero) begin
+      alt_broken = picks_broken(c, tag, rank_zero, 1'b0);
+      if (now_broken == 0 && alt_broken > 0)
+        decided_now_only++;
+    end else if (alt_valid) begin
       alt_broken = picks_broken(c, tag, rank_alt, 1'b0);
       if (now_broken == 0 && alt_broken > 0)
         decided_now_only++;
@@ -473,6 +578,19 @@ module dfi_checker (
         if (x.row == r.row && x.column == r.column && (x.write || r.write))
           fail($sformatf("tag %0d (write %0d) issued before older tag %0d (write %0d) to the same line", tag, r.write,
                          bank_order[r.bank][i], x.write));
+      end
+    end
+
+    // Check one source's order to one line
+    if (r.state == TAG_SENT && check_source_line) begin
+      foreach (bank_order[r.bank][i]) begin
+        request_t x;
+        if (bank_order[r.bank][i] == tag)
+          break;
+        x = requests[bank_order[r.bank][i]];
+        if (x.source == r.source && x.row == r.row && x.column == r.column)
+          fail($sformatf("tag %0d of source %0d issued before its older tag %0d to the same line", tag, r.source,
+                         bank_order[r.bank][i]));
       end
     end
 

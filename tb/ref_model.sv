@@ -38,6 +38,7 @@ package ref_model;
   // Ranking configuration in clk_q cycles
   typedef struct {
     bit master;
+    bit fr_fcfs;
     int theta;
     int ring_timeout;
     int quantum;
@@ -71,6 +72,7 @@ package ref_model;
   function automatic rank_config_t reset_rank_config();
     rank_config_t r;
     r.master           = 1'b0;
+    r.fr_fcfs          = 1'b0;
     r.theta            = 4;
     r.ring_timeout     = 512;
     r.quantum          = 32768;
@@ -100,7 +102,7 @@ package ref_model;
   endfunction
 
   function automatic logic [31:0] rank_ctrl_word(rank_config_t r);
-    return {r.ring_timeout[15:0], 2'd0, r.theta[5:0], 7'd0, r.master};
+    return {r.ring_timeout[15:0], 2'd0, r.theta[5:0], 6'd0, r.fr_fcfs, r.master};
   endfunction
 
   function automatic logic [31:0] quantum_word(rank_config_t r);
@@ -680,6 +682,39 @@ package ref_model;
       end
     endfunction
   endclass
+
+  // FR-FCFS order: row hit, then older, then lower bank index
+  // Ages between banks are known only as ranges of 16-cycle steps, and two
+  // requests of one bank compare by arrival instead.
+  typedef struct {
+    int     bank;
+    bit     hit;
+    longint arrival;
+    int     age_low;
+    int     age_high;
+  } candidate_t;
+
+  function automatic int fr_fcfs_order(candidate_t a, candidate_t b);
+    if (a.hit != b.hit)
+      return a.hit ? 1 : -1;
+    if (a.bank == b.bank) begin
+      if (a.arrival == b.arrival)
+        return 0;
+      return (a.arrival < b.arrival) ? 1 : -1;
+    end
+    if (a.age_low > b.age_high)
+      return 1;
+    if (b.age_low > a.age_high)
+      return -1;
+    if (a.age_low == 15 && b.age_low == 15)
+      return (a.bank < b.bank) ? 1 : -1;
+    return 0;
+  endfunction
+
+  function automatic void zero_ranks(ref int rank [NUM_SOURCES]);
+    for (int s = 0; s < NUM_SOURCES; s++)
+      rank[s] = 0;
+  endfunction
 
   function automatic void reset_ranks(ref int rank [NUM_SOURCES]);
     for (int s = 0; s < NUM_SOURCES; s++)

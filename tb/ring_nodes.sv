@@ -123,6 +123,11 @@ module ring_nodes (
   int            live_shuffle = 0;
   longint        commit_sent = 0;
 
+  // FR-FCFS across rst_q_n
+  bit            q_reset_at_edge = 0;
+  bit            q_reset_high_before = 0;
+  longint        force_from_q = 0;
+
   initial begin
     for (int i = 0; i < 16; i++) begin
       node_out[i]    = IDLE;
@@ -162,6 +167,7 @@ module ring_nodes (
     own_mode          = OWN_LOOSE;
     pending_apply     = NEVER;
     next_step         = NEVER;
+    force_from_q      = NEVER;
     quiet_pending     = 1'b0;
     ring_in_valid     = 1'b0;
     ring_in_kind      = '0;
@@ -225,8 +231,7 @@ module ring_nodes (
 
   // Rank tables for the picker check
   function automatic void hold_ranks(longint from_mc, longint to_mc);
-    rank_hold_from = from_mc;
-    rank_hold_to   = to_mc;
+    hold_picks(from_mc, to_mc);
   endfunction
 
   function automatic void schedule_apply(longint commit_q, logic [63:0] totals [NUM_SOURCES], int theta, int shuffle);
@@ -244,11 +249,18 @@ module ring_nodes (
   endfunction
 
   function automatic void rank_events();
-    // Close the checker around each rank change
-    if (pending_apply != NEVER && q_count == pending_apply - 1)
+    // Close the checker around each rank change, unless every rank is held at 0
+    if (pending_apply != NEVER && q_count == pending_apply - 1 && !ranks_forced)
       hold_ranks(cycle + 2, cycle + 4 + WINDOW_DEPTH + 6);
-    if (next_step != NEVER && q_count == next_step - 1)
+    if (next_step != NEVER && q_count == next_step - 1 && !ranks_forced)
       hold_ranks(cycle + 2, cycle + 4 + WINDOW_DEPTH + 6);
+
+    // Restore FR-FCFS after the fresh copy
+    if (force_from_q != NEVER && q_count >= force_from_q) begin
+      ranks_forced = 1'b1;
+      force_from_q = NEVER;
+      note("FR-FCFS taken as in force again after rst_q_n");
+    end
 
     if (pending_apply != NEVER && q_count == pending_apply) begin
       live_ranking.latency_length = next_ranking.latency_length;
@@ -622,7 +634,18 @@ module ring_nodes (
         dm_phase          = P_IDLE;
         hold_ranks(cycle - 4, cycle + 4 * 4 + WINDOW_DEPTH + 6);
         boundary_valid = 1'b0;
+
+        // Drop FR-FCFS with the shadow
+        ranks_forced = 1'b0;
+        force_from_q = NEVER;
       end
+
+      // The copy is due 16 clk_q cycles after the first edge with rst_q_n high
+      if (q_reset_at_edge && !q_reset_high_before && fr_fcfs_applied) begin
+        force_from_q = q_count + 16;
+        hold_ranks(cycle, cycle + 4 * 16 + 4 + WINDOW_DEPTH + 6);
+      end
+      q_reset_high_before = q_reset_at_edge;
       if (rst_q_n && was_low) begin
         reset_high_q = q_count;
         for (int s = 0; s < NUM_SOURCES; s++) begin
@@ -636,7 +659,7 @@ module ring_nodes (
 
       // Judge the design's output of this edge
       if (ring_master == 0)
-        judge_master(actual, node_out[15]);
+        judge_master(actual, ring_cut ? IDLE : node_out[15]);
       else
         judge_forward(actual);
       if (ring_master != 0 && type_of(actual) == M_START && rst_q_n) begin
@@ -659,7 +682,7 @@ module ring_nodes (
         note($sformatf("ring q %0d: design sent %s, design gets %s", q_count, show(actual), show(node_out[15])));
 
       // Drive the design and predict its answer
-      into_dut      = node_out[15];
+      into_dut      = ring_cut ? IDLE : node_out[15];
       ring_in_valid = into_dut.valid;
       ring_in_kind  = into_dut.kind;
       ring_in_data  = into_dut.data;
@@ -676,6 +699,10 @@ module ring_nodes (
       rank_events();
     end
   end
+
+  // Sample rst_q_n at the clock edges
+  always @(posedge clk_mc)
+    q_reset_at_edge = rst_q_n;
 
   // Start the bench master
   task automatic start_master(int node, longint first_start);

@@ -313,6 +313,34 @@ module twinspot_sched_tb;
     timing_changing = 1'b0;
   endtask
 
+  // Apply ranking settings
+  // The shadow takes the bit at a clk_q edge that the bench cannot see, so
+  // the picker check rests from the write until the windows have settled
+  // after CTRL.apply reads 0.
+  task automatic apply_rank(rank_config_t r, string what);
+    bit switching;
+    switching = r.fr_fcfs != fr_fcfs_applied;
+    if (switching)
+      hold_picks(cycle, cycle + 1000000);
+    write_rank(r);
+    apply_and_wait(what);
+    rank_now_config = r;
+    if (!switching)
+      return;
+    fr_fcfs_applied  = r.fr_fcfs;
+    ranks_forced     = r.fr_fcfs;
+    decided_now_only = 0;
+    alt_zero = 1'b1;
+    rank_hold_to = cycle + 4 + WINDOW_DEPTH + 6;
+  endtask
+
+  task automatic apply_fr_fcfs(bit value, string what);
+    rank_config_t r;
+    r         = rank_now_config;
+    r.fr_fcfs = value;
+    apply_rank(r, what);
+  endtask
+
   task automatic check_registers(string what);
     u_ahb.expect_register(REG_ID, 32'h5453_0001, what);
     u_ahb.expect_register(REG_TIMING0, timing0_word(timing_now), what);
@@ -399,8 +427,8 @@ module twinspot_sched_tb;
     bit write;
   } pick_t;
 
-  // Load requests while DFI is held off, then let them compete with the picker check on
-  task automatic contention(pick_t list [$], longint raise_at, string what, int limit = 3000);
+  // Load requests while DFI is held off
+  task automatic load_set(pick_t list [$]);
     longint start;
     @(negedge clk_mc);
     dfi_init_complete = 1'b0;
@@ -409,11 +437,14 @@ module twinspot_sched_tb;
     start = cycle;
     while (unfinished() > 0 && in_block < list.size() && cycle - start < 2000)
       mc(1);
-    if (raise_at < cycle + 20) begin
-      fail($sformatf("%s: requests loaded too late for the planned start at %0d", what, raise_at));
-      raise_at = cycle + 20;
-    end
+  endtask
+
+  // Release a loaded set under the picker check
+  task automatic serve_set(int count, longint raise_at, string what, int limit = 3000);
+    longint start;
+    longint checked;
     until_cycle(raise_at);
+    checked           = u_checker.arbitration_checked;
     dfi_init_complete = 1'b1;
     check_arbitration = 1'b1;
     start = cycle;
@@ -422,7 +453,21 @@ module twinspot_sched_tb;
     check_arbitration = 1'b0;
     if (unfinished() > 0)
       fail($sformatf("%s: %0d requests left after %0d cycles", what, unfinished(), limit));
-    note($sformatf("%s: %0d requests served in %0d cycles", what, list.size(), cycle - start));
+    note($sformatf("%s: %0d requests served in %0d cycles, %0d picks checked", what, count, cycle - start,
+                   u_checker.arbitration_checked - checked));
+  endtask
+
+  // Load and release a set
+  // A negative raise_at counts from the end of loading and lets the ages saturate.
+  task automatic contention(pick_t list [$], longint raise_at, string what, int limit = 3000);
+    load_set(list);
+    if (raise_at < 0) begin
+      raise_at = cycle - raise_at;
+    end else if (raise_at < cycle + 20) begin
+      fail($sformatf("%s: requests loaded too late for the planned start at %0d", what, raise_at));
+      raise_at = cycle + 20;
+    end
+    serve_set(list.size(), raise_at, what, limit);
   endtask
 
   // Open every bank on row base + bank with one read each
@@ -578,16 +623,84 @@ module twinspot_sched_tb;
 
   // Runs
 
-  task automatic run_workload();
-    bit     feeding;
-    int     stream_line [4];
+  // Measure one 16,000-cycle workload window
+  task automatic measure_window(string figure);
     longint window_start;
     longint window_columns;
     longint idle_start;
     longint sent_start;
     real    per_column;
+    window_start   = cycle;
+    window_columns = column_count;
+    idle_start     = u_home.beats_idle;
+    sent_start     = u_home.beats_sent;
+    mc(16000);
+    window_columns = column_count - window_columns;
+    per_column     = 16000.0 / real'(window_columns);
+    note($sformatf("workload window %0d to %0d: %0d columns, %0d requests sent, %0d beats with no credit, %0d requests in the block",
+                   window_start, cycle, window_columns, u_home.beats_sent - sent_start,
+                   u_home.beats_idle - idle_start, in_block));
+    $display("FIGURE %s %0.2f", figure, per_column);
+  endtask
+
+  // Measure the worst idle-bank ACT latency, one bank per group
+  task automatic measure_latency(int bank_offset, string figure);
+    int worst;
+    worst = 0;
+    for (int g = 0; g < 8; g++) begin
+      int     bank;
+      int     tag;
+      longint sampled;
+      longint act;
+      longint start;
+      bit     quiet;
+      bank = 4 * g + (g + bank_offset) % 4;
+
+      // Wait for an idle, closed bank with no refresh near
+      do begin
+        mc(1);
+        quiet = !dram.open_bank[bank] && cycle - last_seen[CMD_REFSB] > 200 && cycle - dram.last_close[bank] > 60;
+        for (int s = 0; s < NUM_SETS; s++)
+          if (u_checker.debt[s] > 0 || u_checker.next_due[s] - cycle < 60)
+            quiet = 1'b0;
+      end while (!quiet);
+      tag = new_request(10 + g, 1'b0, make_addr(bank, 50 + g, g));
+      while (requests[tag].state == TAG_WAITING)
+        mc(1);
+      sampled = requests[tag].accepted;
+      act     = NEVER;
+      start   = cycle;
+      while (act == NEVER && cycle - start < 200) begin
+        mc(1);
+        if (dram.last_act[bank] >= sampled)
+          act = dram.last_act[bank];
+      end
+      if (act == NEVER) begin
+        fail($sformatf("no ACT to bank %0d within 200 cycles", bank));
+      end else begin
+        note($sformatf("bank %0d: request sampled at %0d, ACT at %0d, latency %0d", bank, sampled, act, act - sampled));
+        if (act - sampled > worst)
+          worst = int'(act - sampled);
+      end
+      mc(100);
+    end
+    $display("FIGURE %s %0d", figure, worst);
+  endtask
+
+  task automatic run_workload();
+    bit feeding;
+    int stream_line [4];
     power_on(reset_timing(), reset_rank_config(), 1'b0);
     wait_ready();
+    drain("initial credits");
+
+    // Measure latency with the bit clear, then set
+    measure_latency(0, "idle_activate_latency");
+    drain("latency");
+    apply_fr_fcfs(1'b1, "FR-FCFS on for the latency");
+    measure_latency(2, "fr_fcfs_idle_activate_latency");
+    drain("latency with FR-FCFS");
+    apply_fr_fcfs(1'b0, "FR-FCFS off");
 
     // Start each stream a quarter row after the previous one, so their row changes do not coincide
     for (int s = 0; s < 4; s++)
@@ -619,69 +732,19 @@ module twinspot_sched_tb;
         note($sformatf("queues loaded with %0d requests", in_block));
         dfi_init_complete = 1'b1;
         mc(2000);
-        window_start   = cycle;
-        window_columns = column_count;
-        idle_start     = u_home.beats_idle;
-        sent_start     = u_home.beats_sent;
-        mc(16000);
-        window_columns = column_count - window_columns;
-        per_column     = 16000.0 / real'(window_columns);
-        note($sformatf("workload window %0d to %0d: %0d columns, %0d requests sent, %0d beats with no credit, %0d requests in the block",
-                       window_start, cycle, window_columns, u_home.beats_sent - sent_start,
-                       u_home.beats_idle - idle_start, in_block));
-        $display("FIGURE cycles_per_column %0.2f", per_column);
+        measure_window("cycles_per_column");
+
+        // Measure again with the bit set
+        apply_fr_fcfs(1'b1, "FR-FCFS on under the workload");
+        mc(2000);
+        measure_window("fr_fcfs_cycles_per_column");
+        apply_fr_fcfs(1'b0, "FR-FCFS off under the workload");
+        mc(1000);
         feeding = 1'b0;
       end
     join
     waiting.delete();
     drain("workload");
-  endtask
-
-  task automatic run_latency();
-    int worst;
-    power_on(reset_timing(), reset_rank_config(), 1'b0);
-    wait_ready();
-    drain("initial credits");
-    worst = 0;
-    for (int g = 0; g < 8; g++) begin
-      int     bank;
-      int     tag;
-      longint sampled;
-      longint act;
-      longint start;
-      bit     quiet;
-      bank = 4 * g + g % 4;
-
-      // Wait for an idle, closed bank with no refresh near
-      do begin
-        mc(1);
-        quiet = !dram.open_bank[bank] && cycle - last_seen[CMD_REFSB] > 200 && cycle - dram.last_close[bank] > 60;
-        for (int s = 0; s < NUM_SETS; s++)
-          if (u_checker.debt[s] > 0 || u_checker.next_due[s] - cycle < 60)
-            quiet = 1'b0;
-      end while (!quiet);
-      tag = new_request(10 + g, 1'b0, make_addr(bank, 50 + g, g));
-      while (requests[tag].state == TAG_WAITING)
-        mc(1);
-      sampled = requests[tag].accepted;
-      act     = NEVER;
-      start   = cycle;
-      while (act == NEVER && cycle - start < 200) begin
-        mc(1);
-        if (dram.last_act[bank] >= sampled)
-          act = dram.last_act[bank];
-      end
-      if (act == NEVER) begin
-        fail($sformatf("no ACT to bank %0d within 200 cycles", bank));
-      end else begin
-        note($sformatf("bank %0d: request sampled at %0d, ACT at %0d, latency %0d", bank, sampled, act, act - sampled));
-        if (act - sampled > worst)
-          worst = int'(act - sampled);
-      end
-      mc(100);
-    end
-    $display("FIGURE idle_activate_latency %0d", worst);
-    drain("latency");
   endtask
 
   // Return in the cycle after the next command of this kind
@@ -1324,13 +1387,383 @@ module twinspot_sched_tb;
     drain("full queues");
   endtask
 
+  // FR-FCFS fallback
+
+  // Build older misses ahead of younger hits
+  function automatic void hit_miss_set(ref pick_t list [$], input int base);
+    list.delete();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      pick_t p;
+      p = '{source: b, bank: b, row: base + b + 1, column: 2, write: 1'b0};
+      list.push_back(p);
+      p = '{source: 32 + b, bank: b, row: base + b, column: 3, write: 1'b0};
+      list.push_back(p);
+    end
+  endfunction
+
+  // Check age before bank index
+  // The older request is in bank 28 and its source has the lower reset rank.
+  task automatic age_order(int settle, string what);
+    int     older;
+    int     younger;
+    longint refreshes;
+    @(negedge clk_mc);
+    dfi_init_complete = 1'b0;
+    send_tagged(40, 28, 70 + settle, older);
+    until_cycle(requests[older].accepted + 96);
+    send_tagged(3, 3, 70 + settle, younger);
+    until_cycle(requests[younger].accepted + settle);
+    refreshes        = refresh_count;
+    decided_now_only = 0;
+    serve_set(2, cycle, what, 600);
+    if (refresh_count == refreshes && dram.last_act[28] > dram.last_act[3])
+      fail($sformatf("%s: ACT to bank 3 for the younger request at %0d, before bank 28 at %0d", what, dram.last_act[3],
+                     dram.last_act[28]));
+  endtask
+
+  // Build older misses of low-ranked sources
+  // Every bank then opens a different row under FR-FCFS than under the reset
+  // ranks. The rows move on with each use, so neither request is a row hit.
+  int against_rows = 2000;
+
+  function automatic void age_against_rank_set(ref pick_t list [$]);
+    list.delete();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      pick_t p;
+      p = '{source: 63 - b, bank: b, row: against_rows + b, column: 4, write: 1'b0};
+      list.push_back(p);
+      p = '{source: b, bank: b, row: against_rows + 40 + b, column: 5, write: 1'b0};
+      list.push_back(p);
+    end
+    against_rows += 100;
+  endfunction
+
+  // Require discriminating picks
+  function automatic void require_visible(string what);
+    if (decided_now_only == 0)
+      fail($sformatf("%s: no pick told the ranks in force from the alternative", what));
+    else
+      note($sformatf("%s: %0d picks only the ranks in force explain", what, decided_now_only));
+  endfunction
+
+  // Switch the bit under a waiting set
+  task automatic switch_under_set(bit value, string what);
+    pick_t list [$];
+    age_against_rank_set(list);
+    load_set(list);
+    mc(300);
+    apply_fr_fcfs(value, what);
+    decided_now_only = 0;
+    serve_set(list.size(), rank_hold_to + 1, what);
+    require_visible(what);
+  endtask
+
+  task automatic checked_set(ref pick_t list [$], input string what, input bit visible = 1'b1);
+    decided_now_only = 0;
+    contention(list, -320, what);
+    if (visible)
+      require_visible(what);
+    else
+      note($sformatf("%s: %0d picks only the ranks in force explain", what, decided_now_only));
+  endtask
+
+  // Toggle the bit at random times
+  task automatic toggle_bit(int count, string what);
+    for (int i = 0; i < count; i++) begin
+      mc(draw(600, 200));
+      apply_fr_fcfs(!fr_fcfs_applied, $sformatf("%s, switch %0d", what, i + 1));
+    end
+  endtask
+
+  // Record the ring outputs of one quantum
+  localparam int RING_RECORD = 600;
+
+  logic [66:0] ring_record [2][RING_RECORD];
+
+  task automatic record_ring(longint from_q, int pass);
+    for (int i = 0; i < RING_RECORD; i++) begin
+      until_q(from_q + i);
+      ring_record[pass][i] = {ring_out_valid, ring_out_kind, ring_out_data};
+    end
+  endtask
+
+  function automatic void compare_ring_records();
+    int differences;
+    differences = 0;
+    for (int i = 0; i < RING_RECORD; i++) begin
+      if (ring_record[0][i] !== ring_record[1][i]) begin
+        differences++;
+        if (differences <= 3)
+          fail($sformatf("ring output %0d clk_q cycles after START: %h with the bit clear, %h with it set", i,
+                         ring_record[0][i], ring_record[1][i]));
+      end
+    end
+    if (differences == 0) begin
+      int messages;
+      messages = 0;
+      for (int i = 0; i < RING_RECORD; i++)
+        if (ring_record[0][i][66])
+          messages++;
+      note($sformatf("ring outputs equal cycle for cycle over %0d clk_q cycles, %0d messages", RING_RECORD, messages));
+      if (messages < 2 * NUM_SOURCES + 3)
+        fail($sformatf("only %0d ring messages recorded in a quantum", messages));
+    end
+  endfunction
+
+  // Wait for the design's next START
+  task automatic wait_dut_start(string what);
+    int     seen;
+    longint start_q;
+    seen    = starts_seen;
+    start_q = q_count;
+    while (starts_seen == seen && q_count < start_q + 1500)
+      mc(4);
+    if (starts_seen == seen)
+      fail($sformatf("%s: the design sent no START within 1500 clk_q cycles", what));
+  endtask
+
+  task automatic run_fr_fcfs();
+    pick_t        list [$];
+    pick_t        p;
+    rank_config_t r;
+    logic [31:0]  data;
+    longint       s0;
+    longint       s1;
+    longint       s2;
+    longint       s3;
+    int           picked;
+    int           locality_zero [4] = '{1, 6, 11, 40};
+    power_on(ring_timing(), reset_rank_config(), 1'b1);
+    wait_ready();
+    drain("initial credits");
+    check_source_line = 1'b1;
+
+    // Cut the ring, with no master
+    ring_cut = 1'b1;
+    switch_under_set(1'b1, "FR-FCFS on with the ring cut");
+
+    // Check FR-FCFS order
+    all_sources_set(list);
+    checked_set(list, "every source, FR-FCFS");
+    mirrored_sources_set(list);
+    checked_set(list, "every source mirrored, FR-FCFS");
+    open_rows(600, "rows opened for FR-FCFS");
+    hit_miss_set(list, 600);
+    checked_set(list, "younger row hits behind older misses");
+    age_order(40, "FR-FCFS age steps, short settle");
+    age_order(57, "FR-FCFS age steps, long settle");
+    list.delete();
+    p = '{source: 60, bank: 7, row: 30, column: 5, write: 1'b1};
+    list.push_back(p);
+    p = '{source: 2, bank: 7, row: 30, column: 5, write: 1'b0};
+    list.push_back(p);
+    p = '{source: 1, bank: 7, row: 31, column: 6, write: 1'b0};
+    list.push_back(p);
+    contention(list, cycle + 400, "FR-FCFS write then read of one line");
+    for (int round = 0; round < 4; round++) begin
+      int per_bank [NUM_BANKS];
+      list.delete();
+      foreach (per_bank[b])
+        per_bank[b] = 0;
+      while (list.size() < 40) begin
+        p.bank = draw(31, 0);
+        if (per_bank[p.bank] >= WINDOW_DEPTH)
+          continue;
+        per_bank[p.bank]++;
+        p.source = draw(63, 0);
+        p.row    = draw(2, 0);
+        p.column = draw(3, 0);
+        p.write  = draw(3, 0) == 0;
+        list.push_back(p);
+      end
+      contention(list, -320, $sformatf("FR-FCFS random set %0d", round));
+    end
+    switch_under_set(1'b0, "FR-FCFS off with the ring cut");
+
+    // Make the design master of the cut ring
+    r                = rank_now_config;
+    r.master         = 1'b1;
+    r.fr_fcfs        = 1'b1;
+    r.quantum        = 1000;
+    r.ring_timeout   = 300;
+    ring_config      = r;
+    ring_master      = 0;
+    apply_rank(r, "master with the ring cut, FR-FCFS on");
+    age_against_rank_set(list);
+    checked_set(list, "FR-FCFS as master with the ring cut");
+    wait_dut_start("master with the ring cut");
+    until_q(dut_start_q + 200);
+    r.master    = 1'b0;
+    ring_master = -1;
+    apply_rank(r, "follower again");
+    mc(80);
+    ring_cut = 1'b0;
+
+    // Toggle the bit under load
+    fork
+      random_traffic(1500, 40, 2, 4, 8, 15);
+      toggle_bit(8, "crowded lines");
+    join
+    drain("FR-FCFS switched under crowded lines");
+    fork
+      random_traffic(1500, 30, 3, 8);
+      toggle_bit(8, "random traffic");
+    join
+    drain("FR-FCFS switched under random traffic");
+
+    // Make the design master, quantum 1,000
+    r                  = rank_now_config;
+    r.master           = 1'b1;
+    r.quantum          = 1000;
+    r.ring_timeout     = 300;
+    r.shuffle_interval = 0;
+    ring_config        = r;
+    ring_master        = 0;
+    count_check        = 1'b0;
+    apply_rank(r, "master, quantum 1000, FR-FCFS on");
+    check_registers("master with FR-FCFS");
+
+    // Pulse rst_q_n with the bit set
+    age_against_rank_set(list);
+    load_set(list);
+    mc(300);
+    rst_q_n = 1'b0;
+    note("rst_q_n asserted with FR-FCFS on");
+    mc(48);
+    decided_now_only = 0;
+    serve_set(list.size(), cycle, "reset ranks while rst_q_n is low");
+    require_visible("reset ranks while rst_q_n is low");
+    age_against_rank_set(list);
+    load_set(list);
+    mc(300);
+    rst_q_n = 1'b1;
+    note("rst_q_n released");
+    wait (ranks_forced);
+    decided_now_only = 0;
+    serve_set(list.size(), rank_hold_to + 1, "FR-FCFS 16 clk_q cycles after rst_q_n");
+    require_visible("FR-FCFS 16 clk_q cycles after rst_q_n");
+    wait_status(1, "q_ready after rst_q_n");
+    check_registers("after rst_q_n with FR-FCFS");
+
+    // Pulse hresetn with the bit set
+    age_against_rank_set(list);
+    load_set(list);
+    mc(300);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    note("hresetn asserted with FR-FCFS on");
+    mc(20);
+    decided_now_only = 0;
+    serve_set(list.size(), cycle, "FR-FCFS while hresetn is low");
+    require_visible("FR-FCFS while hresetn is low");
+    @(negedge hclk);
+    hresetn = 1'b1;
+    note("hresetn released, reading RANK_CTRL at once");
+    u_ahb.read_register(REG_RANK_CTRL, data, 1'b1);
+    if (data !== rank_ctrl_word(rank_now_config))
+      fail($sformatf("first read after hresetn: RANK_CTRL %08h, expected %08h", data, rank_ctrl_word(rank_now_config)));
+    check_registers("after hresetn with FR-FCFS");
+
+    // Apply again after the reload
+    r.ring_timeout = 320;
+    ring_config    = r;
+    apply_rank(r, "ring timeout after hresetn");
+    age_against_rank_set(list);
+    checked_set(list, "FR-FCFS after hresetn and an apply");
+
+    // Return to follower and reset the node
+    // Quanta of 1,000 cycles leave a ranking computation pending, which
+    // rst_q_n clears before the bench master starts.
+    wait_dut_start("master after hresetn");
+    until_q(dut_start_q + 200);
+    r.master    = 1'b0;
+    ring_master = -1;
+    apply_rank(r, "follower with FR-FCFS");
+    reset_alone(rst_q_n, "rst_q_n as follower with FR-FCFS");
+    wait (ranks_forced);
+    age_against_rank_set(list);
+    checked_set(list, "FR-FCFS after rst_q_n as follower");
+    wait_status(1, "q_ready as follower");
+    apply_fr_fcfs(1'b0, "FR-FCFS off before the ring quanta");
+
+    // Let the count drain finish
+    // A column command reaches the count RAM up to 64 clk_q cycles after it
+    // issues, which would move it into the next quantum.
+    mc(4 * 2 * NUM_SOURCES);
+
+    // Start ring quanta, shuffle interval 1
+    r                  = reset_rank_config();
+    r.theta            = 45;
+    r.quantum          = 4500;
+    r.shuffle_interval = 1;
+    ring_config        = r;
+    set_node_counts(8, 20, 5);
+    count_check = 1'b1;
+    s0 = q_count + 10;
+    s1 = s0 + r.quantum;
+    s2 = s1 + r.quantum;
+    s3 = s2 + r.quantum;
+    u_ring.start_master(8, s0);
+
+    // Compare quanta 1 and 2
+    // Neither follows a quantum with traffic, so the design adds zero counts in both.
+    record_ring(s1, 0);
+    until_q(s1 + 700);
+    apply_fr_fcfs(1'b1, "FR-FCFS on between quanta 1 and 2");
+    record_ring(s2, 1);
+    compare_ring_records();
+
+    // Compete every source over shuffle steps
+    // The mirrored set puts source 0 behind another request. The computed
+    // ranking mostly agrees with FR-FCFS there, so only the plain set must
+    // show picks that the ranking would have made otherwise.
+    picked = 0;
+    while (q_count + 400 < s3) begin
+      if (picked % 2 == 0) begin
+        all_sources_set(list);
+        checked_set(list, $sformatf("FR-FCFS over shuffle steps, set %0d", picked));
+      end else begin
+        mirrored_sources_set(list);
+        checked_set(list, $sformatf("FR-FCFS over shuffle steps, set %0d mirrored", picked), 1'b0);
+      end
+      picked++;
+    end
+    note($sformatf("%0d sets served under FR-FCFS, %0d rankings applied", picked, applies));
+
+    // Apply quantum 3 under FR-FCFS
+    r.theta            = 6;
+    r.shuffle_interval = 20;
+    ring_config        = r;
+    set_node_counts(8, 25, 3);
+    foreach (locality_zero[i])
+      node_counts[8][locality_zero[i]][43:24] = node_counts[8][locality_zero[i]][63:44];
+    node_counts[8][51][63:44] = 20'd2000;
+    until_q(s3 + 300);
+    u_ring.master_next_start = NEVER;
+    until_q(apply_q - 120);
+    all_sources_set(list);
+    checked_set(list, "FR-FCFS across the apply of quantum 3");
+    if (applies != 4)
+      fail($sformatf("%0d rankings applied by the end of quantum 3, expected 4", applies));
+
+    // Clear the bit mid-round
+    until_q(apply_q + 10 * r.shuffle_interval + 5);
+    apply_fr_fcfs(1'b0, "FR-FCFS off in the shuffle round");
+    note($sformatf("ranking back at shuffle step %0d", u_ring.step));
+    all_sources_set(list);
+    checked_set(list, "ranking back after FR-FCFS");
+    mirrored_sources_set(list);
+    checked_set(list, "ranking back after FR-FCFS, mirrored");
+    drain("fr_fcfs");
+  endtask
+
   // Watchdog
+  longint watchdog_limit = 0;
+
   initial begin
-    longint limit;
-    if (!$value$plusargs("limit=%d", limit))
-      limit = 120000;
-    wait (cycle >= limit);
-    fail($sformatf("watchdog: run still going after %0d clk_mc cycles", limit));
+    wait (watchdog_limit > 0);
+    wait (cycle >= watchdog_limit);
+    fail($sformatf("watchdog: run still going after %0d clk_mc cycles", watchdog_limit));
     finish_run();
   end
 
@@ -1357,10 +1790,11 @@ module twinspot_sched_tb;
     // Seed the traffic when asked, so a run that found a fault repeats it whatever the simulator seed
     if ($value$plusargs("seed=%d", seed))
       seed_draws(seed);
+    if (!$value$plusargs("limit=%d", watchdog_limit))
+      watchdog_limit = (test == "fr_fcfs") ? 240000 : 120000;
     note($sformatf("run %s, clk_mc period %0.3f ns", test, period_ns));
     case (test)
       "workload": run_workload();
-      "latency":  run_latency();
       "reset_fe": run_reset_fe();
       "reset_mc": run_reset_mc();
       "reset_q":  run_reset_q();
@@ -1371,6 +1805,7 @@ module twinspot_sched_tb;
       "refresh":  run_refresh();
       "timing":   run_timing();
       "credits":  run_credits();
+      "fr_fcfs":  run_fr_fcfs();
       default:    fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
