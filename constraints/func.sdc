@@ -45,9 +45,14 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The register file has only a typical view, so it carries a wider derate.
+# The register file has only a typical view, so it carries a wider derate:
+# 10% on its arcs, and 10% more on its setup and hold checks. -cell_delay
+# scales the arcs only. OpenSTA applies the early -cell_check derate to hold
+# checks and the late one to setup checks, so both are 1.10.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_64x64]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

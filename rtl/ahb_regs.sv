@@ -397,8 +397,10 @@ module ahb_regs
   );
 
   // Answer on clk_mc
-  // Each acknowledge follows its request, so a reset on either side only
-  // shortens a handshake and a repeated copy or snapshot is harmless.
+  // Each acknowledge follows its request. A reset only shortens a copy
+  // handshake, and a repeated copy is harmless. The snapshot acknowledge
+  // follows its request through a reset, so each request takes one
+  // snapshot.
   assign mc_copy_load     = mc_copy_request_sync & ~mc_copy_ack;
   assign mc_snapshot_take = mc_snapshot_request_sync & ~mc_snapshot_ack;
 
@@ -407,28 +409,48 @@ module ahb_regs
       mc_alive        <= 1'b0;
       mc_want_copy    <= 1'b0;
       mc_copy_ack     <= 1'b0;
-      mc_snapshot_ack <= 1'b0;
       timing_valid    <= 1'b0;
     end else begin
       mc_alive        <= 1'b1;
       mc_want_copy    <= ~timing_valid & ~mc_copy_load;
       mc_copy_ack     <= mc_copy_request_sync;
-      mc_snapshot_ack <= mc_snapshot_request_sync;
       if (mc_copy_load)
         timing_valid <= 1'b1;
     end
   end
 
-  // Load the clk_mc shadow
   always_ff @(posedge clk_mc) begin
-    if (mc_rst)
-      timing_cfg <= TIMING_DEFAULT;
-    else if (mc_copy_load)
-      timing_cfg <= timing_regs;
+    mc_snapshot_ack <= mc_snapshot_request_sync;
   end
+
+  // Keep the snapshot still while its request is open
+  // hclk samples the shadow and the held status, with no synchronizer on
+  // the data, at the edge where the synchronized acknowledge arrives. A
+  // reset clears them at once only while no snapshot request is open, and
+  // otherwise as soon as the request has closed, unless a fresh copy has
+  // arrived by then.
+  logic mc_clear_due;
+  logic mc_clear;
+
+  assign mc_clear = (mc_rst | mc_clear_due) & ~mc_snapshot_request_sync;
 
   always_ff @(posedge clk_mc) begin
     if (mc_rst)
+      mc_clear_due <= mc_snapshot_request_sync;
+    else if (mc_clear | mc_copy_load)
+      mc_clear_due <= 1'b0;
+  end
+
+  // Load the clk_mc shadow
+  always_ff @(posedge clk_mc) begin
+    if (~mc_rst & mc_copy_load)
+      timing_cfg <= timing_regs;
+    else if (mc_clear)
+      timing_cfg <= TIMING_DEFAULT;
+  end
+
+  always_ff @(posedge clk_mc) begin
+    if (mc_clear)
       mc_hold <= '0;
     else if (mc_snapshot_take)
       mc_hold <= {timing_valid, mc_ready};
@@ -452,34 +474,51 @@ module ahb_regs
       q_alive        <= 1'b0;
       q_want_copy    <= 1'b0;
       q_copy_ack     <= 1'b0;
-      q_snapshot_ack <= 1'b0;
       rank_valid     <= 1'b0;
     end else begin
       q_alive        <= 1'b1;
       q_want_copy    <= ~rank_valid & ~q_copy_load;
       q_copy_ack     <= q_copy_request_sync;
-      q_snapshot_ack <= q_snapshot_request_sync;
       if (q_copy_load)
         rank_valid <= 1'b1;
     end
   end
 
-  // Load the clk_q shadow
+  always_ff @(posedge clk_q) begin
+    q_snapshot_ack <= q_snapshot_request_sync;
+  end
+
+  // Keep the snapshot still while its request is open, as on clk_mc
+  logic q_clear_due;
+  logic q_clear;
+
+  assign q_clear = (q_rst | q_clear_due) & ~q_snapshot_request_sync;
+
   always_ff @(posedge clk_q) begin
     if (q_rst)
-      rank_cfg <= RANK_DEFAULT;
-    else if (q_copy_load)
+      q_clear_due <= q_snapshot_request_sync;
+    else if (q_clear | q_copy_load)
+      q_clear_due <= 1'b0;
+  end
+
+  // Load the clk_q shadow
+  always_ff @(posedge clk_q) begin
+    if (~q_rst & q_copy_load)
       rank_cfg <= rank_regs;
+    else if (q_clear)
+      rank_cfg <= RANK_DEFAULT;
   end
 
   // Look ahead to the shadow's fr_fcfs bit
   // The rank vector loads this at the edge where the shadow does. Like the
   // shadow's own input it reads rank_regs across from hclk unsynchronized,
-  // which is safe because writes wait while a copy is in flight.
-  assign fr_fcfs_next = ~q_rst & (q_copy_load ? rank_regs.fr_fcfs : rank_cfg.fr_fcfs);
+  // which is safe because writes wait while a copy is in flight. While a
+  // clear of the shadow waits for an open snapshot, the bit is already the
+  // reset value.
+  assign fr_fcfs_next = ~q_rst & (q_copy_load ? rank_regs.fr_fcfs : ~q_clear_due & rank_cfg.fr_fcfs);
 
   always_ff @(posedge clk_q) begin
-    if (q_rst) begin
+    if (q_clear) begin
       q_hold_valid  <= 1'b0;
       q_hold_quanta <= '0;
     end else if (q_snapshot_take) begin

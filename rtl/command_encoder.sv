@@ -48,6 +48,8 @@ module command_encoder
   assign column       = issue_valid & ((issue_cmd == CMD_RD) | (issue_cmd == CMD_WR));
 
   // Encode the CA bits of the first and second command cycle
+  // RD and WR set CA10 (AP) high in the second cycle, which is a column
+  // access without auto precharge, and WR sets CA11 for a full write.
   always_comb begin
     address_p0 = '0;
     address_p1 = '0;
@@ -65,12 +67,14 @@ module command_encoder
           address_p0[7:6]  = bank_address;
           address_p0[10:8] = bank_group;
           address_p1[7:2]  = issue_col;
+          address_p1[10]   = 1'b1;
         end
         CMD_WR: begin
           address_p0[4:0]  = 5'b01101;
           address_p0[7:6]  = bank_address;
           address_p0[10:8] = bank_group;
           address_p1[7:2]  = issue_col;
+          address_p1[10]   = 1'b1;
           address_p1[11]   = 1'b1;
         end
         CMD_PRE: begin

@@ -63,7 +63,7 @@ module picker
   output logic                                   issue_hit
 );
 
-  localparam int KEY_BITS = 2 + RANK_BITS + 1 + 4;
+  localparam int KEY_BITS = 1 + RANK_BITS + 1 + 4;
   localparam int PAIRS    = NUM_BANKS * (NUM_BANKS - 1) / 2;
 
   function automatic int pair_index(int low, int high);
@@ -85,23 +85,20 @@ module picker
   // Register who beats whom
   // The key is rank, row hit and age, and a tie goes to the lower bank
   // index, so the matrix is a strict total order over all 32 banks. A bank
-  // with no candidate loses to every bank with one. The matrix lags the
+  // with no candidate loses to every bank with one, and so does a bank
+  // masked in this cycle, whose candidate is stale. The matrix lags the
   // candidates by one cycle, which only delays a new priority and never
-  // lets two banks win.
-  // A column command ranks above every ACT or PRE. Two column commands are
-  // at least t_ccd_s (2 or more) cycles apart, so a row command that loses
-  // to a ready column issues in the next cycle, and the data bus never loses
-  // a slot to a row command.
+  // lets two banks win. The command class is not in the key: the pick
+  // stage takes it from the current ready terms.
   logic [NUM_BANKS-1:0]               cand_valid;
-  logic [NUM_BANKS-1:0]               cand_column;
+  logic [NUM_BANKS-1:0]               mask;
   logic [NUM_BANKS-1:0][KEY_BITS-1:0] key;
   logic [PAIRS-1:0]                   low_beats_high;
 
-  assign cand_valid  = cand_act | cand_read | cand_write | cand_pre;
-  assign cand_column = cand_read | cand_write;
+  assign cand_valid = (cand_act | cand_read | cand_write | cand_pre) & ~mask;
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_key
-    assign key[bank] = {cand_valid[bank], cand_column[bank], cand_rank[bank], cand_hit[bank], cand_age[bank]};
+    assign key[bank] = {cand_valid[bank], cand_rank[bank], cand_hit[bank], cand_age[bank]};
   end
 
   for (genvar low = 0; low < NUM_BANKS; low++) begin : g_low
@@ -154,13 +151,18 @@ module picker
     endcase
   end
 
-  assign refresh_fire = refresh_valid & init_complete & refresh_legal;
+  // A legal RD or WR goes first, and the refresh command waits for the
+  // next cycle, in which no column command can be legal
+  logic refresh_take;
+  logic column_ready;
+
+  assign refresh_take = refresh_valid & init_complete & refresh_legal;
+  assign refresh_fire = refresh_take & ~column_ready;
 
   // Mask banks that a command changed in the last cycle
   // Their candidates were formed before that command and are one cycle
   // stale. A PREsb or REFsb masks all eight banks of its set.
   logic [3:0]           touched_set;
-  logic [NUM_BANKS-1:0] mask;
 
   assign mask = issued_bank | {NUM_GROUPS{touched_set}};
 
@@ -174,6 +176,8 @@ module picker
   logic [NUM_BANKS-1:0] write_ready;
   logic [NUM_BANKS-1:0] pre_ready;
   logic [NUM_BANKS-1:0] ready;
+  logic [NUM_BANKS-1:0] col_ready;
+  logic [NUM_BANKS-1:0] row_ready;
 
   assign pick_enable = mc_ready & init_complete & ~mc_req_rst;
   assign urgent_bank = {NUM_GROUPS{urgent_set}};
@@ -191,15 +195,20 @@ module picker
     assign pre_ready[bank]   = cand_pre[bank] & bank_open[bank] & pre_met[bank];
   end
 
-  assign ready = (act_ready | read_ready | write_ready | pre_ready) & ~mask & {NUM_BANKS{pick_enable}};
+  assign ready     = (act_ready | read_ready | write_ready | pre_ready) & ~mask & {NUM_BANKS{pick_enable}};
+  assign col_ready = (read_ready | write_ready) & ~mask & {NUM_BANKS{pick_enable}};
+  assign row_ready = (act_ready | pre_ready) & ~mask & {NUM_BANKS{pick_enable}};
+  assign column_ready = |col_ready;
 
-  // Pick the ready bank that beats every other ready bank
-  // A legal refresh command takes the cycle instead. It joins at the last
-  // gate to keep the refresh check out of the ready mask.
+  // Pick the ready bank that beats every other ready bank of its class
+  // A ready RD or WR goes before every ACT and PRE, and a legal refresh
+  // command before ACT and PRE too. Both class terms come from the current
+  // ready terms and join at the last gate.
   logic [NUM_BANKS-1:0] win;
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_win
-    assign win[bank] = ready[bank] & (&(beats[bank] | ~ready)) & ~refresh_fire;
+    assign win[bank] = col_ready[bank] & (&(beats[bank] | ~col_ready))
+                     | row_ready[bank] & (&(beats[bank] | ~row_ready)) & ~column_ready & ~refresh_take;
   end
 
   // Report the commands to the bank timers

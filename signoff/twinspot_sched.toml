@@ -1,10 +1,11 @@
 include = "signoff/twinspot_sched.limits.toml"
+name = "twinspot_sched-1.2"
 design = "design.json"
 patience = 4
 
 # Flow variant and the database to judge
 [vars]
-variant = "base"
+variant = "rel12"
 final = "6_final"
 
 [files]
@@ -134,14 +135,22 @@ reason = "level handshakes between hclk and the clk_mc and clk_q sides of the co
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.timing_regs", "u_ahb_regs.rank_regs"]
-to = ["timing_cfg", "rank_cfg"]
+to = ["timing_cfg", "rank_cfg", "u_rank_engine.fr_fcfs_now"]
 reason = "configuration copies, held in hclk until the synchronized acknowledge, loaded on the synchronized copy request"
+
+# The fallback bit reaches the rank registers in the cycle the shadow takes
+# it, through the same copy select as the shadow
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.rank_regs"]
+to = ["rank_vec", "rank_changing"]
+reason = "RANK_CTRL.fr_fcfs is held in hclk until the synchronized acknowledge and selected into the clk_q rank registers only on the synchronized copy request, in the cycle the shadow loads it"
 
 [[crossing]]
 scheme = "qualified"
-from = ["timing_cfg", "rank_cfg", "u_ahb_regs.mc_hold", "u_ahb_regs.q_hold_valid", "u_ahb_regs.q_hold_quanta"]
+from = ["timing_cfg", "rank_cfg", "u_rank_engine.fr_fcfs_now", "u_ahb_regs.mc_hold", "u_ahb_regs.q_hold_valid", "u_ahb_regs.q_hold_quanta"]
 to = ["u_ahb_regs.timing_regs", "u_ahb_regs.rank_regs", "u_ahb_regs.mc_status", "u_ahb_regs.q_status_valid", "u_ahb_regs.q_status_quanta"]
-reason = "snapshots of the shadows and the status, held on the clk_mc and clk_q side until the synchronized acknowledge, loaded in hclk on it"
+reason = "snapshots of the shadows and the status, loaded in hclk on the synchronized acknowledge and held on the clk_mc and clk_q side until the request has closed, through a reset of that side too"
 
 # Faults of the own checks
 # Each plants the bad input that its check was first seen to fail on. The
@@ -238,3 +247,7 @@ built = "build/handoff/$variant/crossing_report.txt"
 [[rebuilt]]
 committed = "handoff/MANIFEST.rst"
 built = "build/handoff/$variant/MANIFEST.rst"
+
+[[rebuilt]]
+committed = "handoff/twinspot_sched_scan_chains.rst"
+built = "build/handoff/$variant/twinspot_sched_scan_chains.rst"
