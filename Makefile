@@ -33,9 +33,9 @@ OPENROAD = openroad -no_init -exit
 
 .PHONY: help synth floorplan place cts route finish units check-floorplan clock-report \
         scan-sim early ci-flow ci model results clean-flow final-clock-report \
-        final-scan-sim checks signoff signoff-flow signoff-eco eco eco-gds-check def-compare-faults four-state divided-clocks slvt-share \
+        final-scan-sim checks signoff signoff-eco eco eco-gds-check def-compare-faults four-state divided-clocks slvt-share \
         utilization crossing-report pictures excerpts congestion-map handoff handoff-views handoff-crossing \
-        handoff-check handoff-update handoff-faults
+        handoff-check handoff-update handoff-faults reload-race fr-fcfs-mutants
 
 help:
 	@echo "make synth | floorplan | place | cts | route | finish   flow stages (ORFS, NUM_CORES=$(NUM_CORES))"
@@ -47,6 +47,8 @@ help:
 	@echo "make ci-flow                            flow through placement, then both checks"
 	@echo "make ci                                 sign-off of the bench, then ci-flow"
 	@echo "make four-state                         RTL in Icarus from X, no control output unknown after reset"
+	@echo "make reload-race                        configuration snapshots against a domain reset during the reload"
+	@echo "make fr-fcfs-mutants                    mutants of the FR-FCFS fallback, each must fail a bench run"
 	@echo "make divided-clocks                     clk_fe and clk_q in simulation against the generated clocks"
 	@echo "make slvt-share | utilization | crossing-report   reports of the routed database"
 	@echo "make eco                                timing ECO on the routed database, variant FLOW_VARIANT_eco"
@@ -155,12 +157,18 @@ def-compare-faults:
 	  echo "DEF COMPARE FAULTS FAIL: the comparison did not fail on exactly the three changed nets"; exit 1; fi; \
 	echo "DEF COMPARE FAULTS PASS: the comparison passed the same DEF and failed the changed one"
 
-# FOUR_STATE_ROOT names a project tree with its own rtl/ and tb/, such as
-# the patched copy of release 1.1
-FOUR_STATE_ROOT ?= .
-
 four-state:
-	$(FOUR_STATE_ROOT)/scripts/four_state_sim.sh $(BUILD)/four_state
+	scripts/four_state_sim.sh $(BUILD)/four_state
+
+# The configuration snapshots against a domain reset during the reload
+# after hresetn, with the crossing's delay window (tb/reload_race_tb.sv)
+reload-race:
+	scripts/reload_race.sh $(BUILD)/reload_race
+
+# Mutants of the FR-FCFS fallback, each on a patched copy of HEAD; every
+# one must fail a bench run
+fr-fcfs-mutants:
+	MUTANT_OUT=$(CURDIR)/$(BUILD)/fr_fcfs_mutants MUTANT_JOBS=3 MUTANT_THREADS=4 tests/fr_fcfs_mutants/run.sh
 
 # The RTL clock generation against the synthesized netlist's generated
 # clocks, then the routed clock generation with its SDF against routed STA
@@ -186,7 +194,7 @@ crossing-report: $(FINAL_ODB)
 	  REPORT_FILE=$(CROSSING_REPORT) $(OPENROAD) -threads 4 scripts/crossing_report.tcl
 
 # Own checks of the routed design. Each runs even when an earlier one fails.
-CHECKS := four-state divided-clocks final-scan-sim final-clock-report slvt-share utilization \
+CHECKS := four-state reload-race divided-clocks final-scan-sim final-clock-report slvt-share utilization \
           crossing-report
 
 checks: $(FINAL_ODB)
@@ -205,24 +213,34 @@ checks: $(FINAL_ODB)
 # its sign-off run compared. RECORD=1 records the run's figures in
 # runs/signoff.csv (--record). A release run compares its figures with the
 # record and may not write it, so RECORD=1 RELEASE=1 runs the command twice:
-# first to record, then for the release bars.
+# first to record, then for the release bars. Each stage's time goes to
+# $(STAGE_TIMES) (scripts/stage_time.sh).
 SIGNOFF_RUN = signoff run signoff/twinspot_sched.toml -D variant=$(ECO_VARIANT) \
   --out $(BUILD)/signoff/twinspot_sched.$(ECO_VARIANT) -j $(NUM_CORES)
+STAGE_TIMES := $(BUILD)/stage_times.txt
+STAGE = scripts/stage_time.sh $(STAGE_TIMES)
 
-signoff-flow: clean-flow
-	$(MAKE) --no-print-directory finish
+signoff: clean-flow
+	rm -f $(STAGE_TIMES)
+	for stage in synth floorplan place cts route finish; do \
+	  $(STAGE) $$stage $(MAKE) --no-print-directory $$stage || exit 1; \
+	done
 	$(MAKE) --no-print-directory signoff-eco
 
 # The steps of make signoff after the flow: from the routed database of
-# FLOW_VARIANT, the ECO, the views, the sign-off command and the own checks
+# FLOW_VARIANT, the ECO, the views, the sign-off command and the own checks,
+# with the FR-FCFS mutants
 signoff-eco:
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) handoff
-	$(if $(RELEASE),$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) handoff-update)
+	$(STAGE) eco $(MAKE) --no-print-directory eco
+	$(STAGE) views $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) handoff
+	$(if $(RELEASE),$(STAGE) views-update $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) handoff-update)
 	status=0; \
-	$(if $(RECORD),$(SIGNOFF_RUN) --record || status=1;) \
-	$(if $(or $(RELEASE),$(if $(RECORD),,plain)),$(SIGNOFF_RUN) $(if $(RELEASE),--release) || status=1;) \
-	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) checks || status=1; \
+	$(if $(RECORD),$(STAGE) signoff-record $(SIGNOFF_RUN) --record || status=1;) \
+	$(if $(or $(RELEASE),$(if $(RECORD),,plain)),$(STAGE) signoff$(if $(RELEASE),-release) \
+	  $(SIGNOFF_RUN) $(if $(RELEASE),--release) || status=1;) \
+	$(STAGE) checks $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) \
+	  CHECKS="$(CHECKS) fr-fcfs-mutants" checks || status=1; \
+	cat $(STAGE_TIMES); \
 	exit $$status
 
 early: place
@@ -235,15 +253,15 @@ ci-flow: place
 # CI pins eight threads, so its placement repeats exactly. The sign-off of
 # the bench and the flow through placement share no file, so they run side
 # by side: the sign-off part in the background, its output printed when both
-# have ended, and either failing fails CI.
+# have ended, and either failing fails CI. The reload race bench runs first.
 CI_SIGNOFF_LOG := $(BUILD)/ci_signoff.log
 
 ci:
 	mkdir -p $(BUILD)
+	$(MAKE) --no-print-directory reload-race
 	status=0; \
-	$(MAKE) --no-print-directory eco-src > $(BUILD)/ci_eco_src.log 2>&1 || { cat $(BUILD)/ci_eco_src.log; exit 1; }; \
 	rm -rf $(BUILD)/signoff/ci; \
-	signoff run signoff/twinspot_sched_eco.toml --only lock,design,bench,coverage,mutants -j 6 \
+	signoff run signoff/twinspot_sched.toml --only lock,design,bench,coverage,mutants -j 6 \
 	  --out $(BUILD)/signoff/ci \
 	  > $(CI_SIGNOFF_LOG) 2>&1 & signoff_pid=$$!; \
 	$(MAKE) --no-print-directory NUM_CORES=8 ci-flow || status=1; \
@@ -255,22 +273,18 @@ ci:
 model:
 	$(MAKE) -C model
 
-# Every result from a clean flow folder: the release 1.1 sign-off run, then
-# the reports of the stages that it built (the 1.0.1 base run), the
-# pictures of release 1.0.1's database (rel1_eco) and of the functional ECO,
-# and the hand-off checks of the ECO's views
+# Every result from a clean flow folder: the sign-off run of FLOW_VARIANT,
+# the reports of its flow stages, the pictures of the ECO's database, and
+# the hand-off checks of its views
 results:
 	status=0; \
 	$(MAKE) --no-print-directory signoff || status=1; \
 	for target in units check-floorplan clock-report early; do \
-	  $(MAKE) --no-print-directory FLOW_VARIANT=$(RELEASE_BASE) $$target || status=1; \
-	done; \
-	$(MAKE) --no-print-directory FLOW_VARIANT=$(RELEASE_BASE)_eco pictures || status=1; \
-	for target in eco-picture eco-touched-slack; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k FLOW_VARIANT=$(FUNCTIONAL_ECO) handoff-check || status=1; \
-	$(MAKE) --no-print-directory FLOW_VARIANT=$(FUNCTIONAL_ECO) handoff-faults || status=1; \
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) pictures || status=1; \
+	$(MAKE) --no-print-directory -k FLOW_VARIANT=$(ECO_VARIANT) handoff-check || status=1; \
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) handoff-faults || status=1; \
 	exit $$status
 
 # Pictures of the routed design for the documents: cells by unit, and the
@@ -323,7 +337,7 @@ HANDOFF_THREADS ?= 4
 REGISTER_FILE_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 
-ifneq ($(filter handoff% eco-touched-slack,$(MAKECMDGOALS)),)
+ifneq ($(filter handoff%,$(MAKECMDGOALS)),)
 platform_libs = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 LIBS_slow := $(call platform_libs,WC_NLDM_LIB_FILES) $(REGISTER_FILE_LIB)
 LIBS_fast := $(call platform_libs,BC_NLDM_LIB_FILES) $(REGISTER_FILE_LIB)
@@ -518,145 +532,3 @@ handoff-faults:
 	if [ $$status -ne 0 ]; then echo "HANDOFF FAULTS FAIL: a check passed a bad input"; exit 1; fi; \
 	echo "HANDOFF FAULTS PASS: every check failed on its bad input"
 
-# Release 1.1: the FR-FCFS fallback bit, as a functional ECO on release
-# 1.0.1's routed database. The frozen RTL and flow in rtl/ and flow/ rebuild
-# that database; the change lives as patches in eco/, which eco-src applies
-# to a copy.
-RELEASE_BASE    := rel1
-BASE_RESULTS    := $(FLOW_WORK)/results/asap7/twinspot_sched/$(RELEASE_BASE)_eco
-ECO_SRC         := $(BUILD)/eco/src
-ECO_SYNTH       := rel11_synth
-ECO_SYNTH_RESULTS := $(FLOW_WORK)/results/asap7/twinspot_sched/$(ECO_SYNTH)
-FUNCTIONAL_ECO  := rel11
-FUNCTIONAL_RESULTS := $(FLOW_WORK)/results/asap7/twinspot_sched/$(FUNCTIONAL_ECO)
-FUNCTIONAL_REPORTS := $(FLOW_WORK)/reports/asap7/twinspot_sched/$(FUNCTIONAL_ECO)
-ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
-# Release 1.0.1 was routed on twelve threads, and only that count rebuilds
-# its bytes
-RELEASE_BASE_CORES := 12
-
-.PHONY: eco-src eco-synth eco-base eco-fr-fcfs eco-picture eco-mutants eco-touched-slack
-
-# Patched copy of the RTL, the testbench and the design description
-eco-src:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/scripts
-	cp -r rtl tb design.json $(ECO_SRC)/
-	cp scripts/four_state_sim.sh $(ECO_SRC)/scripts/
-	for patch in $(ECO_PATCHES); do \
-	  echo "== applying $$patch"; \
-	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward < $$patch; \
-	done
-	python3 eco/design_paths.py $(ECO_SRC)/design.json $(ECO_SRC)
-
-# The new RTL synthesized as the flow does, with the forcing kept apart
-eco-synth: eco-src
-	rm -rf $(FLOW_WORK)/*/asap7/twinspot_sched/$(ECO_SYNTH)
-	$(ORFS) FLOW_VARIANT=$(ECO_SYNTH) SYNTH_SCRIPT=$(CURDIR)/eco/synth.tcl \
-	  RTL_FILES="$(sort $(abspath $(wildcard $(ECO_SRC)/rtl/*.sv)))" synth
-
-# Release 1.0.1's routed database, rebuilt from the frozen RTL and flow when
-# missing, and held to the release's GDS checksum
-eco-base:
-	test -f $(BASE_RESULTS)/6_final.odb || \
-	  $(MAKE) --no-print-directory FLOW_VARIANT=$(RELEASE_BASE) NUM_CORES=$(RELEASE_BASE_CORES) eco
-	built=$$(sha256sum < $(BASE_RESULTS)/6_final.gds | cut -d' ' -f1); \
-	released=$$(awk '$$2 == "twinspot_sched.gds" { print $$1 }' eco/release_1.0.1.sha256); \
-	echo "release 1.0.1 GDS: built $$built, released $$released"; \
-	if [ -n "$$released" ] && [ "$$built" = "$$released" ]; then echo "BASE CHECKSUM PASS"; \
-	else echo "BASE CHECKSUM FAIL"; exit 1; fi
-
-# The functional ECO: patch, legalize, stitch, route the changed nets
-# make signoff builds the base and the synthesis as stages of their own
-# first, and sets ECO_INPUTS_BUILT so that they are not made again here
-eco-fr-fcfs: $(if $(ECO_INPUTS_BUILT),,eco-base eco-synth)
-	rm -rf $(FLOW_WORK)/*/asap7/twinspot_sched/$(FUNCTIONAL_ECO)
-	mkdir -p $(FUNCTIONAL_RESULTS) $(FUNCTIONAL_REPORTS) $(FLOW_WORK)/logs/asap7/twinspot_sched/$(FUNCTIONAL_ECO)
-	cp $(BASE_RESULTS)/{2_floorplan.odb,scan_chains.txt,6_final.odb,6_final.sdc,6_final.spef} $(FUNCTIONAL_RESULTS)/
-	cp $(ECO_SYNTH_RESULTS)/1_2_yosys.v $(FUNCTIONAL_RESULTS)/
-	cp $(BASE_RESULTS)/scan_chains.txt $(FUNCTIONAL_RESULTS)/scan_chains_start.txt
-	CELL_LIST=$(FUNCTIONAL_RESULTS)/eco_start_cells.txt ODB=$(BASE_RESULTS)/6_final.odb \
-	  $(OPENROAD) -threads 1 eco/cells.tcl
-	python3 eco/patch.py --netlist $(ECO_SYNTH_RESULTS)/1_2_yosys.json \
-	  --old-cells $(FUNCTIONAL_RESULTS)/eco_start_cells.txt --kept u_rank_engine.u_vector.u_force \
-	  --new-registers 'u_ahb_regs.rank_regs[55]$$*' 'u_rank_engine.fr_fcfs_now$$*' \
-	  --clock-group 'u_rank_engine.fr_fcfs_now$$*=rank_cfg\[\d+\]\$$.*' \
-	  --tcl $(FUNCTIONAL_RESULTS)/eco_patch.tcl --report $(FUNCTIONAL_REPORTS)/eco_patch_size.txt
-	ODB=$(BASE_RESULTS)/6_final.odb ECO_PATCH=$(FUNCTIONAL_RESULTS)/eco_patch.tcl FORCE_LOADS=384 \
-	  ECO_TREE_FANOUT=16 ECO_TREE_BUFFER=BUFx4f_ASAP7_75t_L REPORT=$(FUNCTIONAL_REPORTS)/eco_patch_free_sites.txt \
-	  $(OPENROAD) -threads 1 eco/patch_size.tcl
-	ECO_PATCH=$(FUNCTIONAL_RESULTS)/eco_patch.tcl ECO_TREE_BUFFER=BUFx4f_ASAP7_75t_L ECO_TREE_FANOUT=16 ECO_ROUTE_MEMORY_GB=16 \
-	  ECO_ROUTE_ITERATIONS=6 ECO_ROUTE_ATTEMPTS=10 ECO_ROUTE_RELEASE_AFTER=2 \
-	  ECO_SCAN_HOLD_BUFFERS=2 ECO_SCAN_HOLD_CELL=BUFx2_ASAP7_75t_R \
-	  $(ORFS) FLOW_VARIANT=$(FUNCTIONAL_ECO) RUN_SCRIPT=$(CURDIR)/eco/apply.tcl RUN_LOG_NAME_STEM=6_eco run
-	$(ORFS) FLOW_VARIANT=$(FUNCTIONAL_ECO) do-6_report do-gds
-	python3 scripts/fixed_dates.py $(FUNCTIONAL_RESULTS)/6_final.gds $(FUNCTIONAL_RESULTS)/6_final.spef
-
-# Release 1.1 sign-off from a clean flow folder: the 1.0.1 base, the
-# functional ECO, its views, the sign-off command and the own checks.
-# RECORD and RELEASE work as for signoff-flow.
-ECO_SIGNOFF_RUN = signoff run signoff/twinspot_sched_eco.toml -D variant=$(FUNCTIONAL_ECO) \
-  --out $(BUILD)/signoff/twinspot_sched.$(FUNCTIONAL_ECO) -j $(NUM_CORES)
-
-# Each stage's time goes to $(STAGE_TIMES) (scripts/stage_time.sh).
-STAGE_TIMES := $(BUILD)/stage_times.txt
-STAGE = scripts/stage_time.sh $(STAGE_TIMES)
-
-signoff:
-	rm -rf $(foreach variant,$(RELEASE_BASE) $(RELEASE_BASE)_eco $(ECO_SYNTH) $(FUNCTIONAL_ECO), \
-	  $(FLOW_WORK)/*/asap7/twinspot_sched/$(variant))
-	rm -f $(STAGE_TIMES)
-	$(STAGE) base $(MAKE) --no-print-directory eco-base
-	$(STAGE) synthesis $(MAKE) --no-print-directory eco-synth
-	$(STAGE) eco $(MAKE) --no-print-directory ECO_INPUTS_BUILT=1 eco-fr-fcfs
-	$(STAGE) views $(MAKE) --no-print-directory FLOW_VARIANT=$(FUNCTIONAL_ECO) handoff
-	$(if $(RELEASE),$(STAGE) views-update $(MAKE) --no-print-directory FLOW_VARIANT=$(FUNCTIONAL_ECO) handoff-update)
-	status=0; \
-	$(if $(RECORD),$(STAGE) signoff-record $(ECO_SIGNOFF_RUN) --record || status=1;) \
-	$(if $(or $(RELEASE),$(if $(RECORD),,plain)),$(STAGE) signoff$(if $(RELEASE),-release) \
-	  $(ECO_SIGNOFF_RUN) $(if $(RELEASE),--release) || status=1;) \
-	$(STAGE) checks $(MAKE) --no-print-directory FLOW_VARIANT=$(FUNCTIONAL_ECO) FOUR_STATE_ROOT=$(ECO_SRC) \
-	  CHECKS="$(CHECKS) eco-mutants" checks || status=1; \
-	cat $(STAGE_TIMES); \
-	exit $$status
-
-# Layout picture of the ECO database with the added cells marked
-eco-picture:
-	mkdir -p $(BUILD)/pictures/$(FUNCTIONAL_ECO)
-	LAYOUT_ODB=$(FUNCTIONAL_RESULTS)/6_final.odb CELL_LIST=$(BUILD)/pictures/$(FUNCTIONAL_ECO)/cells.txt \
-	  $(OPENROAD) -threads 2 scripts/unit_map.tcl
-	python3 scripts/unit_attribution.py $(BUILD)/pictures/$(FUNCTIONAL_ECO)/cells.txt \
-	  $(BUILD)/pictures/$(FUNCTIONAL_ECO)/unit_map.txt
-	sed -n 's/^added \([^ ]*\) .*/\1/p' $(FUNCTIONAL_REPORTS)/6_eco_patch.txt > $(BUILD)/pictures/$(FUNCTIONAL_ECO)/added.txt
-	awk 'NR == FNR { added[$$1] = 1; next } $$1 == "cell" && ($$3 in added) { print $$5, $$6, $$7, $$8 }' \
-	  $(BUILD)/pictures/$(FUNCTIONAL_ECO)/added.txt $(BUILD)/pictures/$(FUNCTIONAL_ECO)/cells.txt \
-	  > $(BUILD)/pictures/$(FUNCTIONAL_ECO)/added_boxes.txt
-	test $$(wc -l < $(BUILD)/pictures/$(FUNCTIONAL_ECO)/added_boxes.txt) -eq $$(wc -l < $(BUILD)/pictures/$(FUNCTIONAL_ECO)/added.txt)
-	klayout -zz -r scripts/layout_picture.py -rd map=$(BUILD)/pictures/$(FUNCTIONAL_ECO)/unit_map.txt \
-	  -rd marked=$(BUILD)/pictures/$(FUNCTIONAL_ECO)/added_boxes.txt \
-	  -rd out=doc/images/layout_release_1.1.png -rd run=$(FUNCTIONAL_ECO)
-	rm -f doc/images/layout_release_1.1.png.oas
-
-# Mutants of the release 1.1 change, each on a patched copy of HEAD; every
-# one must fail a bench run
-eco-mutants:
-	MUTANT_OUT=$(CURDIR)/$(BUILD)/eco_mutants MUTANT_JOBS=3 MUTANT_THREADS=4 tests/eco_mutants/run.sh
-
-# Worst slack of the paths through the ECO's cells, each mode and corner in
-# a session of its own, on the final report's parasitics
-eco-touched-slack:
-	mkdir -p $(BUILD)/eco_touched_slack
-	for mode in func shift; do \
-	  for corner in slow fast; do \
-	    side=$$([ $$corner = slow ] && echo max || echo min); \
-	    LIBS="$$([ $$corner = slow ] && echo '$(LIBS_slow)' || echo '$(LIBS_fast)')" \
-	      ODB=$(FUNCTIONAL_RESULTS)/6_final.odb SPEF=$(FUNCTIONAL_RESULTS)/6_final.spef \
-	      SDC=constraints/$$mode.sdc MODE=$$mode CORNER=$$corner SIDE=$$side \
-	      PATCH_REPORT=$(FUNCTIONAL_REPORTS)/6_eco_patch.txt \
-	      $(OPENROAD) -threads 2 eco/touched_slack.tcl > $(BUILD)/eco_touched_slack/$$mode.$$corner.log 2>&1 & \
-	  done; \
-	done; \
-	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
-	grep -h "TOUCHED SLACK" $(BUILD)/eco_touched_slack/*.log; \
-	[ $$(grep -h "^TOUCHED SLACK [a-z]" $(BUILD)/eco_touched_slack/*.log | wc -l) -eq 4 ] && [ $$status -eq 0 ]

@@ -3,10 +3,10 @@
 set -euo pipefail
 
 root=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
-here="$root/tests/eco_mutants"
+here="$root/tests/fr_fcfs_mutants"
 
 # Output folders, threads per sign-off run and mutants side by side
-out=${MUTANT_OUT:-$root/build/eco_mutants}
+out=${MUTANT_OUT:-$root/build/fr_fcfs_mutants}
 threads=${MUTANT_THREADS:-4}
 jobs=${MUTANT_JOBS:-1}
 
@@ -18,20 +18,17 @@ else
 fi
 
 # Work on copies outside the repository
-work=$(mktemp -d /tmp/eco_mutants.XXXXXX)
+work=$(mktemp -d /tmp/fr_fcfs_mutants.XXXXXX)
 trap 'rm -rf "$work"' EXIT
 mkdir -p "$out"
 
-# Copy the committed tree, apply the release 1.1 patches and plant one mutant
+# Copy the committed tree and plant one mutant
 # The copy is taken from HEAD, not from the working tree, so that edits in
 # progress do not reach a mutant's run.
 prepare() {
   local name=$1 patch=$2
   mkdir -p "$work/$name"
   git -C "$root" archive HEAD | tar -xf - -C "$work/$name"
-  for change in "$work/$name"/eco/*.patch; do
-    patch -s -p1 -d "$work/$name" < "$change"
-  done
   if [ -n "$patch" ]; then
     patch -s -p1 -d "$work/$name" < "$patch"
   fi
@@ -69,11 +66,11 @@ EOF
 }
 
 # Unchanged copy first: every run must pass
-echo "eco mutants: unchanged copy, out $out/unchanged"
+echo "fr-fcfs mutants: unchanged copy, out $out/unchanged"
 judge unchanged ""
 cat "$work/unchanged.verdict"
 if ! grep -q ": passes every run$" "$work/unchanged.verdict"; then
-  echo "ECO MUTANTS FAIL: the unchanged copy does not pass the bench"
+  echo "FR-FCFS MUTANTS FAIL: the unchanged copy does not pass the bench"
   exit 1
 fi
 
@@ -82,7 +79,7 @@ names=()
 for patch in "${patches[@]}"; do
   name=$(basename "$patch" .patch)
   names+=("$name")
-  echo "eco mutants: $name started"
+  echo "fr-fcfs mutants: $name started"
   judge "$name" "$patch" &
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
     wait -n || true
@@ -101,7 +98,7 @@ for name in "${names[@]}"; do
   esac
 done
 if [ "$caught" -ne "${#names[@]}" ]; then
-  echo "ECO MUTANTS FAIL: $caught of ${#names[@]} mutants caught"
+  echo "FR-FCFS MUTANTS FAIL: $caught of ${#names[@]} mutants caught"
   exit 1
 fi
-echo "ECO MUTANTS PASS: $caught of ${#names[@]} mutants caught"
+echo "FR-FCFS MUTANTS PASS: $caught of ${#names[@]} mutants caught"
