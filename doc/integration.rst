@@ -61,6 +61,11 @@ Reset          Clears
 
 The specification sets no order among the four resets. After ``rst_mc_n`` the block waits for a fresh copy of the configuration from the AHB registers, then for ``dfi_init_complete``, then runs its recovery sequence before the first activate, so program the registers before you expect traffic. ``req_ready`` rises only when the request path has left reset in both domains (interface specification, sections "Resets" and "Recovery after rst_mc_n").
 
+DRAM set-up
+-----------
+
+Program MR0 for fixed BL16, because RD and WR drive BL* (CA5 of the first cycle) low. The interface specification gives the command encoding (section "DFI command interface").
+
 Request port and credits
 ------------------------
 

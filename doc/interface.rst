@@ -20,7 +20,7 @@ The divided clocks are made by clock gates on ``clk_mc``. Every rising edge of `
 ``div_sync`` is sampled on ``clk_mc``. When it is sampled high at edge *n*, the block treats edge *n* as a ``clk_q`` rising edge from then on:
 
 * If edge *n* already was a ``clk_q`` rising edge (aligned), nothing changes.
-* Otherwise (misaligned), neither divided clock rises at edge *n* + 1, ``clk_fe`` rises at edges *n* + 2 and *n* + 4, ``clk_q`` rises at edge *n* + 4, and both continue from there.
+* Otherwise (misaligned), edge *n* itself keeps the old phase, neither divided clock rises at edge *n* + 1, ``clk_fe`` rises at edges *n* + 2 and *n* + 4, ``clk_q`` rises at edge *n* + 4, and both continue from there.
 
 A realignment can therefore stretch a divided cycle but never shortens one. No reset moves the phase. While ``div_sync`` stays high the gates stay closed, so you should pulse it for one cycle. The chip pulses ``div_sync`` while the resets are asserted at power-on.
 
@@ -46,8 +46,10 @@ No port accepts a transfer while the logic behind it is in reset:
 
 * ``req_ready`` is low while either ``rst_fe_n`` or ``rst_mc_n`` holds the request path in reset.
 * ``ring_out_valid`` is low, and ``ring_in_*`` is ignored, while the ring node is in reset.
-* ``ahb_hreadyout`` is low while the AHB logic is in reset and until it has reloaded the shadows. Because an AHB-Lite address phase only completes while ``ahb_hready`` is high, a transfer started in the first cycle after ``hresetn`` rises waits in its address phase and is then served.
+* ``ahb_hreadyout`` is low while the AHB logic is in reset and until it has reloaded the shadows, which ends at most 22 ``hclk`` cycles after ``hresetn`` rises. This departs from AHB-Lite, whose slaves drive HREADYOUT high in reset, so that a transfer waits while the block alone is in reset. Because an AHB-Lite address phase only completes while ``ahb_hready`` is high, a transfer started in the first cycle after ``hresetn`` rises waits in its address phase and is then served.
 * ``dfi_cs_n_p0`` to ``dfi_cs_n_p3`` are high and ``iss_valid`` is low while ``rst_mc_n`` holds the ``clk_mc`` logic in reset.
+
+A transfer in progress when ``hresetn`` falls may or may not take effect. In each of the ``clk_mc`` and ``clk_q`` domains, an apply takes effect as one set or not at all. If ``hresetn`` and ``rst_mc_n`` (or ``rst_q_n``) overlap, or that reset falls while the registers reload after ``hresetn``, that domain comes back with either the last applied values or the reset values, as one set, and the registers read what it uses.
 
 Recovery after ``rst_mc_n``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -170,10 +172,10 @@ WR to PRE, PREsb or PREab                      same bank                   ``t_w
 RD or WR to RD or WR                           any bank                    ``t_ccd_s``        2
 RD to RD, WR to RD                             same bank group             ``t_ccd_l``        5
 WR to WR                                       same bank group             ``t_ccd_l_wr``     18
-ACT to ACT                                     different bank group        ``t_rrd_s``        2
+ACT to ACT                                     any bank                    ``t_rrd_s``        2
 ACT to ACT                                     same bank group             ``t_rrd_l``        5
 Fifth ACT after four ACTs                      any bank                    ``t_faw``          10
-WR to RD                                       different bank group        ``t_wtr_s``        19
+WR to RD                                       any bank                    ``t_wtr_s``        19
 WR to RD                                       same bank group             ``t_wtr_l``        25
 RD to WR                                       any bank                    ``t_rtw``          4
 REFsb to ACT                                   each bank of its bank set   ``t_rfcsb``        117
@@ -188,13 +190,14 @@ Bank state rules hold as well: ACT goes only to a closed bank; RD and WR go only
 Refresh
 ~~~~~~~
 
-Each of the four bank sets (bank address BA in all eight groups) owes one REFsb per ``t_refi`` cycles. The interval of a set starts when its REFsb of the recovery sequence issues, so the four intervals are ``t_rfcsb`` apart. Each owed refresh adds one to the set's refresh debt, and a REFsb to the set removes one. A changed ``t_refi`` takes effect when the current interval of each set ends, so the interval in progress at the copy keeps its old length. ``t_refi`` must be at least 4 x ``t_rfcsb``, because REFsb commands to different sets are ``t_rfcsb`` apart at least.
+Each of the four bank sets (bank address BA in all eight groups) owes one REFsb per ``t_refi`` cycles. The interval of a set starts when its REFsb of the recovery sequence issues, so the four intervals are ``t_rfcsb`` apart. Each owed refresh adds one to the set's refresh debt, and a REFsb to the set removes one. A changed ``t_refi`` takes effect when the current interval of each set ends, so the interval in progress at the copy keeps its old length. ``t_refi`` must be at least 5 x ``t_rfcsb``, so that every interval leaves room for a REFsb that pays back debt.
 
 * While the debt of a set is at least 1, the block issues its REFsb as soon as the set's eight banks are closed and the refresh rules allow it.
 * Once the debt reaches ``refresh_urgent``, the set is urgent. The block then issues no new ACT, RD or WR to its eight banks, closes any open one with PREsb as soon as the rules allow, and issues the REFsb. The other 24 banks continue.
+* When several sets owe, the lowest-index urgent set goes first. Otherwise the lowest-index set whose REFsb is legal goes first.
 * A REFsb, or a PREsb for refresh, takes priority over requests.
 
-The debt of a set therefore never exceeds ``refresh_urgent`` + 1 while ``dfi_init_complete`` is high, which is within the DDR5 postponement limit as long as ``refresh_urgent`` is at most 3.
+The debt of a set never exceeds ``refresh_urgent`` + 1 once the debt built while ``dfi_init_complete`` was low, or before a change of the refresh fields, has been paid back, at one REFsb per ``t_rfcsb`` at most. This is within the DDR5 postponement limit as long as ``refresh_urgent`` is at most 3.
 
 Scheduling order
 ----------------
@@ -217,7 +220,7 @@ Case                                               Outcome
 Two requests to the same line, one or both writes  Their column commands issue in arrival order, whatever their ranks.
 Two reads of the same line                         The order is free.
 Requests to one bank, different lines              Issued by the key above, so a younger row hit can pass an older miss.
-Requests to different banks                        Issued by the key above, within the timing rules. The order is free.
+Requests to different banks                        Issued by the key above among the banks whose command is legal. An offer that has just changed takes its place in the key one cycle late.
 Credit returns for different banks                 Round robin over banks with pending returns. The order is free.
 Two requests with the same tag                     Both are served. The block does not check tags.
 A request and a due refresh of its bank set        The refresh may go first, as stated under Refresh.
@@ -251,7 +254,7 @@ Field             Bits  Count
 ``busy_banks``    24    Sum over samples of the number of bank windows that hold a request of the source
 ================  ====  ========================================================================================
 
-``busy_banks`` is sampled once per source every 64 ``clk_q`` cycles. Every field saturates at its maximum, in each node and in the ring sums. Sixteen nodes can issue at most 32 column commands per ``clk_q`` cycle between them, so the ``requests`` sum cannot saturate for a quantum of up to 32,767 ``clk_q`` cycles (about 145 us). A longer quantum can saturate the heaviest sources, which then compare equal on that field.
+In ``row_hits``, the column command of the request for which the ACT issued is the miss, and every other column command is a hit. ``busy_banks`` is sampled once per source every 64 ``clk_q`` cycles. Every field saturates at its maximum, in each node and in the ring sums. Sixteen nodes can issue at most 32 column commands per ``clk_q`` cycle between them, so the ``requests`` sum cannot saturate for a quantum of up to 32,767 ``clk_q`` cycles (about 145 us). A longer quantum can saturate the heaviest sources, which then compare equal on that field.
 
 The 64-bit count word of a source holds ``requests`` in bits 63:44, ``row_hits`` in bits 43:24 and ``busy_banks`` in bits 23:0.
 
@@ -265,7 +268,7 @@ At each quantum boundary every node receives the same totals (the sums over the 
 3. Latency cluster ranks: the source at intensity position *i* (0 first) gets rank 63 − *i*.
 4. For the other *n* = 64 − *L* sources (the bandwidth cluster): *b(s)* is the number of cluster members *t* with lower ``busy_banks``, or equal with *t* > *s*. *r(s)* is the number of members *t* with lower locality, or equal with *t* > *s*, where locality is LOG(``row_hits``) − LOG(``requests``). LOG(0) is 0, and for *x* > 0 LOG(*x*) is 8 × (*p* + 1) + *m*, with *p* the position of the leading one of *x* and *m* the three bits below it (zeros where *x* has fewer bits).
 5. Niceness is *b(s)* − *r(s)*. The niceness position *k(s)* counts the members that are nicer, or equally nice with a lower source index.
-6. Insertion shuffle: a step counter *j* starts at 0 when the ranking is applied and advances by one every ``shuffle_interval`` ``clk_q`` cycles, wrapping at *n* (0 disables the shuffle). The position of member *s* is 0 if *k(s)* = *j*, *k(s)* + 1 if *k(s)* < *j*, and *k(s)* otherwise. Its rank is 63 − *L* − position.
+6. Insertion shuffle: a step counter *j* starts at 0 when the ranking is applied and advances by one every ``shuffle_interval`` ``clk_q`` cycles, wrapping at *n* (0 disables the shuffle). The position of member *s* is 0 if *k(s)* = *j*, *k(s)* + 1 if *k(s)* < *j*, and *k(s)* otherwise. Its rank is 63 − *L* − position. A ranking shuffles with the ``shuffle_interval`` of the PARAM of its own quantum, at the master as at every other node, and the ``QUANTUM`` fields of a node that is not the master are not used.
 
 So the least nice source spends *n* − 1 of every *n* shuffle steps at the bottom, and each member is lifted to the top of the cluster once per round.
 
@@ -325,11 +328,11 @@ One node is the master (``RANK_CTRL.master``). A quantum runs as follows:
 2. In the 64 cycles after START the master sends 64 SUM messages carrying its own last-quantum counts. Each other node adds its own count word for that source, field by field with saturation, and forwards the sum.
 3. When the 64 sums have come back, the master sends PARAM and then 64 TOTAL messages with the sums. Each other node records them and forwards them unchanged. The master does not forward messages that have gone round once.
 4. When the last TOTAL has come back, the master sends COMMIT with hop count 1, which the others forward like START. A node that received COMMIT with hop count *h* applies the new ranking exactly 4096 − *h* + 1 ``clk_q`` cycles after COMMIT arrived at it, so all sixteen apply it in one common cycle, 4096 cycles after the master sent COMMIT. The shuffle counter restarts at that cycle.
-5. If the TOTAL messages have not come back within ``ring_timeout`` cycles of START, the master sends no COMMIT, and every node keeps its current ranking for another quantum.
+5. If the TOTAL messages have not come back within ``ring_timeout`` cycles of START (a TOTAL back exactly ``ring_timeout`` cycles after START is in time), the master sends no COMMIT, and every node keeps its current ranking for another quantum.
 
-The ranking computation takes about 3,350 ``clk_q`` cycles after COMMIT, and a node's own START or a new COMMIT restarts it. ``quantum`` must therefore be at least 4,200 ``clk_q`` cycles for a ranking to be applied. A ``quantum`` of 0 means 65,536.
+The ranking computation takes about 3,350 ``clk_q`` cycles after COMMIT, and a new COMMIT restarts it. ``quantum`` must exceed the time from START to COMMIT by at least 4,096 ``clk_q`` cycles (at least 4,256 in a ring of sixteen), because a node's own START cancels a ranking that it has not yet applied. A ``quantum`` of 0 means 65,536.
 
-A node that leaves reset forwards every message unchanged until it has seen a START, and takes part from that START on. Note that such a node also forwards the hop count unchanged, so the nodes after it apply that quantum's ranking one cycle late. A node that has not received the PARAM and all 64 TOTAL messages of a quantum ignores its COMMIT.
+A node that leaves reset forwards every message unchanged until it has seen a START, and takes part from that START on. Note that such a node also forwards the hop count unchanged, so the nodes after it apply that quantum's ranking one cycle late. A node that has not received the PARAM and all 64 TOTAL messages of a quantum ignores its COMMIT. A master leaving reset forwards messages like any other node until its fresh copy of the configuration arrives (within 16 ``clk_q`` cycles).
 
 AHB-Lite registers
 ------------------
@@ -341,17 +344,17 @@ Offset   Name              Type  Fields
 =======  ================  ====  ===========================================================================================
 0x000    ``ID``            RO    0x5453_0001
 0x004    ``CTRL``          RW    bit 0 ``apply`` (write 1 to copy every register to the shadows; reads 1 until both copies are done)
-0x008    ``STATUS``        RO    bit 0 ``mc_ready`` (the ``clk_mc`` shadow is valid and recovery is done), bit 1 ``q_ready``, bits 31:16 quanta applied (wraps)
-0x010    ``TIMING0``       RW    7:0 ``t_rcd``, 15:8 ``t_rp``, 23:16 ``t_ras``, 31:24 ``t_rc``
-0x014    ``TIMING1``       RW    7:0 ``t_rtp``, 15:8 ``t_wr_pre``, 19:16 ``t_ccd_s``, 23:20 ``t_ccd_l``, 31:24 ``t_ccd_l_wr``
-0x018    ``TIMING2``       RW    3:0 ``t_rrd_s``, 7:4 ``t_rrd_l``, 15:8 ``t_faw``, 23:16 ``t_wtr_s``, 31:24 ``t_wtr_l``
-0x01C    ``TIMING3``       RW    7:0 ``t_rtw``, 15:8 ``t_rfcsb``, 23:16 ``t_refsbrd``
+0x008    ``STATUS``        RO    bit 0 ``mc_ready`` (the ``clk_mc`` shadow is valid and recovery is done), bit 1 ``q_ready``, bits 31:16 quanta applied (wraps, cleared by ``rst_q_n``, kept through ``hresetn``)
+0x010    ``TIMING0``       RW    5:0 ``t_rcd``, 13:8 ``t_rp``, 22:16 ``t_ras``, 30:24 ``t_rc``
+0x014    ``TIMING1``       RW    4:0 ``t_rtp``, 14:8 ``t_wr_pre``, 19:16 ``t_ccd_s``, 23:20 ``t_ccd_l``, 29:24 ``t_ccd_l_wr``
+0x018    ``TIMING2``       RW    3:0 ``t_rrd_s``, 7:4 ``t_rrd_l``, 13:8 ``t_faw``, 21:16 ``t_wtr_s``, 29:24 ``t_wtr_l``
+0x01C    ``TIMING3``       RW    4:0 ``t_rtw``, 15:8 ``t_rfcsb``, 21:16 ``t_refsbrd``
 0x020    ``REFRESH``       RW    13:0 ``t_refi``, 18:16 ``refresh_urgent``
 0x030    ``RANK_CTRL``     RW    0 ``master``, 1 ``fr_fcfs``, 13:8 ``cluster_threshold`` (θ), 31:16 ``ring_timeout``
 0x034    ``QUANTUM``       RW    15:0 ``quantum``, 31:16 ``shuffle_interval``
 =======  ================  ====  ===========================================================================================
 
-Field widths are those of the configuration (for example ``t_rcd`` is 6 bits), and bits above a field's width read as 0. The reset values are those in the DRAM timing table, and ``RANK_CTRL`` = 0x0200_0400, ``QUANTUM`` = 0x0400_8000.
+The bit ranges give the width of each field, and bits outside the fields read as 0 and ignore writes. The reset values are those in the DRAM timing table, ``t_refi`` = 3,510 (3.9 us), ``refresh_urgent`` = 2, ``RANK_CTRL`` = 0x0200_0400 and ``QUANTUM`` = 0x0400_8000.
 
 Writes change only the AHB registers. Writing 1 to ``CTRL.apply`` copies them, as one set, into the ``clk_mc`` and ``clk_q`` shadows that the scheduler uses. While an apply is in progress, a write to any register is held with wait states until the copy is done. The ``clk_mc`` shadow is copied between two commands, so a timing rule that changes applies to pairs of commands whose second command comes after the copy. The ``clk_q`` shadow takes effect at the next quantum, except ``master``, ``fr_fcfs`` and ``ring_timeout``, which take effect at once.
 
