@@ -138,5 +138,5 @@ The sign-off leaves out the following, so you need to cover them at chip level:
 
 * DRC ran on 54 of 266 windows, the command's sample.
 * LVS treats the register files as black boxes.
-* The register files have typical views only. Timing uses a 10% derate on them, and power and IR use their typical figures.
+* The register files have typical views only. Timing derates their arcs and their setup and hold checks by 10%, and power and IR use their typical figures.
 * Glitch power is not estimated.

@@ -143,8 +143,8 @@ The encoding follows the command truth table of the JEDEC DDR5 SDRAM standard, s
 Command    CA[4:0] p0   Other bits in p0                                                 p1 (two-cycle commands)
 =========  ===========  ===============================================================  =====================================================
 ACT        xxx00        CA[5:2] = R[3:0], CA[7:6] = BA, CA[10:8] = BG                    CA[12:0] = R[16:4], CA[13] = R[17]
-RD         11101        CA[7:6] = BA, CA[10:8] = BG                                      CA[8:1] = C[10:3] (C[10] and C[3] are 0), CA[10] = 0 (no auto precharge)
-WR         01101        CA[7:6] = BA, CA[10:8] = BG                                      CA[8:1] = C[10:3] (C[10] and C[3] are 0), CA[10] = 0, CA[11] = 1 (full write)
+RD         11101        CA[7:6] = BA, CA[10:8] = BG                                      CA[8:1] = C[10:3] (C[10] and C[3] are 0), CA[10] = 1 (no auto precharge)
+WR         01101        CA[7:6] = BA, CA[10:8] = BG                                      CA[8:1] = C[10:3] (C[10] and C[3] are 0), CA[10] = 1 (no auto precharge), CA[11] = 1 (full write)
 PREpb      11011        CA[7:6] = BA, CA[10:8] = BG                                      none
 PREsb      01011        CA[7:6] = BA, CA[10] = 1                                         none
 PREab      01011        CA[10] = 0                                                       none
@@ -195,14 +195,16 @@ Each of the four bank sets (bank address BA in all eight groups) owes one REFsb 
 * While the debt of a set is at least 1, the block issues its REFsb as soon as the set's eight banks are closed and the refresh rules allow it.
 * Once the debt reaches ``refresh_urgent``, the set is urgent. The block then issues no new ACT, RD or WR to its eight banks, closes any open one with PREsb as soon as the rules allow, and issues the REFsb. The other 24 banks continue.
 * When several sets owe, the lowest-index urgent set goes first. Otherwise the lowest-index set whose REFsb is legal goes first.
-* A REFsb, or a PREsb for refresh, takes priority over requests.
+* A REFsb, or a PREsb for refresh, goes before every ACT and PRE of a request. A legal RD or WR goes before it, and the refresh command then issues in the next cycle, in which no column command can be legal because two column commands are at least ``t_ccd_s`` cycles apart.
 
 The debt of a set never exceeds ``refresh_urgent`` + 1 once the debt built while ``dfi_init_complete`` was low, or before a change of the refresh fields, has been paid back, at one REFsb per ``t_rfcsb`` at most. This is within the DDR5 postponement limit as long as ``refresh_urgent`` is at most 3.
+
+The intervals keep running while ``dfi_init_complete`` is low, and the debt of each set counts up to 63 and then saturates. With at most ``refresh_urgent`` + 1 (8 at most) owed when ``dfi_init_complete`` falls, the input can stay low for up to 55 ``t_refi`` intervals without losing an owed refresh. That is about 214 us at the reset ``t_refi`` of 3,510 cycles, far longer than the postponement that DDR5 allows.
 
 Scheduling order
 ----------------
 
-The block issues one command per ``clk_mc`` cycle at most. Each bank offers the command for its best request, and the picker chooses among the banks whose command is legal in that cycle. In the picker a legal RD or WR always goes before a legal ACT or PRE. Two column commands are at least ``t_ccd_s`` cycles apart (2 or more), so no column command can be legal in the next cycle, and the ACT or PRE then issues one cycle later. This keeps every data-bus slot for a column command and delays a row command by one cycle at most. Otherwise both choices use the same key, compared in this order:
+The block issues one command per ``clk_mc`` cycle at most. Each bank offers the command for its best request, and the picker chooses among the banks whose command is legal in that cycle. If any RD or WR is legal, the picker issues the legal RD or WR that comes first by the key below. Otherwise it issues the legal ACT or PRE that comes first by the key, unless a refresh command is legal (see Refresh). Two column commands are at least ``t_ccd_s`` cycles apart (2 or more), so no column command can be legal in the next cycle. This keeps every data-bus slot for a column command, and a column command delays an ACT or PRE by one cycle at most. The key is compared in this order:
 
 1. Higher source rank first (see Ranking).
 2. Row hit first. A request is a row hit when its bank is open on its row.
@@ -223,7 +225,7 @@ Requests to one bank, different lines              Issued by the key above, so a
 Requests to different banks                        Issued by the key above among the banks whose command is legal. An offer that has just changed takes its place in the key one cycle late.
 Credit returns for different banks                 Round robin over banks with pending returns. The order is free.
 Two requests with the same tag                     Both are served. The block does not check tags.
-A request and a due refresh of its bank set        The refresh may go first, as stated under Refresh.
+A request and a due refresh of its bank set        The refresh command goes before the request's ACT or PRE, as stated under Refresh.
 =================================================  =======================================================================
 
 A request that has entered the block is never dropped, except by ``rst_fe_n`` or ``rst_mc_n``. A source of low rank may wait while higher-ranked sources keep its bank busy, and the block gives no bound on that wait other than the rank shuffle.

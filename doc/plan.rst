@@ -51,11 +51,13 @@ Pick loop
 
 The picker's last stage is a one-cycle loop, because a command issued in one cycle must be seen by the legality check of the next. The loop is kept short by moving every comparison out of it:
 
-* One stage earlier, each bank's best request is registered as its candidate with its command, rank, row-hit bit and age, and a 32 x 32 matrix of registered bits records which candidate beats which. The key is command class (RD or WR before ACT or PRE), then rank, then row hit, then age, then bank index, so the matrix is a strict total order and exactly one ready bank can win. The command class comes first because the data bus is the scarce resource. A column command can only be legal every ``t_ccd_s`` cycles, so an ACT or PRE that loses to one issues in the next cycle. With rank first, a higher-ranked ACT took the column slot of a ready row hit about once in fifty columns, and the workload run measured 2.02 to 2.04 cycles per column against the target of 2.0.
-* In the loop stage a bank is ready when its candidate's command is legal under the registered timer flags and the live bank state. A bank wins when every other ready bank loses to it in the matrix.
+* One stage earlier, each bank's best request is registered as its candidate with its command, rank, row-hit bit and age, and a 32 x 32 matrix of registered bits records which candidate beats which. The key is rank, then row hit, then age, then bank index, so the matrix is a strict total order. A bank that is masked in that cycle enters the matrix as having no candidate, so its stale candidate never takes a priority. The matrix lags the candidates by one cycle, so a changed candidate takes its place in the key one cycle late.
+* In the loop stage a bank is ready when its candidate's command is legal under the registered timer flags and the live bank state. The command class is decided here from the current ready terms, not in the matrix. If any RD or WR is ready, the winner is the ready RD or WR that beats every other ready RD or WR in the matrix. Otherwise it is the ready ACT or PRE that beats every other ready ACT or PRE, and only when no refresh command is legal.
 * The winner loads the timers, updates the bank state and fills the issue register in the same cycle, so the next cycle's flags already include it.
 
-A candidate is one cycle stale after a command that changes its bank's state, so that bank is masked for one cycle whatever the programmed timings are. A PREsb or REFsb masks all eight banks of its bank set. Refresh commands and the recovery sequence take priority over the matrix.
+The column class goes first because the data bus is the scarce resource. A column command can only be legal every ``t_ccd_s`` cycles, so an ACT or PRE that loses to one issues in the next cycle at the earliest. Without the class rule, a higher-ranked ACT took the column slot of a ready row hit about once in fifty columns, and the workload run measured 2.02 to 2.04 cycles per column against the target of 2.0.
+
+A candidate is one cycle stale after a command that changes its bank's state, so that bank is masked for one cycle whatever the programmed timings are. A PREsb or REFsb masks all eight banks of its bank set. A legal refresh command, or a command of the recovery sequence, goes before every ACT and PRE. A ready RD or WR goes before the refresh command, which then issues in the next cycle, because no column command can be ready then.
 
 Windows and order
 ~~~~~~~~~~~~~~~~~
@@ -91,7 +93,7 @@ The phase counter is a two-bit count on ``clk_mc``. The ``clk_fe`` gate opens fo
 
 Only ``div_sync`` sets the phase. When it arrives misaligned, both enables are held low for the next edge and the counter is set so that ``clk_fe`` rises two edges later and ``clk_q`` four edges later. A realignment can therefore stretch a divided cycle (a ``clk_fe`` cycle to three ``clk_mc`` cycles, a ``clk_q`` cycle to up to seven) but never shortens one. The gates stay closed while ``div_sync`` is high, so a train of back-to-back pulses stretches the cycle further (a ``clk_fe`` cycle of four and a ``clk_q`` cycle of nine ``clk_mc`` cycles were seen in ``make divided-clocks``). The phase counter has no reset, so a reset of one block never moves its phase away from the home agent and the ring, which divide the same PLL clock. ``fe_edge`` and ``q_edge`` tell ``clk_mc`` logic which of its edges are divided-clock edges.
 
-Paths among ``clk_mc``, ``clk_fe`` and ``clk_q`` are timed as synchronous, with no false path or clock group between them. ``hclk`` is asynchronous to the three. Its crossings use two-flop synchronizers, and configuration data is held stable while a synchronized handshake copies it into the ``clk_mc`` and ``clk_q`` shadows.
+Paths among ``clk_mc``, ``clk_fe`` and ``clk_q`` are timed as synchronous, with no false path or clock group between them. ``hclk`` is asynchronous to the three. Its crossings use two-flop synchronizers, and configuration data is held stable while a synchronized handshake copies it into the ``clk_mc`` and ``clk_q`` shadows. In the other direction, a second handshake runs continuously and lets ``hclk`` sample each domain's status and, after ``hresetn``, its shadow. The ``clk_mc`` and ``clk_q`` sides hold the shadow and the held status until the snapshot request has closed, also through a reset of their domain. A domain reset therefore clears them at once only while no snapshot request is open, and otherwise as soon as the request closes, unless a fresh copy has arrived by then.
 
 In shift mode, ``test_mode`` holds both gates open, so every register except the AHB ones shifts on ``clk_mc`` at 100 MHz.
 
