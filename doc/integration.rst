@@ -61,6 +61,11 @@ Reset          Clears
 
 The specification sets no order among the four resets. After ``rst_mc_n`` the block waits for a fresh copy of the configuration from the AHB registers, then for ``dfi_init_complete``, then runs its recovery sequence before the first activate, so program the registers before you expect traffic. ``req_ready`` rises only when the request path has left reset in both domains (interface specification, sections "Resets" and "Recovery after rst_mc_n").
 
+DRAM set-up
+-----------
+
+Program MR0 for fixed BL16, because RD and WR drive BL* (CA5 of the first cycle) low. The interface specification gives the command encoding (section "DFI command interface").
+
 Request port and credits
 ------------------------
 
@@ -133,5 +138,5 @@ The sign-off leaves out the following, so you need to cover them at chip level:
 
 * DRC ran on 54 of 266 windows, the command's sample.
 * LVS treats the register files as black boxes.
-* The register files have typical views only. Timing uses a 10% derate on them, and power and IR use their typical figures.
+* The register files have typical views only. Timing derates their arcs and their setup and hold checks by 10%, and power and IR use their typical figures.
 * Glitch power is not estimated.
