@@ -76,7 +76,7 @@ Ranking ring
 
 The sixteen instances form one ring on ``clk_q`` on the west edge. Connect each ``ring_out_*`` to the next instance's ``ring_in_*``, and the last back to the first. A message takes one ``clk_q`` cycle per node.
 
-Set ``RANK_CTRL.master`` in exactly one instance. Any instance can be the master, because all sixteen apply a new ranking in one common cycle, 4096 ``clk_q`` cycles after the master sends COMMIT. Note that a node which leaves ``rst_q_n`` in the middle of a quantum forwards the hop count unchanged, so the nodes after it apply that quantum's ranking one cycle late. The messages and the timeout are in the interface specification (section "Ranking ring").
+Set ``RANK_CTRL.master`` in exactly one instance. To move the master, clear the bit in the old master first and then set it in the new one, each with ``CTRL.apply``. The exchange in progress may then fail, and the ranking in force stays for that quantum. While no instance is the master, the messages already in the ring keep circulating, and a circulating START makes every instance start its counts afresh at each lap, so set the new master without delay. If the new master is set first, the instances between the two masters can apply a ranking that the others do not. Any instance can be the master, because all sixteen apply a new ranking in one common cycle, 4096 ``clk_q`` cycles after the master sends COMMIT. Note that a node which leaves ``rst_q_n`` in the middle of a quantum forwards the hop count unchanged, so the nodes after it apply that quantum's ranking one cycle late. The messages and the timeout are in the interface specification (section "Ranking ring").
 
 From release 1.1, ``RANK_CTRL.fr_fcfs`` turns the ranking of one instance off, so that its channel runs plain FR-FCFS. Write it, then ``CTRL.apply``. It takes effect in that instance as soon as its ``clk_q`` shadow holds it, with or without ring traffic, and its ring messages stay the same, so the other fifteen instances rank as before. Leave ``master`` where it is: a master with the bit set still runs the exchange for the others.
 

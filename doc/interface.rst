@@ -258,7 +258,7 @@ Field             Bits  Count
 
 In ``row_hits``, the column command of the request for which the ACT issued is the miss, and every other column command is a hit. ``busy_banks`` is sampled once per source every 64 ``clk_q`` cycles. Every field saturates at its maximum, in each node and in the ring sums. Sixteen nodes can issue at most 32 column commands per ``clk_q`` cycle between them, so the ``requests`` sum cannot saturate for a quantum of up to 32,767 ``clk_q`` cycles (about 145 us). A longer quantum can saturate the heaviest sources, which then compare equal on that field.
 
-The 64-bit count word of a source holds ``requests`` in bits 63:44, ``row_hits`` in bits 43:24 and ``busy_banks`` in bits 23:0.
+The 64-bit count word of a source holds ``requests`` in bits 63:44, ``row_hits`` in bits 43:24 and ``busy_banks`` in bits 23:0. A column command issued in the last 66 ``clk_q`` cycles before START reaches the node may be counted in either quantum, and is counted once, because the counts are moved over one source per ``clk_q`` cycle.
 
 Ranking rule
 ~~~~~~~~~~~~
