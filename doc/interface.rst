@@ -277,7 +277,7 @@ So the least nice source spends *n* − 1 of every *n* shuffle steps at the bott
 FR-FCFS fallback
 ~~~~~~~~~~~~~~~~
 
-``RANK_CTRL.fr_fcfs`` turns the ranking off, so that a channel whose ranking misbehaves can run plain FR-FCFS: row hit first, then oldest, then lower bank index, within the timing rules. With the bit at 0 the block behaves exactly as release 1.0.1.
+``RANK_CTRL.fr_fcfs`` turns the ranking off, so that a channel whose ranking misbehaves can run plain FR-FCFS: row hit first, then oldest, then lower bank index, within the timing rules. With the bit at 0 the ranking orders the requests as described under Scheduling order.
 
 ==========================  ===========================================================================================================
 Event                       Effect on the ranks in force
@@ -379,4 +379,4 @@ In functional use ``scan_en`` and ``test_mode`` must be 0. Shift runs at up to 1
 Revision
 --------
 
-Release 1.0.1 is the RTL frozen at commit 5930e33, whose RTL files are those of commit 1d27831. Release 1.1 adds ``RANK_CTRL.fr_fcfs`` and nothing else. It is made as a change to that RTL, kept as a patch that the build applies to a copy, and the RTL is frozen again with it. The ports, registers and rules above describe release 1.1. A later change to the RTL, and to this document with it, needs a reason from a report, a review or a failing test, and comes with the test that shows it.
+Release 1.2 is the RTL of commit e80cda9. It contains ``RANK_CTRL.fr_fcfs`` of release 1.1, and the encoding of RD and WR, the refresh debt, the picker and the configuration snapshot as described above, and it is laid out again as a whole. The ports, registers and rules above describe release 1.2. A later change to the RTL, and to this document with it, needs a reason from a report, a review or a failing test, and comes with the test that shows it.
