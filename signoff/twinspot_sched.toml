@@ -163,6 +163,12 @@ command = "make four-state"
 says = "FOUR-STATE FAIL"
 
 [[fault]]
+name = "reload_race_snapshot_cleared"
+patch = "tests/faults/ahb_regs_snapshot_cleared.patch"
+command = "make reload-race"
+says = "RELOAD RACE FAIL"
+
+[[fault]]
 name = "divided_clocks_gate_no_latch"
 patch = "tests/faults/clock_gate_no_latch.patch"
 command = "scripts/divided_clocks.sh build/flow/results/asap7/twinspot_sched/$variant/1_2_yosys.v build/faults/divided_clocks_rtl"
