@@ -21,6 +21,7 @@ const
   LINE_HAZARD: true;
   FLAGS_SAME_CYCLE: true;
   STALE_FIRST_LOOKUP: true;
+  COLUMN_FIRST: true;
 
 type
   bank_t: 0 .. BANKS - 1;
@@ -197,6 +198,17 @@ begin
          & live_state_allows(candidate[b].kind, b);
 end;
 
+function is_column(b: bank_t): boolean;
+begin
+  return candidate[b].kind = RD | candidate[b].kind = WR;
+end;
+
+-- A ready bank of the class that the pick serves this cycle
+function eligible(b: bank_t; column: boolean): boolean;
+begin
+  return ready(b) & (!COLUMN_FIRST | is_column(b) = column);
+end;
+
 function refresh_command(): command_kind_t;
 begin
   if debt >= 1 & refresh_wait = 0
@@ -285,6 +297,7 @@ ruleset load_bank: bank_t; load: boolean; row: row_t; write: boolean; source: so
     refresh: command_kind_t;
     winner: bank_t;
     winners: 0 .. BANKS;
+    column: boolean;
     issued: command_kind_t;
     issued_bank: bank_t;
     next_candidate: array [bank_t] of candidate_t;
@@ -341,15 +354,16 @@ ruleset load_bank: bank_t; load: boolean; row: row_t; write: boolean; source: so
     endfor;
 
     -- Register the pairwise matrix from this cycle's candidates. An empty
-    -- candidate loses to every valid one, so the matrix stays a total order.
+    -- candidate, or one of a masked bank, loses to every valid one, so the
+    -- matrix stays a total order.
     for a: bank_t do
       for b: bank_t do
         if a = b then
           next_beats[a][b] := false;
-        elsif candidate[a].valid & candidate[b].valid then
+        elsif (candidate[a].valid & !masked[a]) & (candidate[b].valid & !masked[b]) then
           next_beats[a][b] := bank_beats(a, b);
-        elsif candidate[a].valid != candidate[b].valid then
-          next_beats[a][b] := candidate[a].valid;
+        elsif (candidate[a].valid & !masked[a]) != (candidate[b].valid & !masked[b]) then
+          next_beats[a][b] := candidate[a].valid & !masked[a];
         else
           next_beats[a][b] := a < b;
         endif;
@@ -357,17 +371,20 @@ ruleset load_bank: bank_t; load: boolean; row: row_t; write: boolean; source: so
     endfor;
 
     -- Pick
+    -- A ready RD or WR goes first, then a refresh command, then a ready ACT
+    -- or PRE.
     issued := NONE;
     undefine issued_bank;
     refresh := refresh_command();
-    if refresh != NONE then
+    column := COLUMN_FIRST & exists b: bank_t do ready(b) & is_column(b) endexists;
+    if refresh != NONE & !column then
       issued := refresh;
       issued_bank := 0;
     else
       winners := 0;
       undefine winner;
       for b: bank_t do
-        if ready(b) & forall c: bank_t do c = b | !ready(c) | beats[b][c] endforall then
+        if eligible(b, column) & forall c: bank_t do c = b | !eligible(c, column) | beats[b][c] endforall then
           winners := winners + 1;
           winner := b;
         endif;
