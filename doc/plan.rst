@@ -261,7 +261,7 @@ The request messages (request, credit, issue, bank state change, same-bank refre
 7. Bank-set commands. A PREsb is issued only while its bank set is urgent, and an urgent set takes no ACT, RD or WR until its REFsb. This alone keeps stale row hits in the other seven banks off the DRAM (review row R17).
 8. Rank lookup. Every entry carries a rank-current bit, cleared at each ``clk_q`` edge. The shared lookup serves a newly loaded entry first, otherwise the lowest-index entry whose bit is clear. A round-robin pointer misses the ``WINDOW_DEPTH`` bound when a load arrives just after a rank change. The bound holds because a freed slot refills two ``clk_mc`` cycles later at the earliest.
 
-The models also confirm review rows R1 and R2 (without the bank-index tie-break or the same-line hazard check they fail), the credit count, that each tag issues at most once, the recovery after ``rst_mc_n`` with a row left open, and that some command can always issue while work is pending. They leave out more than one bank set, timers other than ``t_rcd``, ``t_rp``, ``t_ccd_s`` and ``t_rfcsb``, the age count between banks, ``div_sync``, the ring and AHB, and any bound on how long a low-ranked request waits. Each counterexample that the models produced is a case of the testbench.
+The models also confirm review row R2 (without the same-line hazard check they fail), the credit count, that each tag issues at most once, the recovery after ``rst_mc_n`` with a row left open, and that some command can always issue while work is pending. They leave out more than one bank set, timers other than ``t_rcd``, ``t_rp``, ``t_ccd_s`` and ``t_rfcsb``, the age count between banks, ``div_sync``, the ring and AHB, and any bound on how long a low-ranked request waits. With the pick of release 1.2 they no longer reach a tie between two ready candidates of one class, so they do not show review row R1 (the bank-index tie-break), which the earlier pick did. Each counterexample that the models produced is a case of the testbench.
 
 RTL freeze
 ----------
