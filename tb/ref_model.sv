@@ -219,8 +219,10 @@ package ref_model;
       two_cycle = 1'b1;
       if (a0[13:11] != 3'd0 || a0[5] != 1'b0)
         c.why = "column p0 unused CA not 0";
-      else if (a1[1] != 1'b0 || a1[8] != 1'b0 || a1[0] != 1'b0 || a1[9] != 1'b0 || a1[10] != 1'b0)
-        c.why = "column p1 C[3], C[10], AP or unused CA not 0";
+      else if (a1[1] != 1'b0 || a1[8] != 1'b0 || a1[0] != 1'b0 || a1[9] != 1'b0)
+        c.why = "column p1 C[3], C[10] or unused CA not 0";
+      else if (a1[10] != 1'b1)
+        c.why = "column p1 CA10 (AP) not 1, which asks for auto precharge";
       else if (a1[13:12] != 2'd0)
         c.why = "column p1 CA[13:12] not 0";
       else if (a1[11] != (c.kind == CMD_WR))

@@ -640,7 +640,7 @@ module twinspot_sched_tb;
     note($sformatf("workload window %0d to %0d: %0d columns, %0d requests sent, %0d beats with no credit, %0d requests in the block",
                    window_start, cycle, window_columns, u_home.beats_sent - sent_start,
                    u_home.beats_idle - idle_start, in_block));
-    $display("FIGURE %s %0.2f", figure, per_column);
+    $display("FIGURE %s %0.4f", figure, per_column);
   endtask
 
   // Measure the worst idle-bank ACT latency, one bank per group
@@ -763,9 +763,43 @@ module twinspot_sched_tb;
     note($sformatf("%s released", name));
   endtask
 
+  // Send one request and compare the CA words of its RD or WR with the command truth table
+  task automatic expect_ca_words(bit write, int bank, int row, logic [13:0] want_p0, logic [13:0] want_p1);
+    int     tag;
+    longint start;
+    bit     seen;
+    tag = new_request(7, write, make_addr(bank, row, 0));
+    if (tag < 0) begin
+      fail("CA words: no free tag");
+      return;
+    end
+    start = cycle;
+    seen  = 1'b0;
+    while (!seen && cycle - start < 1000) begin
+      mc(1);
+      if (iss_valid === 1'b1 && int'(iss_tag) == tag) begin
+        seen = 1'b1;
+        if (dfi_address_p0 !== want_p0 || dfi_address_p1 !== want_p1)
+          fail($sformatf("CA words of %s to bank %0d row %0d column 0: p0 %04h p1 %04h, expected p0 %04h p1 %04h",
+                         write ? "WR" : "RD", bank, row, dfi_address_p0, dfi_address_p1, want_p0, want_p1));
+        else
+          note($sformatf("CA words of %s to bank %0d row %0d column 0: p0 %04h p1 %04h", write ? "WR" : "RD", bank,
+                         row, dfi_address_p0, dfi_address_p1));
+      end
+    end
+    if (!seen)
+      fail($sformatf("CA words: %s to bank %0d never issued", write ? "WR" : "RD", bank));
+  endtask
+
   task automatic run_reset_fe();
     power_on(reset_timing(), reset_rank_config(), 1'b0);
     wait_ready();
+
+    // CA10 (AP) of RD and WR: high for a plain access, CA11 high for a full write
+    while (u_checker.recoveries == 0)
+      mc(1);
+    expect_ca_words(1'b0, 5, 1234, 14'h015d, 14'h0400);
+    expect_ca_words(1'b1, 9, 4321, 14'h024d, 14'h0c00);
     fork
       random_traffic(1400, 30, 3, 8);
       begin
