@@ -3,6 +3,7 @@
 module dfi_checker (
   input logic        clk_mc,
   input logic        rst_mc_n,
+  input logic        rst_fe_n,
   input logic        dfi_init_complete,
   input logic [13:0] dfi_address_p0,
   input logic [13:0] dfi_address_p1,
@@ -45,11 +46,29 @@ module dfi_checker (
   // Refresh debt per bank set
   int        debt [NUM_SETS];
   longint    next_due [NUM_SETS];
-  bit        excused [NUM_SETS];
   bit        over_reported [NUM_SETS];
   longint    urgent_since [NUM_SETS];
   longint    refresh_ready_since [NUM_SETS];
   int        max_debt [NUM_SETS];
+
+  // Catch-up of a debt built while dfi_init_complete was low or before a change of the refresh fields
+  longint    catch_up_until = 0;
+  bit        catch_up_pending = 0;
+  longint    dues_total [NUM_SETS];
+  longint    refreshes_total [NUM_SETS];
+  longint    set_refreshed_at [NUM_SETS];
+  longint    urgent_legal_since = 0;
+  longint    fe_reset_at = 0;
+
+  // Offers inferred from the bank windows
+  longint    win_sig [NUM_BANKS];
+  longint    win_changed_at [NUM_BANKS];
+  int        offer_class [NUM_BANKS];
+  kind_t     offer_kind [NUM_BANKS];
+  int        offer_rank [NUM_BANKS];
+  int        offer_tag [NUM_BANKS];
+  int        offer_run [NUM_BANKS];
+  longint    offers_judged = 0;
 
   // Bank bookkeeping
   longint    changed_at [NUM_BANKS];
@@ -68,21 +87,36 @@ module dfi_checker (
     for (int s = 0; s < NUM_SETS; s++) begin
       debt[s]                = 0;
       next_due[s]            = NEVER;
-      excused[s]             = 1'b0;
       over_reported[s]       = 1'b0;
       urgent_since[s]        = NEVER;
       refresh_ready_since[s] = NEVER;
       max_debt[s]            = 0;
+      dues_total[s]          = 0;
+      refreshes_total[s]     = 0;
+      set_refreshed_at[s]    = NEVER;
     end
+    catch_up_until     = NEVER;
+    catch_up_pending   = 1'b0;
+    urgent_legal_since = NEVER;
+    fe_reset_at        = NEVER;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      changed_at[b] = NEVER;
-      act_fresh[b]  = 1'b0;
+      changed_at[b]     = NEVER;
+      act_fresh[b]      = 1'b0;
+      win_sig[b]        = 0;
+      win_changed_at[b] = NEVER;
+      offer_class[b]    = 0;
+      offer_kind[b]     = CMD_NONE;
+      offer_rank[b]     = -1;
+      offer_tag[b]      = -1;
+      offer_run[b]      = 0;
     end
   end
 
   always @(posedge clk_mc) begin
     init_at_edge = dfi_init_complete;
     rst_at_edge  = rst_mc_n;
+    if (!rst_fe_n)
+      fe_reset_at = cycle;
   end
 
   function automatic string describe(command_t c);
@@ -403,33 +437,102 @@ module dfi_checker (
 
   // Refresh bookkeeping
   function automatic void restart_refresh(int ba);
+    if (ba == 0) begin
+      catch_up_until   = NEVER;
+      catch_up_pending = 1'b0;
+    end
     debt[ba]                = 0;
     next_due[ba]            = cycle + timing_now.t_refi;
-    excused[ba]             = 1'b0;
     over_reported[ba]       = 1'b0;
     urgent_since[ba]        = NEVER;
     refresh_ready_since[ba] = NEVER;
   endfunction
 
+  // Start the catch-up of a debt above the bound
+  // The bound refresh_urgent + 1 holds again only once that debt has been
+  // paid back. REFsb commands are at least t_rfcsb apart, each set may need a
+  // PREsb first, and the sets keep owing one refresh every t_refi meanwhile,
+  // so the catch-up is given the time of paying the excess at one REFsb per
+  // t_rfcsb + 4 cycles against the new dues, one closing per set, and one more
+  // interval. It ends early once every set is back within the bound.
+  function automatic void start_catch_up();
+    longint excess;
+    longint per_refresh;
+    longint closing;
+    longint span;
+    int     bound;
+    bound       = urgent_high() + 1;
+    per_refresh = timing_now.t_rfcsb + 4;
+    closing     = timing_now.t_rp + timing_now.t_wr_pre + timing_now.t_ras + timing_now.t_rtp + 16;
+    excess      = 0;
+    for (int s = 0; s < NUM_SETS; s++)
+      if (debt[s] > bound)
+        excess += debt[s] - bound;
+    if (10 * NUM_SETS * per_refresh >= 9 * longint'(timing_now.t_refi)) begin
+      span = 64'd1000000000;
+      note($sformatf("refresh catch-up of %0d refreshes not bounded: t_rfcsb %0d against t_refi %0d", excess,
+                     timing_now.t_rfcsb, timing_now.t_refi));
+    end else begin
+      span = (excess * per_refresh + NUM_SETS * closing) * timing_now.t_refi /
+             (timing_now.t_refi - NUM_SETS * per_refresh) + timing_now.t_refi;
+      note($sformatf("refresh catch-up of %0d refreshes above the bound, debt bound judged again from cycle %0d",
+                     excess, cycle + span));
+    end
+    if (catch_up_until < cycle + span)
+      catch_up_until = cycle + span;
+  endfunction
+
   function automatic void refresh_tick();
+    bit converged;
+    bit any_urgent;
+    bit all_legal;
+    int bound;
+    bound = urgent_high() + 1;
     for (int s = 0; s < NUM_SETS; s++) begin
       if (next_due[s] == NEVER)
         continue;
       while (cycle >= next_due[s]) begin
         debt[s]++;
+        dues_total[s]++;
         next_due[s] += timing_now.t_refi;
         if (!init_at_edge)
-          excused[s] = 1'b1;
+          catch_up_pending = 1'b1;
       end
+    end
+    if (timing_changing)
+      catch_up_pending = 1'b1;
+    if (catch_up_pending && init_at_edge && !timing_changing) begin
+      catch_up_pending = 1'b0;
+      start_catch_up();
+    end
+    converged = 1'b1;
+    for (int s = 0; s < NUM_SETS; s++)
+      if (debt[s] > bound)
+        converged = 1'b0;
+    if (converged && catch_up_until > cycle && !catch_up_pending) begin
+      note("refresh catch-up done, every set within refresh_urgent + 1");
+      catch_up_until = cycle;
+    end
+    any_urgent = 1'b0;
+    all_legal  = 1'b1;
+    for (int s = 0; s < NUM_SETS; s++) begin
+      if (next_due[s] == NEVER)
+        continue;
       if (debt[s] > max_debt[s])
         max_debt[s] = debt[s];
-      if (debt[s] > urgent_high() + 1 && !excused[s] && !over_reported[s]) begin
+      if (debt[s] <= bound)
+        over_reported[s] = 1'b0;
+      if (debt[s] > bound && !catch_up_pending && cycle >= catch_up_until && !over_reported[s]) begin
         over_reported[s] = 1'b1;
-        fail($sformatf("refresh debt of set %0d is %0d, above refresh_urgent + 1 = %0d", s, debt[s], urgent_high() + 1));
+        fail($sformatf("refresh debt of set %0d is %0d, above refresh_urgent + 1 = %0d (%0d owed, %0d REFsb since recovery)",
+                       s, debt[s], bound, dues_total[s], refreshes_total[s]));
       end
       if (debt[s] >= urgent_high() && debt[s] > 0) begin
         if (urgent_since[s] == NEVER)
           urgent_since[s] = cycle;
+        any_urgent = 1'b1;
+        if (!dram.legal(dram.set_closed(s) ? CMD_REFSB : CMD_PRESB, s, cycle))
+          all_legal = 1'b0;
       end else begin
         urgent_since[s] = NEVER;
       end
@@ -439,6 +542,17 @@ module dfi_checker (
       end else begin
         refresh_ready_since[s] = NEVER;
       end
+    end
+
+    // The refresh command of an urgent set must issue within a bounded time once every urgent set's command is legal
+    if (any_urgent && all_legal && init_low_run == 0 && !timing_changing) begin
+      if (urgent_legal_since == NEVER)
+        urgent_legal_since = cycle;
+      else if (cycle - urgent_legal_since == 16)
+        fail($sformatf("refresh command of every urgent set legal for 16 cycles, none issued (debt %0d %0d %0d %0d)",
+                       debt[0], debt[1], debt[2], debt[3]));
+    end else begin
+      urgent_legal_since = NEVER;
     end
   endfunction
 
@@ -464,6 +578,8 @@ module dfi_checker (
           fail($sformatf("PREsb to set %0d that is not urgent (debt %0d)", c.ba, debt[c.ba]));
       end
       CMD_REFSB: begin
+        refreshes_total[c.ba]++;
+        set_refreshed_at[c.ba] = cycle;
         if (debt[c.ba] == 0) begin
           if (next_due[c.ba] - cycle <= 4)
             next_due[c.ba] += timing_now.t_refi;
@@ -472,10 +588,8 @@ module dfi_checker (
         end else begin
           debt[c.ba]--;
         end
-        if (debt[c.ba] == 0) begin
-          excused[c.ba]       = 1'b0;
+        if (debt[c.ba] == 0)
           over_reported[c.ba] = 1'b0;
-        end
       end
       default: ;
     endcase
@@ -630,6 +744,8 @@ module dfi_checker (
       reset_asserted = cycle;
       for (int s = 0; s < NUM_SETS; s++)
         next_due[s] = NEVER;
+      catch_up_until   = NEVER;
+      catch_up_pending = 1'b0;
     end
     if (rst_at_edge && recovery == MC_RESET) begin
       recovery       = MC_WAIT_PREAB;
@@ -640,6 +756,7 @@ module dfi_checker (
       init_rose = cycle;
     init_was_high = init_at_edge;
 
+    update_offers();
     c = decode(dfi_address_p0, dfi_address_p1, dfi_address_p2, dfi_address_p3, dfi_cs_n_p0, dfi_cs_n_p1,
                dfi_cs_n_p2, dfi_cs_n_p3);
     if (c.kind == CMD_BAD) begin
@@ -670,6 +787,9 @@ module dfi_checker (
         fail($sformatf("%s with no request to another row", describe(c)));
       if (check_arbitration && recovery == MC_RUN && c.kind inside {CMD_ACT, CMD_RD, CMD_WR, CMD_PRE})
         check_pick(c, int'(iss_tag));
+      check_offers(c);
+      if (c.kind == CMD_PRESB || c.kind == CMD_REFSB)
+        urgent_legal_since = NEVER;
       recovery_rules(c);
       if (c.kind == CMD_RD || c.kind == CMD_WR)
         column_rules(c);
@@ -694,6 +814,179 @@ module dfi_checker (
     for (int s = 0; s < NUM_SOURCES; s++)
       if (source_open[s] > 0)
         source_busy_cycles[s]++;
+  endfunction
+
+  // Offers inferred from the bank windows
+  // The queue of a bank is first in, first out, so its window holds the
+  // WINDOW_DEPTH oldest requests that have not issued. A window is judged once
+  // it has been unchanged for 12 cycles and each of its requests was sampled
+  // 40 cycles ago, and a bank only when no command changed it in the last two
+  // cycles and its set is neither urgent nor close to a refresh. The window's
+  // best requests by rank and row hit are its possible candidates, and the
+  // bank offers a command only when all of them need one class of command
+  // (RD or WR, ACT or PRE) and all are legal. offer_run counts the cycles in a
+  // row in which the same offer was legal.
+  function automatic int rank_of(int tag);
+    if (ranks_forced)
+      return 0;
+    return rank_now[requests[tag].source];
+  endfunction
+
+  function automatic bit set_near_refresh(int s);
+    if (next_due[s] == NEVER || debt[s] >= urgent_low())
+      return 1'b1;
+    if (debt[s] + 1 >= urgent_low() && next_due[s] - cycle <= 6)
+      return 1'b1;
+    return cycle - set_refreshed_at[s] <= 4;
+  endfunction
+
+  function automatic void update_offer(int b);
+    longint sig;
+    int     depth;
+    int     best_rank;
+    bit     best_hit;
+    bit     ok;
+    int     cls;
+    int     first;
+    kind_t  kind;
+    depth = bank_order[b].size();
+    if (depth > WINDOW_DEPTH)
+      depth = WINDOW_DEPTH;
+    sig = 0;
+    for (int i = 0; i < depth; i++)
+      sig = sig * 1031 + longint'(bank_order[b][i] + 1);
+    if (sig != win_sig[b]) begin
+      win_sig[b]        = sig;
+      win_changed_at[b] = cycle;
+    end
+    ok = depth > 0 && cycle - win_changed_at[b] >= 12 && changed_at[b] <= cycle - 2 && !set_near_refresh(b % 4);
+    for (int i = 0; i < depth && ok; i++)
+      if (cycle - requests[bank_order[b][i]].accepted < 40)
+        ok = 1'b0;
+    best_rank = -1;
+    best_hit  = 1'b0;
+    for (int i = 0; i < depth && ok; i++) begin
+      int t;
+      int r;
+      bit h;
+      if (!eligible(b, i))
+        continue;
+      t = bank_order[b][i];
+      r = rank_of(t);
+      h = is_hit(t);
+      if (best_rank < 0 || r > best_rank || (r == best_rank && h && !best_hit)) begin
+        best_rank = r;
+        best_hit  = h;
+      end
+    end
+    if (best_rank < 0)
+      ok = 1'b0;
+    cls   = 0;
+    first = -1;
+    kind  = CMD_NONE;
+    for (int i = 0; i < depth && ok; i++) begin
+      int    t;
+      kind_t k;
+      int    c;
+      if (!eligible(b, i))
+        continue;
+      t = bank_order[b][i];
+      if (rank_of(t) != best_rank || is_hit(t) != best_hit)
+        continue;
+      k = command_for(t);
+      c = (k == CMD_RD || k == CMD_WR) ? 1 : 2;
+      if (cls == 0) begin
+        cls   = c;
+        first = t;
+        kind  = k;
+      end else if (cls != c) begin
+        ok = 1'b0;
+      end
+      if (!dram.legal(k, b, cycle))
+        ok = 1'b0;
+    end
+    if (!ok) begin
+      offer_run[b] = 0;
+      return;
+    end
+    if (offer_run[b] > 0 && offer_tag[b] == first && offer_class[b] == cls)
+      offer_run[b]++;
+    else
+      offer_run[b] = 1;
+    offer_class[b] = cls;
+    offer_kind[b]  = kind;
+    offer_rank[b]  = best_rank;
+    offer_tag[b]   = first;
+  endfunction
+
+  function automatic void update_offers();
+    bit judged;
+    judged = recovery == MC_RUN && init_low_run == 0 && init_at_edge && ready_now && cycle - fe_reset_at > 64 &&
+             !timing_changing && !(cycle >= rank_hold_from - 2 && cycle <= rank_hold_to + 2);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (judged)
+        update_offer(b);
+      else
+        offer_run[b] = 0;
+    end
+  endfunction
+
+  // Rank of the request that a command served, the highest that fits when the window holds two
+  function automatic int winner_rank(command_t c);
+    int best;
+    int depth;
+    if (c.kind == CMD_RD || c.kind == CMD_WR) begin
+      if (requests[int'(iss_tag)].state == TAG_SENT)
+        return rank_of(int'(iss_tag));
+      return -1;
+    end
+    best  = -1;
+    depth = bank_order[c.bank].size();
+    if (depth > WINDOW_DEPTH)
+      depth = WINDOW_DEPTH;
+    for (int i = 0; i < depth; i++) begin
+      int t;
+      bit match;
+      t = bank_order[c.bank][i];
+      if (!eligible(c.bank, i))
+        continue;
+      match = (c.kind == CMD_ACT) ? (requests[t].row == c.row) : (requests[t].row != dram.open_row[c.bank]);
+      if (match && rank_of(t) > best)
+        best = rank_of(t);
+    end
+    return best;
+  endfunction
+
+  // Judge a command against the offers of the other banks that have been legal for two cycles or more
+  // A legal RD or WR goes before any ACT, PRE, PREsb or REFsb, and within one
+  // class the higher rank goes first.
+  function automatic void check_offers(command_t c);
+    int  win_rank;
+    bit  row_cmd;
+    bit  refresh_cmd;
+    bit  column_cmd;
+    row_cmd     = c.kind == CMD_ACT || c.kind == CMD_PRE;
+    refresh_cmd = c.kind == CMD_PRESB || c.kind == CMD_REFSB;
+    column_cmd  = c.kind == CMD_RD || c.kind == CMD_WR;
+    if (!(row_cmd || refresh_cmd || column_cmd))
+      return;
+    win_rank = refresh_cmd ? -1 : winner_rank(c);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (offer_run[b] < 2 || (!refresh_cmd && b == c.bank))
+        continue;
+      offers_judged++;
+      if (offer_class[b] == 1 && !column_cmd) begin
+        fail($sformatf("%s issued while %s to bank %0d for source %0d had been offered and legal for %0d cycles",
+                       describe(c), kind_name(offer_kind[b]), b, requests[offer_tag[b]].source, offer_run[b]));
+        continue;
+      end
+      if (refresh_cmd || win_rank < 0)
+        continue;
+      if ((offer_class[b] == 1) == column_cmd && offer_rank[b] > win_rank)
+        fail($sformatf("%s (rank %0d) issued while %s to bank %0d for source %0d (rank %0d) had been offered and legal for %0d cycles",
+                       describe(c), win_rank, kind_name(offer_kind[b]), b, requests[offer_tag[b]].source, offer_rank[b],
+                       offer_run[b]));
+    end
   endfunction
 
   // Cycles without a command while the best request of a settled window had a legal command
@@ -728,9 +1021,9 @@ module dfi_checker (
     for (int r = 0; r < R_COUNT; r++)
       line = {line, $sformatf(" %s:%0d", rule_name(rule_t'(r)), dram.tight[r])};
     $display("[%0d] commands met with no cycle to spare:%s", cycle, line);
-    $display("[%0d] recoveries %0d, refreshes %0d, highest debt per set %0d %0d %0d %0d, picks checked %0d, idle cycles with a legal pick %0d",
+    $display("[%0d] recoveries %0d, refreshes %0d, highest debt per set %0d %0d %0d %0d, picks checked %0d, idle cycles with a legal pick %0d, offers judged %0d",
              cycle, recoveries, refresh_count, max_debt[0], max_debt[1], max_debt[2], max_debt[3], arbitration_checked,
-             idle_with_legal);
+             idle_with_legal, offers_judged);
   endfunction
 
 endmodule

@@ -149,6 +149,7 @@ module twinspot_sched_tb;
   dfi_checker u_checker (
     .clk_mc            (clk_mc),
     .rst_mc_n          (rst_mc_n),
+    .rst_fe_n          (rst_fe_n),
     .dfi_init_complete (dfi_init_complete),
     .dfi_address_p0    (dfi_address_p0),
     .dfi_address_p1    (dfi_address_p1),
