@@ -69,6 +69,7 @@ module dfi_checker (
   int        offer_tag [NUM_BANKS];
   int        offer_run [NUM_BANKS];
   longint    offers_judged = 0;
+  longint    ap_low = 0;
 
   // Bank bookkeeping
   longint    changed_at [NUM_BANKS];
@@ -454,7 +455,7 @@ module dfi_checker (
   // PREsb first, and the sets keep owing one refresh every t_refi meanwhile,
   // so the catch-up is given the time of paying the excess at one REFsb per
   // t_rfcsb + 4 cycles against the new dues, one closing per set, and one more
-  // interval. It ends early once every set is back within the bound.
+  // interval. It ends early once no set is urgent.
   function automatic void start_catch_up();
     longint excess;
     longint per_refresh;
@@ -505,12 +506,14 @@ module dfi_checker (
       catch_up_pending = 1'b0;
       start_catch_up();
     end
+    // The built debt is shared by the sets through the REFsb spacing, so the
+    // catch-up ends only when no set is urgent any more
     converged = 1'b1;
     for (int s = 0; s < NUM_SETS; s++)
-      if (debt[s] > bound)
+      if (next_due[s] != NEVER && debt[s] > 0 && debt[s] >= urgent_high())
         converged = 1'b0;
     if (converged && catch_up_until > cycle && !catch_up_pending) begin
-      note("refresh catch-up done, every set within refresh_urgent + 1");
+      note("refresh catch-up done, no set urgent");
       catch_up_until = cycle;
     end
     any_urgent = 1'b0;
@@ -770,6 +773,12 @@ module dfi_checker (
     end else begin
       if (trace)
         note(describe(c));
+      // The first RD or WR with AP low fails, and the rest are counted for the end of the run
+      if (c.warn != "") begin
+        ap_low++;
+        if (ap_low == 1)
+          fail($sformatf("bad DFI encoding: %s (%s, p1 %014b)", c.warn, describe(c), dfi_address_p1));
+      end
       if (init_low_run >= 3)
         fail($sformatf("%s while dfi_init_complete is low", describe(c)));
       if (c.kind != CMD_RD && c.kind != CMD_WR && iss_valid !== 1'b0)
@@ -957,9 +966,9 @@ module dfi_checker (
     return best;
   endfunction
 
-  // Judge a command against the offers of the other banks that have been legal for two cycles or more
+  // Judge a command against the offers of the other banks
   // A legal RD or WR goes before any ACT, PRE, PREsb or REFsb, and within one
-  // class the higher rank goes first.
+  // class the higher rank goes first among offers legal for two cycles or more.
   function automatic void check_offers(command_t c);
     int  win_rank;
     bit  row_cmd;
@@ -972,15 +981,17 @@ module dfi_checker (
       return;
     win_rank = refresh_cmd ? -1 : winner_rank(c);
     for (int b = 0; b < NUM_BANKS; b++) begin
-      if (offer_run[b] < 2 || (!refresh_cmd && b == c.bank))
+      if (offer_run[b] < 1 || (!refresh_cmd && b == c.bank))
         continue;
       offers_judged++;
+      // The class comes from the current ready terms, so one legal cycle suffices
       if (offer_class[b] == 1 && !column_cmd) begin
         fail($sformatf("%s issued while %s to bank %0d for source %0d had been offered and legal for %0d cycles",
                        describe(c), kind_name(offer_kind[b]), b, requests[offer_tag[b]].source, offer_run[b]));
         continue;
       end
-      if (refresh_cmd || win_rank < 0)
+      // The key lags the candidates by one cycle, so ranks are judged after two
+      if (refresh_cmd || win_rank < 0 || offer_run[b] < 2)
         continue;
       if ((offer_class[b] == 1) == column_cmd && offer_rank[b] > win_rank)
         fail($sformatf("%s (rank %0d) issued while %s to bank %0d for source %0d (rank %0d) had been offered and legal for %0d cycles",
@@ -1017,6 +1028,8 @@ module dfi_checker (
 
   function automatic void report();
     string line;
+    if (ap_low > 1)
+      fail($sformatf("%0d RD and WR commands in all with CA10 (AP) not 1", ap_low));
     line = "";
     for (int r = 0; r < R_COUNT; r++)
       line = {line, $sformatf(" %s:%0d", rule_name(rule_t'(r)), dram.tight[r])};

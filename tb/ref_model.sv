@@ -153,6 +153,7 @@ package ref_model;
     int    row;
     int    column;
     string why;
+    string warn;
   } command_t;
 
   function automatic string kind_name(kind_t k);
@@ -180,6 +181,7 @@ package ref_model;
     c.row    = 0;
     c.column = 0;
     c.why    = "";
+    c.warn   = "";
     two_cycle = 1'b0;
 
     // Check the idle phases
@@ -222,7 +224,7 @@ package ref_model;
       else if (a1[1] != 1'b0 || a1[8] != 1'b0 || a1[0] != 1'b0 || a1[9] != 1'b0)
         c.why = "column p1 C[3], C[10] or unused CA not 0";
       else if (a1[10] != 1'b1)
-        c.why = "column p1 CA10 (AP) not 1, which asks for auto precharge";
+        c.warn = "column p1 CA10 (AP) not 1, which asks for auto precharge";
       else if (a1[13:12] != 2'd0)
         c.why = "column p1 CA[13:12] not 0";
       else if (a1[11] != (c.kind == CMD_WR))
@@ -307,6 +309,9 @@ package ref_model;
       default:    return 0;
     endcase
   endfunction
+
+  // A RD or WR whose CA10 (AP) is low keeps its kind, so the checks go on,
+  // and the checker reports the wrong AP bit on its own
 
   // DRAM state and timing rules
   class dram_model;

@@ -420,6 +420,14 @@ module twinspot_sched_tb;
     end
   endtask
 
+  // Random requests over all banks, from all sources, for a number of cycles
+  task automatic traffic_for(int cycles, int write_percent, int rows, int columns);
+    longint stop;
+    stop = cycle + cycles;
+    while (cycle < stop)
+      send(draw(63, 0), draw(99, 0) < write_percent, make_addr(draw(31, 0), draw(rows - 1, 0), draw(columns - 1, 0)));
+  endtask
+
   typedef struct {
     int source;
     int bank;
@@ -1307,6 +1315,17 @@ module twinspot_sched_tb;
     // Crowded same-line traffic
     random_traffic(900, 40, 2, 4, 8, 11);
     drain("ordering");
+
+    // Short t_rtp and t_wr_pre, so a bank's PRE follows its own column command within two cycles
+    begin
+      timing_t t;
+      t          = timing_now;
+      t.t_rtp    = 1;
+      t.t_wr_pre = 2;
+      apply_timing(t, "t_rtp 1, t_wr_pre 2");
+      traffic_for(10000, 30, 3, 8);
+      drain("short t_rtp and t_wr_pre");
+    end
   endtask
 
   task automatic run_refresh();
@@ -1334,6 +1353,91 @@ module twinspot_sched_tb;
     drain("refresh");
     if (refresh_count < 40)
       fail($sformatf("only %0d REFsb commands", refresh_count));
+    refresh_debt_kept();
+    refresh_urgent_seven();
+    refresh_urgent_lowered();
+  endtask
+
+  // Refresh debt built while dfi_init_complete is low is kept whole and paid back
+  // Nine intervals with DFI held off put every set above seven owed refreshes.
+  task automatic refresh_debt_kept();
+    timing_t t;
+    longint  owed [NUM_SETS];
+    longint  paid [NUM_SETS];
+    longint  start;
+    t                = reset_timing();
+    t.t_refi         = 1000;
+    t.refresh_urgent = 1;
+    apply_timing(t, "debt kept: t_refi 1000, refresh_urgent 1");
+    for (int s = 0; s < NUM_SETS; s++) begin
+      owed[s] = u_checker.dues_total[s] - u_checker.debt[s];
+      paid[s] = u_checker.refreshes_total[s];
+    end
+    @(negedge clk_mc);
+    dfi_init_complete = 1'b0;
+    note("debt kept: dfi_init_complete low for nine intervals");
+    mc(9 * t.t_refi + 50);
+    dfi_init_complete = 1'b1;
+    note("debt kept: dfi_init_complete high, no requests");
+    mc(4);
+    start = cycle;
+    while (cycle <= u_checker.catch_up_until && cycle - start < 30000)
+      mc(1);
+    mc(t.t_refi);
+    for (int s = 0; s < NUM_SETS; s++) begin
+      owed[s] = u_checker.dues_total[s] - owed[s];
+      paid[s] = u_checker.refreshes_total[s] - paid[s];
+      note($sformatf("debt kept: set %0d owed %0d refreshes and received %0d REFsb", s, owed[s], paid[s]));
+      if (owed[s] - paid[s] > t.refresh_urgent + 1)
+        fail($sformatf("debt kept: set %0d received %0d REFsb for %0d owed refreshes, more than refresh_urgent + 1 still owed",
+                       s, paid[s], owed[s]));
+    end
+  endtask
+
+  // refresh_urgent 7 with slow closing, DFI held off for an interval in the middle
+  task automatic refresh_urgent_seven();
+    timing_t t;
+    t                = reset_timing();
+    t.refresh_urgent = 7;
+    t.t_refi         = 560;
+    t.t_rfcsb        = 120;
+    t.t_wr_pre       = 120;
+    t.t_ras          = 120;
+    apply_timing(t, "refresh_urgent 7");
+    reset_alone(rst_mc_n, "rst_mc_n with refresh_urgent 7");
+    wait_ready();
+    fork
+      traffic_for(12600, 70, 2, 8);
+      begin
+        mc(6000);
+        dfi_init_complete = 1'b0;
+        note("refresh_urgent 7: dfi_init_complete low");
+        mc(600);
+        dfi_init_complete = 1'b1;
+        note("refresh_urgent 7: dfi_init_complete high");
+      end
+    join
+    drain("refresh_urgent 7");
+  endtask
+
+  // refresh_urgent lowered from 5 to 2 under traffic while t_rfcsb rises from 1 to 208
+  task automatic refresh_urgent_lowered();
+    timing_t t;
+    t                = reset_timing();
+    t.refresh_urgent = 5;
+    t.t_refi         = 1000;
+    t.t_rfcsb        = 1;
+    apply_timing(t, "refresh_urgent 5, t_rfcsb 1");
+    fork
+      traffic_for(14000, 30, 3, 8);
+      begin
+        mc(6000);
+        t.refresh_urgent = 2;
+        t.t_rfcsb        = 208;
+        apply_timing(t, "refresh_urgent 2, t_rfcsb 208");
+      end
+    join
+    drain("refresh_urgent lowered");
   endtask
 
   task automatic run_timing();
@@ -1365,7 +1469,38 @@ module twinspot_sched_tb;
     apply_timing(slow_timing(), "slow timings under traffic");
     random_traffic(1200, 40, 4, 8);
     drain("timing");
+
+    // Every timing field at 1, so candidates change in nearly every cycle
+    t                = fast_timing();
+    apply_timing(t, "every timing field at 1");
+    traffic_for(12000, 40, 3, 8);
+    drain("timing fields at 1");
   endtask
+
+  function automatic timing_t fast_timing();
+    timing_t t;
+    t                = reset_timing();
+    t.t_rcd          = 1;
+    t.t_rp           = 1;
+    t.t_ras          = 1;
+    t.t_rc           = 1;
+    t.t_rtp          = 1;
+    t.t_wr_pre       = 1;
+    t.t_ccd_s        = 2;
+    t.t_ccd_l        = 1;
+    t.t_ccd_l_wr     = 1;
+    t.t_rrd_s        = 1;
+    t.t_rrd_l        = 1;
+    t.t_faw          = 1;
+    t.t_wtr_s        = 1;
+    t.t_wtr_l        = 1;
+    t.t_rtw          = 1;
+    t.t_rfcsb        = 1;
+    t.t_refsbrd      = 1;
+    t.t_refi         = 3000;
+    t.refresh_urgent = 2;
+    return t;
+  endfunction
 
   task automatic run_credits();
     longint returned;
@@ -1825,6 +1960,7 @@ module twinspot_sched_tb;
     // Seed the traffic when asked, so a run that found a fault repeats it whatever the simulator seed
     if ($value$plusargs("seed=%d", seed))
       seed_draws(seed);
+    void'($value$plusargs("max_errors=%d", max_errors));
     if (!$value$plusargs("limit=%d", watchdog_limit))
       watchdog_limit = (test == "fr_fcfs") ? 240000 : 120000;
     note($sformatf("run %s, clk_mc period %0.3f ns", test, period_ns));
