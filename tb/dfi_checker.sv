@@ -453,7 +453,8 @@ module dfi_checker (
   // The bound refresh_urgent + 1 holds again only once that debt has been
   // paid back. REFsb commands are at least t_rfcsb apart, each set may need a
   // PREsb first, and the sets keep owing one refresh every t_refi meanwhile,
-  // so the catch-up is given the time of paying the excess at one REFsb per
+  // so the catch-up is given the time of paying the debt down to below
+  // refresh_urgent in every set at one REFsb per
   // t_rfcsb + 4 cycles against the new dues, one closing per set, and one more
   // interval. It ends early once no set is urgent.
   function automatic void start_catch_up();
@@ -467,8 +468,8 @@ module dfi_checker (
     closing     = timing_now.t_rp + timing_now.t_wr_pre + timing_now.t_ras + timing_now.t_rtp + 16;
     excess      = 0;
     for (int s = 0; s < NUM_SETS; s++)
-      if (debt[s] > bound)
-        excess += debt[s] - bound;
+      if (debt[s] >= urgent_high())
+        excess += debt[s] - urgent_high() + 1;
     if (10 * NUM_SETS * per_refresh >= 9 * longint'(timing_now.t_refi)) begin
       span = 64'd1000000000;
       note($sformatf("refresh catch-up of %0d refreshes not bounded: t_rfcsb %0d against t_refi %0d", excess,
@@ -476,7 +477,7 @@ module dfi_checker (
     end else begin
       span = (excess * per_refresh + NUM_SETS * closing) * timing_now.t_refi /
              (timing_now.t_refi - NUM_SETS * per_refresh) + timing_now.t_refi;
-      note($sformatf("refresh catch-up of %0d refreshes above the bound, debt bound judged again from cycle %0d",
+      note($sformatf("refresh catch-up of %0d urgent refreshes, debt bound judged again from cycle %0d at the latest",
                      excess, cycle + span));
     end
     if (catch_up_until < cycle + span)

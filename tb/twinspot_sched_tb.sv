@@ -1354,8 +1354,25 @@ module twinspot_sched_tb;
     if (refresh_count < 40)
       fail($sformatf("only %0d REFsb commands", refresh_count));
     refresh_debt_kept();
-    refresh_urgent_seven();
     refresh_urgent_lowered();
+    refresh_urgent_seven();
+  endtask
+
+  // Apply a new t_refi away from the dues
+  // An interval that ends while the copy is in flight may take either length
+  // in the design, so the bench waits until no set's interval ends within
+  // the next 250 cycles.
+  task automatic apply_timing_between_dues(timing_t t, string what);
+    bit near;
+    do begin
+      near = 1'b0;
+      for (int s = 0; s < NUM_SETS; s++)
+        if (u_checker.next_due[s] != NEVER && u_checker.next_due[s] >= cycle && u_checker.next_due[s] - cycle < 250)
+          near = 1'b1;
+      if (near)
+        mc(1);
+    end while (near);
+    apply_timing(t, what);
   endtask
 
   // Refresh debt built while dfi_init_complete is low is kept whole and paid back
@@ -1368,7 +1385,7 @@ module twinspot_sched_tb;
     t                = reset_timing();
     t.t_refi         = 1000;
     t.refresh_urgent = 1;
-    apply_timing(t, "debt kept: t_refi 1000, refresh_urgent 1");
+    apply_timing_between_dues(t, "debt kept: t_refi 1000, refresh_urgent 1");
     for (int s = 0; s < NUM_SETS; s++) begin
       owed[s] = u_checker.dues_total[s] - u_checker.debt[s];
       paid[s] = u_checker.refreshes_total[s];
@@ -1421,6 +1438,8 @@ module twinspot_sched_tb;
   endtask
 
   // refresh_urgent lowered from 5 to 2 under traffic while t_rfcsb rises from 1 to 208
+  // t_refi stays at 1,000 from the phase before, so no interval length is in
+  // doubt, and rst_mc_n starts every interval afresh at the recovery.
   task automatic refresh_urgent_lowered();
     timing_t t;
     t                = reset_timing();
@@ -1428,10 +1447,13 @@ module twinspot_sched_tb;
     t.t_refi         = 1000;
     t.t_rfcsb        = 1;
     apply_timing(t, "refresh_urgent 5, t_rfcsb 1");
+    reset_alone(rst_mc_n, "rst_mc_n with refresh_urgent 5");
+    wait_ready();
     fork
-      traffic_for(14000, 30, 3, 8);
+      traffic_for(12400, 30, 3, 8);
       begin
-        mc(6000);
+        // Four intervals after the recovery every set owes four refreshes
+        mc(4400);
         t.refresh_urgent = 2;
         t.t_rfcsb        = 208;
         apply_timing(t, "refresh_urgent 2, t_rfcsb 208");
