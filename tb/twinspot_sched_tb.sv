@@ -149,6 +149,7 @@ module twinspot_sched_tb;
   dfi_checker u_checker (
     .clk_mc            (clk_mc),
     .rst_mc_n          (rst_mc_n),
+    .rst_fe_n          (rst_fe_n),
     .dfi_init_complete (dfi_init_complete),
     .dfi_address_p0    (dfi_address_p0),
     .dfi_address_p1    (dfi_address_p1),
@@ -419,6 +420,14 @@ module twinspot_sched_tb;
     end
   endtask
 
+  // Random requests over all banks, from all sources, for a number of cycles
+  task automatic traffic_for(int cycles, int write_percent, int rows, int columns);
+    longint stop;
+    stop = cycle + cycles;
+    while (cycle < stop)
+      send(draw(63, 0), draw(99, 0) < write_percent, make_addr(draw(31, 0), draw(rows - 1, 0), draw(columns - 1, 0)));
+  endtask
+
   typedef struct {
     int source;
     int bank;
@@ -640,7 +649,7 @@ module twinspot_sched_tb;
     note($sformatf("workload window %0d to %0d: %0d columns, %0d requests sent, %0d beats with no credit, %0d requests in the block",
                    window_start, cycle, window_columns, u_home.beats_sent - sent_start,
                    u_home.beats_idle - idle_start, in_block));
-    $display("FIGURE %s %0.2f", figure, per_column);
+    $display("FIGURE %s %0.4f", figure, per_column);
   endtask
 
   // Measure the worst idle-bank ACT latency, one bank per group
@@ -763,9 +772,43 @@ module twinspot_sched_tb;
     note($sformatf("%s released", name));
   endtask
 
+  // Send one request and compare the CA words of its RD or WR with the command truth table
+  task automatic expect_ca_words(bit write, int bank, int row, logic [13:0] want_p0, logic [13:0] want_p1);
+    int     tag;
+    longint start;
+    bit     seen;
+    tag = new_request(7, write, make_addr(bank, row, 0));
+    if (tag < 0) begin
+      fail("CA words: no free tag");
+      return;
+    end
+    start = cycle;
+    seen  = 1'b0;
+    while (!seen && cycle - start < 1000) begin
+      mc(1);
+      if (iss_valid === 1'b1 && int'(iss_tag) == tag) begin
+        seen = 1'b1;
+        if (dfi_address_p0 !== want_p0 || dfi_address_p1 !== want_p1)
+          fail($sformatf("CA words of %s to bank %0d row %0d column 0: p0 %04h p1 %04h, expected p0 %04h p1 %04h",
+                         write ? "WR" : "RD", bank, row, dfi_address_p0, dfi_address_p1, want_p0, want_p1));
+        else
+          note($sformatf("CA words of %s to bank %0d row %0d column 0: p0 %04h p1 %04h", write ? "WR" : "RD", bank,
+                         row, dfi_address_p0, dfi_address_p1));
+      end
+    end
+    if (!seen)
+      fail($sformatf("CA words: %s to bank %0d never issued", write ? "WR" : "RD", bank));
+  endtask
+
   task automatic run_reset_fe();
     power_on(reset_timing(), reset_rank_config(), 1'b0);
     wait_ready();
+
+    // CA10 (AP) of RD and WR: high for a plain access, CA11 high for a full write
+    while (u_checker.recoveries == 0)
+      mc(1);
+    expect_ca_words(1'b0, 5, 1234, 14'h015d, 14'h0400);
+    expect_ca_words(1'b1, 9, 4321, 14'h024d, 14'h0c00);
     fork
       random_traffic(1400, 30, 3, 8);
       begin
@@ -1272,6 +1315,17 @@ module twinspot_sched_tb;
     // Crowded same-line traffic
     random_traffic(900, 40, 2, 4, 8, 11);
     drain("ordering");
+
+    // Short t_rtp and t_wr_pre, so a bank's PRE follows its own column command within two cycles
+    begin
+      timing_t t;
+      t          = timing_now;
+      t.t_rtp    = 1;
+      t.t_wr_pre = 2;
+      apply_timing(t, "t_rtp 1, t_wr_pre 2");
+      traffic_for(10000, 30, 3, 8);
+      drain("short t_rtp and t_wr_pre");
+    end
   endtask
 
   task automatic run_refresh();
@@ -1299,6 +1353,113 @@ module twinspot_sched_tb;
     drain("refresh");
     if (refresh_count < 40)
       fail($sformatf("only %0d REFsb commands", refresh_count));
+    refresh_debt_kept();
+    refresh_urgent_lowered();
+    refresh_urgent_seven();
+  endtask
+
+  // Apply a new t_refi away from the dues
+  // An interval that ends while the copy is in flight may take either length
+  // in the design, so the bench waits until no set's interval ends within
+  // the next 250 cycles.
+  task automatic apply_timing_between_dues(timing_t t, string what);
+    bit near;
+    do begin
+      near = 1'b0;
+      for (int s = 0; s < NUM_SETS; s++)
+        if (u_checker.next_due[s] != NEVER && u_checker.next_due[s] >= cycle && u_checker.next_due[s] - cycle < 250)
+          near = 1'b1;
+      if (near)
+        mc(1);
+    end while (near);
+    apply_timing(t, what);
+  endtask
+
+  // Refresh debt built while dfi_init_complete is low is kept whole and paid back
+  // Nine intervals with DFI held off put every set above seven owed refreshes.
+  task automatic refresh_debt_kept();
+    timing_t t;
+    longint  owed [NUM_SETS];
+    longint  paid [NUM_SETS];
+    longint  start;
+    t                = reset_timing();
+    t.t_refi         = 1000;
+    t.refresh_urgent = 1;
+    apply_timing_between_dues(t, "debt kept: t_refi 1000, refresh_urgent 1");
+    for (int s = 0; s < NUM_SETS; s++) begin
+      owed[s] = u_checker.dues_total[s] - u_checker.debt[s];
+      paid[s] = u_checker.refreshes_total[s];
+    end
+    @(negedge clk_mc);
+    dfi_init_complete = 1'b0;
+    note("debt kept: dfi_init_complete low for nine intervals");
+    mc(9 * t.t_refi + 50);
+    dfi_init_complete = 1'b1;
+    note("debt kept: dfi_init_complete high, no requests");
+    mc(4);
+    start = cycle;
+    while (cycle <= u_checker.catch_up_until && cycle - start < 30000)
+      mc(1);
+    mc(t.t_refi);
+    for (int s = 0; s < NUM_SETS; s++) begin
+      owed[s] = u_checker.dues_total[s] - owed[s];
+      paid[s] = u_checker.refreshes_total[s] - paid[s];
+      note($sformatf("debt kept: set %0d owed %0d refreshes and received %0d REFsb", s, owed[s], paid[s]));
+      if (owed[s] - paid[s] > t.refresh_urgent + 1)
+        fail($sformatf("debt kept: set %0d received %0d REFsb for %0d owed refreshes, more than refresh_urgent + 1 still owed",
+                       s, paid[s], owed[s]));
+    end
+  endtask
+
+  // refresh_urgent 7 with slow closing, DFI held off for an interval in the middle
+  task automatic refresh_urgent_seven();
+    timing_t t;
+    t                = reset_timing();
+    t.refresh_urgent = 7;
+    t.t_refi         = 560;
+    t.t_rfcsb        = 120;
+    t.t_wr_pre       = 120;
+    t.t_ras          = 120;
+    apply_timing(t, "refresh_urgent 7");
+    reset_alone(rst_mc_n, "rst_mc_n with refresh_urgent 7");
+    wait_ready();
+    fork
+      traffic_for(12600, 70, 2, 8);
+      begin
+        mc(6000);
+        dfi_init_complete = 1'b0;
+        note("refresh_urgent 7: dfi_init_complete low");
+        mc(600);
+        dfi_init_complete = 1'b1;
+        note("refresh_urgent 7: dfi_init_complete high");
+      end
+    join
+    drain("refresh_urgent 7");
+  endtask
+
+  // refresh_urgent lowered from 5 to 2 under traffic while t_rfcsb rises from 1 to 208
+  // t_refi stays at 1,000 from the phase before, so no interval length is in
+  // doubt, and rst_mc_n starts every interval afresh at the recovery.
+  task automatic refresh_urgent_lowered();
+    timing_t t;
+    t                = reset_timing();
+    t.refresh_urgent = 5;
+    t.t_refi         = 1000;
+    t.t_rfcsb        = 1;
+    apply_timing(t, "refresh_urgent 5, t_rfcsb 1");
+    reset_alone(rst_mc_n, "rst_mc_n with refresh_urgent 5");
+    wait_ready();
+    fork
+      traffic_for(12400, 30, 3, 8);
+      begin
+        // Four intervals after the recovery every set owes four refreshes
+        mc(4400);
+        t.refresh_urgent = 2;
+        t.t_rfcsb        = 208;
+        apply_timing(t, "refresh_urgent 2, t_rfcsb 208");
+      end
+    join
+    drain("refresh_urgent lowered");
   endtask
 
   task automatic run_timing();
@@ -1330,7 +1491,38 @@ module twinspot_sched_tb;
     apply_timing(slow_timing(), "slow timings under traffic");
     random_traffic(1200, 40, 4, 8);
     drain("timing");
+
+    // Every timing field at 1, so candidates change in nearly every cycle
+    t                = fast_timing();
+    apply_timing(t, "every timing field at 1");
+    traffic_for(12000, 40, 3, 8);
+    drain("timing fields at 1");
   endtask
+
+  function automatic timing_t fast_timing();
+    timing_t t;
+    t                = reset_timing();
+    t.t_rcd          = 1;
+    t.t_rp           = 1;
+    t.t_ras          = 1;
+    t.t_rc           = 1;
+    t.t_rtp          = 1;
+    t.t_wr_pre       = 1;
+    t.t_ccd_s        = 2;
+    t.t_ccd_l        = 1;
+    t.t_ccd_l_wr     = 1;
+    t.t_rrd_s        = 1;
+    t.t_rrd_l        = 1;
+    t.t_faw          = 1;
+    t.t_wtr_s        = 1;
+    t.t_wtr_l        = 1;
+    t.t_rtw          = 1;
+    t.t_rfcsb        = 1;
+    t.t_refsbrd      = 1;
+    t.t_refi         = 3000;
+    t.refresh_urgent = 2;
+    return t;
+  endfunction
 
   task automatic run_credits();
     longint returned;
@@ -1790,6 +1982,7 @@ module twinspot_sched_tb;
     // Seed the traffic when asked, so a run that found a fault repeats it whatever the simulator seed
     if ($value$plusargs("seed=%d", seed))
       seed_draws(seed);
+    void'($value$plusargs("max_errors=%d", max_errors));
     if (!$value$plusargs("limit=%d", watchdog_limit))
       watchdog_limit = (test == "fr_fcfs") ? 240000 : 120000;
     note($sformatf("run %s, clk_mc period %0.3f ns", test, period_ns));
