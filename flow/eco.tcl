@@ -419,6 +419,30 @@ utl::info FLW 968 "One corner at a time: setup $corner_setup ps, hold $corner_ho
   the ECO's session reads hold $hold_slack ps with both corners"
 set hold_slack $corner_hold
 
+# Find split leaf gates whose clock pin the tree left unconnected. The tree
+# builder can drop one sink of clk_mc; such a gate must hang on the leaf net
+# of its nearest split sibling, which shares its enable.
+set floating_gates {}
+foreach inst [$block getInsts] {
+  if { ![regexp {^(.*)_split_\d+$} [$inst getName] -> original] } {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if { $clock_pin != "NULL" && [$clock_pin getNet] == "NULL" } {
+    lappend floating_gates [list $inst $original]
+  }
+}
+utl::info FLW 995 "[llength $floating_gates] split leaf gates with an unconnected clock pin"
+
+# Hold buffers on named load pins
+# ECO_HOLD_PINS lists pins that sign-off finds short of hold while the
+# sessions above do not: sign-off times the input ports against the mean
+# clock arrival of their port registers, which the SDC alone does not give.
+set hold_pins {}
+if { [info exists ::env(ECO_HOLD_PINS)] } {
+  set hold_pins $::env(ECO_HOLD_PINS)
+}
+
 # Step 2: buffers and sizing where the swaps fall short, then legalize and
 # reroute the changed nets
 set rerouted 0
@@ -428,7 +452,7 @@ set violations 0
 set force_reroute [expr { [info exists ::env(ECO_FORCE_REROUTE)] && $::env(ECO_FORCE_REROUTE) == 1 }]
 set repair [expr { !$no_edit }]
 if { $force_reroute || [dict size $clock_buffers] > 0 || $setup_slack < $margin || $hold_slack < 0
-     || [dict size $open_violators] > 0 } {
+     || [dict size $open_violators] > 0 || [llength $floating_gates] > 0 || [llength $hold_pins] > 0 } {
   set rerouted 1
 
   # Record every cell's master, place and orientation, and every net's pins
@@ -467,6 +491,50 @@ if { $force_reroute || [dict size $clock_buffers] > 0 || $setup_slack < $margin 
       -buffer_name eco_skew_buf_$count -net_name eco_skew_net_$count
     incr count
   }
+  # Connect each floating clock pin to its nearest sibling's clock net
+  foreach entry $floating_gates {
+    lassign $entry inst original
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance -1
+    foreach sibling [$block getInsts] {
+      set name [$sibling getName]
+      if { $sibling eq $inst || ($name ne $original && ![string match "${original}_split_*" $name]) } {
+        continue
+      }
+      set net [[$sibling findITerm CLK] getNet]
+      if { $net == "NULL" } {
+        continue
+      }
+      lassign [$sibling getLocation] sx sy
+      set distance [expr { abs($sx - $x) + abs($sy - $y) }]
+      if { $best_distance < 0 || $distance < $best_distance } {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if { $best eq "" } {
+      utl::error FLW 996 "No clocked sibling for [$inst getName]"
+    }
+    [$inst findITerm CLK] connect $best
+    utl::info FLW 997 "Connected [$inst getName]/CLK to [$best getName],\
+      [ord::dbu_to_microns $best_distance] um from its sibling"
+  }
+
+  # Put one delay buffer ahead of each named hold pin, beside it
+  set count 0
+  foreach pin_name $hold_pins {
+    set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+    set net [get_nets -of_objects $pin]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_DELAY_CELL) -net $net -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_hold_buf_$count -net_name eco_hold_net_$count
+    utl::info FLW 998 "Hold buffer eco_hold_buf_$count ahead of $pin_name"
+    incr count
+  }
+
   if { $repair && ([dict size $open_violators] > 0 || $force_reroute) } {
     repair_design -verbose
   }

@@ -109,12 +109,12 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It runs `signoff run signoff/twinspot_sched.toml --only lock,design,bench,coverage,mutants` in the background, and beside it the flow through placement on eight threads, the floorplan and scan check of the placed design (`make check-floorplan`) and `signoff run --early` on the placed database; either failing fails CI, and the sign-off part's output is printed when both have ended. On a clean clone of commit 5c67ae5 with an empty HOME and nothing else running, `.ci/run` passed in 17 min 20 s, within the 20 minutes that CI aims at (39 minutes on commit 8e2a839 with the parts one after the other). On commit c1baed3 it passed in 21 min 15 s, at the lowest priority beside the release run's placement and clock tree, and on commit b36c874 in 20 min 25 s with nothing else running, over the aim (`signoff/pending`), though the steps that CI runs are those of commit 5c67ae5.
+It first runs the reload race bench (`make reload-race`, about 25 s), then `signoff run signoff/twinspot_sched.toml --only lock,design,bench,coverage,mutants` in the background, and beside it the flow through placement on eight threads, the floorplan and scan check of the placed design (`make check-floorplan`) and `signoff run --early` on the placed database; either failing fails CI, and the sign-off part's output is printed when both have ended. On a clean clone of commit fc198e8 (release 1.1) with an empty HOME, `.ci/run` passed in 16 min 36 s. The release 1.2 commits were not yet timed in CI when this was written.
 
 | Command | Does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | Flow stages to GDS, database saved after each |
-| `make signoff` | Clean flow to GDS, then `make signoff-eco`: the timing ECO, the hand-off views, the full sign-off run on the ECO's database and `make checks` on it. `RECORD=1` records the figures in `runs/signoff.csv`; `RELEASE=1` copies the views into `handoff/` and judges the release bars, after a recording run when both are given. The flow of run `rel1` took 1 h 16 min on twelve threads, its ECO and views about 12 min, a sign-off run 16 min and the own checks about 8 min (`runs/release_1.0.rst`) |
+| `make signoff` | Clean flow to GDS with each stage timed in `build/stage_times.txt`, then `make signoff-eco`: the timing ECO, the hand-off views, the full sign-off run on the ECO's database and `make checks` on it with the FR-FCFS mutants. `RECORD=1` records the figures in `runs/signoff.csv`; `RELEASE=1` copies the views into `handoff/` and judges the release bars, after a recording run when both are given. Release 1.2 is `make signoff FLOW_VARIANT=rel12 NUM_CORES=12 RECORD=1`. Its flow took 2 h 42 min on twelve threads beside other work, and its ECO 12 min (`runs/release_1.2.rst`) |
 | `make checks` | The project's own checks of the routed design, listed below |
 | `make eco` | Timing ECO on the routed database, as variant `FLOW_VARIANT_eco` (or `ECO_VARIANT`). It judges setup and hold one corner at a time in sessions of its own, as sign-off does; with `ECO_SKEW_AIM` set, a clock skew step comes first; then SLVT swaps; then buffering, sizing and a reroute of the changed nets where the swaps fall short. The reroute holds every other net (`flow/eco_route.tcl`), and the ECO stops when any other net's wiring changed. `ECO_FORCE_REROUTE=1 ECO_NO_EDIT=1` runs the rerouting step with no edit. No rerouting ECO has yet passed sign-off (`runs/eco_reroute_cause.rst`) |
 | `make congestion-map` | Global route usage per tile, hot-spot counts and a text map of a run |
@@ -125,8 +125,10 @@ It runs `signoff run signoff/twinspot_sched.toml --only lock,design,bench,covera
 | `make early` | `signoff run --early` on the placed database |
 | `make pictures` | The pictures of the routed design in `doc/images` |
 | `make handoff`, `make handoff-check`, `make handoff-faults`, `make handoff-update` | Hand-off views of the routed database, their checks, the checks on bad inputs, and the views' copy into `handoff/` (`doc/handoff.rst`) |
+| `make reload-race` | The register reload after `hresetn` against a domain reset, with the crossing's delay window (`tb/test_plan.rst`) |
+| `make fr-fcfs-mutants` | The fifteen mutants of the FR-FCFS fallback, each of which must fail a bench run |
 | `make model` | Murphi models, outside CI |
-| `make results` | Every result above from a clean flow folder: release 1.1's `make signoff`, the reports and pictures of the 1.0.1 base run (`rel1`), the ECO's picture and touched-path slack, and the hand-off checks and faults on the ECO's views (`rel11`) |
+| `make results` | Every result above from a clean flow folder: `make signoff` of `FLOW_VARIANT`, the reports of its flow stages, the pictures of the ECO's database, and the hand-off checks and faults on its views (release 1.2: `make results FLOW_VARIANT=rel12 NUM_CORES=12`) |
 
 Set `FLOW_VARIANT` to keep runs apart (run `rel1` was `make signoff FLOW_VARIANT=rel1 NUM_CORES=12`), and `NUM_CORES` to pin the thread count, since runs repeat exactly at a fixed count.
 
