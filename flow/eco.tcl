@@ -524,7 +524,10 @@ if { $force_reroute || [dict size $clock_buffers] > 0 || $setup_slack < $margin 
   # Put one delay buffer ahead of each named hold pin, beside it
   set count 0
   foreach pin_name $hold_pins {
-    set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+    set pin [get_pins -quiet -hierarchical $pin_name]
+    if { [llength $pin] != 1 } {
+      utl::error FLW 999 "ECO_HOLD_PINS entry $pin_name matches [llength $pin] pins, not one"
+    }
     set net [get_nets -of_objects $pin]
     set inst [[sta::sta_to_db_pin $pin] getInst]
     lassign [$inst getLocation] x y

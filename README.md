@@ -109,7 +109,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It first runs the reload race bench (`make reload-race`, about 25 s), then `signoff run signoff/twinspot_sched.toml --only lock,design,bench,coverage,mutants` in the background, and beside it the flow through placement on eight threads, the floorplan and scan check of the placed design (`make check-floorplan`) and `signoff run --early` on the placed database; either failing fails CI, and the sign-off part's output is printed when both have ended. On a clean clone of commit fc198e8 (release 1.1) with an empty HOME, `.ci/run` passed in 16 min 36 s. The release 1.2 commits were not yet timed in CI when this was written.
+It first runs the reload race bench (`make reload-race`, about 25 s), then `signoff run signoff/twinspot_sched.toml --only lock,design,bench,coverage,mutants` in the background, and beside it the flow through placement on eight threads, the floorplan and scan check of the placed design (`make check-floorplan`) and `signoff run --early` on the placed database; either failing fails CI, and the sign-off part's output is printed when both have ended. On a clean checkout of commit 5328439 (release 1.1), `.ci/run` passed in 16 min 36 s. The release 1.2 commits were not yet timed in CI when this was written.
 
 | Command | Does |
 |---|---|
