@@ -1,6 +1,43 @@
 Twinspot-SCHED release notes
 ============================
 
+Release 1.2
+-----------
+
+Release 1.2 mends four faults of release 1.1 and lays the block out again
+as a whole, with the same outline, pins and floorplan. The record of the
+faults and the runs is ``runs/release_1.2.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+* RD and WR drive CA10 (AP) high in their second cycle, a column access
+  without auto precharge. Release 1.1 drove it low, so every column
+  command of release 1.1 closed its row on a DRAM.
+* The refresh debt of each bank set counts to 63. A hold of
+  ``dfi_init_complete`` of up to 55 ``t_refi`` intervals loses no owed
+  refresh, and a set that owes ``refresh_urgent`` refreshes takes no ACT,
+  RD or WR until its REFsb.
+* The picker takes the command class from the current ready terms, and a
+  bank masked after its own command enters the priority matrix as empty.
+  A legal RD or WR now goes before a refresh command, which issues in the
+  next cycle, so the sustained workload reaches exactly 2.0000 cycles per
+  column.
+* A ``rst_mc_n`` or ``rst_q_n`` during the register reload after
+  ``hresetn`` leaves the domain with either the last applied values or the
+  reset values, as one set.
+* The register files' setup and hold checks carry the same 10% derate as
+  their arcs.
+* ``FIGURE cycles_per_column`` is printed with four decimals.
+
+The interface specification gives the rules of the mended design and
+answers twenty questions that release 1.1 left open: field widths, reset
+values, the order of owing sets, the ``quantum`` and ``t_refi`` bounds, the
+reload time after ``hresetn``, moving the ring master and the DRAM's MR0
+set-up among them.
+
+RELEASE_NOTES_RESULTS
+
 Release 1.1
 -----------
 

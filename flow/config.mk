@@ -59,7 +59,7 @@ ECO_SKEW_AIM ?=
 export ECO_SKEW_AIM
 export ECO_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
 
-# Hold buffers for the two port paths that sign-off of run rel12_eco found
+# Hold by a slower driver for the two port paths that sign-off of run rel12_eco found
 # short of hold in shift mode at the fast corner (-1.9 and -0.6 ps)
 # (? stands for the brackets of the flat names)
 ECO_HOLD_PINS ?= u_front_end.request_addr?12?*/D u_front_end.request_addr?23?*/D

@@ -434,13 +434,29 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 995 "[llength $floating_gates] split leaf gates with an unconnected clock pin"
 
-# Hold buffers on named load pins
+# Slow the drivers of named hold pins by Vt
 # ECO_HOLD_PINS lists pins that sign-off finds short of hold while the
 # sessions above do not: sign-off times the input ports against the mean
 # clock arrival of their port registers, which the SDC alone does not give.
+# A slower twin has the same footprint and pins, so no wire changes.
 set hold_pins {}
 if { [info exists ::env(ECO_HOLD_PINS)] } {
   set hold_pins $::env(ECO_HOLD_PINS)
+}
+foreach pin_name $hold_pins {
+  set pin [get_pins -quiet -hierarchical $pin_name]
+  if { [llength $pin] != 1 } {
+    utl::error FLW 999 "ECO_HOLD_PINS entry $pin_name matches [llength $pin] pins, not one"
+  }
+  set driver [sta::sta_to_db_inst [get_cells -of_objects \
+    [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
+  set twin [slower_twin [$driver getMaster]]
+  if { $twin == "NULL" } {
+    utl::error FLW 998 "No slower twin of [[$driver getMaster] getName] drives $pin_name"
+  }
+  utl::info FLW 998 "Hold: [$driver getName] from [[$driver getMaster] getName] to [$twin getName],\
+    ahead of [get_full_name $pin]"
+  $driver swapMaster $twin
 }
 
 # Step 2: buffers and sizing where the swaps fall short, then legalize and
@@ -452,7 +468,7 @@ set violations 0
 set force_reroute [expr { [info exists ::env(ECO_FORCE_REROUTE)] && $::env(ECO_FORCE_REROUTE) == 1 }]
 set repair [expr { !$no_edit }]
 if { $force_reroute || [dict size $clock_buffers] > 0 || $setup_slack < $margin || $hold_slack < 0
-     || [dict size $open_violators] > 0 || [llength $floating_gates] > 0 || [llength $hold_pins] > 0 } {
+     || [dict size $open_violators] > 0 || [llength $floating_gates] > 0 } {
   set rerouted 1
 
   # Record every cell's master, place and orientation, and every net's pins
@@ -519,23 +535,6 @@ if { $force_reroute || [dict size $clock_buffers] > 0 || $setup_slack < $margin 
     [$inst findITerm CLK] connect $best
     utl::info FLW 997 "Connected [$inst getName]/CLK to [$best getName],\
       [ord::dbu_to_microns $best_distance] um from its sibling"
-  }
-
-  # Put one delay buffer ahead of each named hold pin, beside it
-  set count 0
-  foreach pin_name $hold_pins {
-    set pin [get_pins -quiet -hierarchical $pin_name]
-    if { [llength $pin] != 1 } {
-      utl::error FLW 999 "ECO_HOLD_PINS entry $pin_name matches [llength $pin] pins, not one"
-    }
-    set net [get_nets -of_objects $pin]
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell $::env(ECO_CLOCK_DELAY_CELL) -net $net -load_pins $pin \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_hold_buf_$count -net_name eco_hold_net_$count
-    utl::info FLW 998 "Hold buffer eco_hold_buf_$count ahead of $pin_name"
-    incr count
   }
 
   if { $repair && ([dict size $open_violators] > 0 || $force_reroute) } {

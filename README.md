@@ -6,11 +6,29 @@ Twinspot-SCHED is the fairness-aware DRAM command scheduler of one DDR5-7200 sub
 
 Routed layout of run `rel1_eco` (releases 1.0 and 1.0.1) from the flow's final report: the ten register files are the blocks along the north edge (queue RAMs) and on the west edge (rank RAMs), with the M5 to M9 power grid over the whole block. `doc/images/placement.png` shows the routed cells by unit, made by `make pictures`; how each cell is attributed to its unit is in `runs/full_pass_f3.rst`.
 
+## Release 1.2
+
+Release 1.2 is the RTL of commit e80cda9, laid out again as a whole by the flow (run `rel12`) and closed by the timing ECO (run `rel12_eco`). It contains release 1.1's `RANK_CTRL.fr_fcfs` and four mends:
+
+| Area | Release 1.2 |
+|---|---|
+| RD and WR encoding | CA10 (AP) high in the second cycle, so no column command closes its row (JEDEC DDR5 SDRAM standard, section 4.1) |
+| Refresh debt | Counted to 63 per bank set, so a hold of `dfi_init_complete` of up to 55 `t_refi` intervals loses no owed refresh |
+| Picker | The command class is taken from the current ready terms, a masked bank enters the priority matrix as empty, and a refresh command waits one cycle for a legal RD or WR |
+| Configuration snapshot | A domain reset no longer changes the shadow or the held status that `hclk` samples while a snapshot request is open |
+| Register file checks | Setup and hold checks of the register files carry a 10% derate (`-cell_check 1.10`) in both modes, as their arcs do |
+
+Each mend has a test that fails on the RTL before it and passes after it (`tb/test_plan.rst`, section "Faults of the release 1.2 mends", and `make reload-race`). The sustained rate is now exactly 2.0000 cycles per column (8,000 columns in the 16,000-cycle window), printed with four decimals, where release 1.1 gave 2.0020. The interface specification, the plan and the integration notes describe release 1.2, and `runs/release_1.2.rst` records the faults, the runs and what stays open.
+
+RELEASE_1_2_RESULTS
+
+The release 1.1 functional ECO is no longer built: its scripts, patches and sign-off configuration stay in `eco/`, outside the build and CI, and run at commit 5328439 (`eco/README.rst`).
+
 ## Release 1.1
 
 Release 1.1 adds `RANK_CTRL.fr_fcfs` (bit 1), a software switch that turns the ranking off so that a channel can fall back to plain FR-FCFS (row hit first, then oldest, then lower bank index). With the bit at 0 the block behaves exactly as release 1.0.1. The interface specification gives the rules (section "FR-FCFS fallback"), and the release notes (`doc/release_notes.rst`) what changed.
 
-The change is a functional ECO on release 1.0.1's routed database, variant `rel11`: `rtl/` and `flow/` still rebuild release 1.0.1, the change lives as patches in `eco/`, and `make signoff` now builds the base (held to release 1.0.1's GDS checksum), the ECO, the views, both sign-off runs and the own checks.
+Release 1.1 was made as a functional ECO on release 1.0.1's routed database, variant `rel11`, up to commit 5328439: there `rtl/` and `flow/` rebuilt release 1.0.1, the change lived as patches in `eco/`, and `make signoff` built the base (held to release 1.0.1's GDS checksum), the ECO, the views, both sign-off runs and the own checks.
 
 The ECO (run `rel11`) adds 468 cells among the rank engine's and in the AHB registers, removes five gates of the old read path of `ahb_hrdata[1]`, and routes 927 nets again with every other net held: the 892 nets of the patch, 5 held nets that crossed the new scan flops and 30 held nets that the router's markers named. Every other cell keeps its place and every other net its wiring, as a net-by-net comparison of the DEF shows. The two new scan registers went into the shortest chain of their clock set, so the seven `clk_mc` chains are now equal (1,497 flops) and the `hclk` chain has 227. The worst slack through the ECO's cells is +1,556.8 ps for setup and +9.2 ps for hold in `func`, +3,965.9 ps and +124.4 ps in `shift` (`make eco-touched-slack` on the flow's parasitics). On run `rel11`, `signoff run signoff/twinspot_sched_eco.toml --record` (commit c795fb9) gives **SIGNOFF PASS** with 31 checks passed: `[frozen]` against the rebuilt 1.0.1 database (468 cells added, 5 removed, none moved, 932 nets routed again), `equiv` against the new synthesis, `rtl` against the patched RTL, setup +24.5 ps, hold +4.4 ps, IR drop 2.56% and 69.6 mW. With `--release` (commit c0129d6) it gives SIGNOFF PASS with 32 checks, all nine faults caught and the record equal. `make checks` passes every own check on it and `make eco-mutants` catches all 15 mutants of the change. **The release run repeats it from a clean checkout:** on a fresh clone of commit bead45b with an empty build folder, one `make signoff NUM_CORES=12 RECORD=1 RELEASE=1` rebuilt release 1.0.1 (80 min, `BASE CHECKSUM PASS`), synthesized the new RTL (4 min), made the ECO (27 min), the views (16 min, every committed view equal byte for byte), and gave **SIGNOFF PASS** in the recording run (31 checks, 21 min, `runs/signoff.csv` unchanged) and with `--release` (32 checks, `rebuilt` 17 of 17, faults 9 of 9, record 20 of 20, 22 min); `make checks` with `eco-mutants` then passed (16 min). The whole command took 3 h 5 min with exit status 0, and each stage's time is in `runs/release_1.1.rst`. On that run's views, `make FLOW_VARIANT=rel11 handoff-check` passes every view and `make FLOW_VARIANT=rel11 handoff-faults` (commit bc2c435) sees every check fail on its bad inputs. The release commit is fc198e8 (bead45b with the documents and one hand-off fault pattern), on which `signoff run ... --release` over the same build gives **SIGNOFF PASS** again (32 checks).
 
@@ -47,7 +65,7 @@ Still open: the ECO's rerouting step is not shown to pass sign-off (`runs/eco_f3
 
 ## RTL freeze
 
-The RTL is frozen at commit 5930e33, whose RTL files are unchanged since commit 1d27831. A later RTL change needs a reason from a report, a review or a failing test, and comes with the test that shows it. The outline, 185.274 x 133.110 um, is fixed with it. The design plan gives its derivation.
+The RTL of release 1.2 is frozen at commit e80cda9 (releases 1.0 and 1.0.1 at commit 5930e33). A later RTL change needs a reason from a report, a review or a failing test, and comes with the test that shows it. The outline, 185.274 x 133.110 um, is fixed with it. The design plan gives its derivation.
 
 ## Targets and results
 
