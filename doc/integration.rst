@@ -3,7 +3,7 @@ Twinspot-SCHED integration
 
 Twinspot-SCHED is the DDR5 command scheduler of one subchannel, a hard block of 185.274 x 133.110 um in ASAP7 with ten fakeregfile_64x64 register files. The chip places sixteen instances, each beside the memory PHY of its subchannel. This guide gives what you need to place, clock, reset, connect and time the block. Ports, protocols and registers are defined in the Twinspot-SCHED interface specification, and the structure behind them in the Twinspot-SCHED design plan.
 
-Every figure here comes from run ``rel1_eco``, the database of releases 1.0 and 1.0.1 (the routed run ``rel1`` after the timing ECO, which found nothing to edit), and is marked with it, unless it names run ``rel11``, release 1.1's functional ECO on that database. Release 1.0.1 changes only the hand-off views and makes the GDS repeat exactly. Release 1.1 adds ``RANK_CTRL.fr_fcfs``, about 470 cells among the rank engine's and two scan registers, and keeps the outline, the pins, the grid and the place of every other cell.
+Release 1.2 is laid out again by the flow, with the same outline, pins, floorplan and grid, and its database is run ``rel12_eco``. The sections "Power" and "Sign-off" give its figures. The other figures here, the clock insertion delays, the port skews and the hand-off view checks among them, come from run ``rel1_eco``, the database of releases 1.0 and 1.0.1, or from run ``rel11``, release 1.1's functional ECO on it, and are marked with their run. They were not measured again on ``rel12_eco``.
 
 Placement
 ---------
@@ -125,14 +125,14 @@ The Twinspot-SCHED hand-off views document gives the exact commands, the models'
 Power
 -----
 
-One instance takes 69.6 mW on the workload at the typical corner (run ``rel11``, release 1.1; 69.8 mW on ``rel1_eco``), with the register files at their Liberty figures, so the figure is an estimate. Sixteen instances therefore take about 1.1 W. The static IR drop inside the block is 2.14% on VDD and 2.56% on VSS against 3%, worst at queue RAM 7 (runs ``rel1_eco`` and ``rel11`` alike), so the chip grid should keep its own drop at the M9 straps within the rest of your budget.
+One instance takes 69.4 mW on the workload at the typical corner (run ``rel12_eco``, release 1.2), with the register files at their Liberty figures, so the figure is an estimate. Sixteen instances therefore take about 1.1 W. The static IR drop inside the block is 2.14% on VDD and 2.55% on VSS against 3%, worst at queue RAM 7 (run ``rel12_eco``), so the chip grid should keep its own drop at the M9 straps within the rest of your budget.
 
 Sign-off
 --------
 
-The block is judged by the project's sign-off command, in the ``func`` and ``shift`` modes at the slow, typical and fast corners. Release 1.1 is run ``rel11``, signed off from a clean checkout: on commit bead45b, one ``make signoff NUM_CORES=12 RECORD=1 RELEASE=1`` rebuilt release 1.0.1's database to its GDS checksum, made the ECO and its views (equal to the committed ones byte for byte), and the command gave SIGNOFF PASS in the recording run and with ``--release``, with ``[frozen]`` holding every port, pin, the outline and every existing cell's place against release 1.0.1. Setup is +24.5 ps (``func``, slow corner) and hold +4.4 ps (``shift``, fast corner), with no pin over its slew or capacitance limit, and every own check passes, the clock skew of each domain included (``runs/release_1.1.rst``). Sign-off's skew between launching and capturing registers is 45.7 ps (run ``rel11``; 45.2 ps on ``rel1_eco``, releases 1.0 and 1.0.1). Balance the parent's tree to the mean insertion delays of the table.
+The block is judged by the project's sign-off command, in the ``func`` and ``shift`` modes at the slow, typical and fast corners. Release 1.2 is run ``rel12_eco``, which gives SIGNOFF PASS in a recording run (``runs/release_1.2.rst``). Setup is +18.1 ps (``func``, slow corner) and hold +1.2 ps (``shift``, fast corner, into a rank RAM), with no pin over its slew or capacitance limit. Every own check passes except the starting utilization of 55.1% against 54%, and the clock skews within the domains are 50, 65, 47 and 22 ps. Balance the parent's tree to the mean insertion delays of the table.
 
-The hold margin is small: +4.4 ps in ``shift`` and +7.5 ps in ``func`` at the fast corner. The block was timed alone with the hand-off SDC's clock drivers, so a parent whose clock reaches the pins with other edges, or whose wires couple into the block's, moves these figures by a few picoseconds. Time hold at the parent on the flat netlist with the block's SPEF as well as on the models, at the fast corner with that corner alone loaded.
+The hold margin is small: +1.2 ps in ``shift`` and +3.8 ps in ``func`` at the fast corner, both into register files whose checks carry a 10% derate on a typical-only view. The block was timed alone with the hand-off SDC's clock drivers, so a parent whose clock reaches the pins with other edges, or whose wires couple into the block's, moves these figures by a few picoseconds. Time hold at the parent on the flat netlist with the block's SPEF as well as on the models, at the fast corner with that corner alone loaded.
 
 The sign-off leaves out the following, so you need to cover them at chip level:
 

@@ -36,7 +36,16 @@ values, the order of owing sets, the ``quantum`` and ``t_refi`` bounds, the
 reload time after ``hresetn``, moving the ring master and the DRAM's MR0
 set-up among them.
 
-RELEASE_NOTES_RESULTS
+Verdict
+~~~~~~~
+
+On run ``rel12_eco``, ``signoff run signoff/twinspot_sched.toml --record``
+gives SIGNOFF PASS with 30 checks passed: setup +18.1 ps (``func``, slow
+corner), hold +1.2 ps (``shift``, fast corner, an estimate at a register
+file), IR drop 2.55% and 69.4 mW. Every own check passes except the
+starting utilization, 55.1% against 54%, which ``signoff/pending`` lists.
+``--release`` was not run, and the hand-off checks were not run on the new
+views.
 
 Release 1.1
 -----------

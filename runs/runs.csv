@@ -33,3 +33,5 @@ rel1_eco,release_1.0.rst,2,sign-off (routed ECO; no edit; release 1.0),77930,114
 rel1_eco (1.0.1),release_1.0.1.rst,2,sign-off (clean rebuild of c1baed3; release 1.0.1; equal to rel1_eco),77930,11416,57.8,24.4,0,4.1,0,0
 rel1_eco_route,eco_reroute_cause.rst,2,routed ECO (flow extraction; one corner at a time; no edit through the held-net routing step; SIGNOFF PASS),77930,11416,57.8,24.4,0,7.5,-,0
 rel11,release_1.1.rst,2,sign-off (functional ECO on rel1_eco; release 1.1; SIGNOFF PASS record and release; repeated byte for byte by make signoff from a clean checkout of bead45b),78393,11462,-,24.5,0,4.4,-,0
+rel12,release_1.2.rst,2,routed (flow extraction; one corner at a time; clean clone of e80cda9),-,-,55.1,4.7,0,3.8,0,0
+rel12_eco,release_1.2.rst,2,sign-off (timing ECO of fbb7a3f: 13 SLVT swaps, 3 Vt twins for hold, one clock pin connected; SIGNOFF PASS record),-,11667,55.1,18.1,0,1.2,0,0

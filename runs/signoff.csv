@@ -33,3 +33,21 @@ twinspot_sched-1.1,setup_slack_ns,0.024486
 twinspot_sched-1.1,synth_cells,75788
 twinspot_sched-1.1,timed_endpoints,46794
 twinspot_sched-1.1,wire_length_um,597278
+twinspot_sched-1.2,bench_cycles_per_column,2
+twinspot_sched-1.2,bench_fr_fcfs_cycles_per_column,2
+twinspot_sched-1.2,bench_fr_fcfs_idle_activate_latency,7
+twinspot_sched-1.2,bench_idle_activate_latency,7
+twinspot_sched-1.2,cell_area_um2,11666.8
+twinspot_sched-1.2,core_area_um2,23978.8
+twinspot_sched-1.2,die_area_um2,24661.8
+twinspot_sched-1.2,die_aspect,1.39189
+twinspot_sched-1.2,excepted_endpoints,3040
+twinspot_sched-1.2,exceptions,20
+twinspot_sched-1.2,hold_slack_ns,0.001249
+twinspot_sched-1.2,max_delays_ns,19.555
+twinspot_sched-1.2,period_ns,1.111
+twinspot_sched-1.2,power_mw,69.3972
+twinspot_sched-1.2,setup_slack_ns,0.018061
+twinspot_sched-1.2,synth_cells,75280
+twinspot_sched-1.2,timed_endpoints,47048
+twinspot_sched-1.2,wire_length_um,641958

@@ -20,7 +20,7 @@ Release 1.2 is the RTL of commit e80cda9, laid out again as a whole by the flow 
 
 Each mend has a test that fails on the RTL before it and passes after it (`tb/test_plan.rst`, section "Faults of the release 1.2 mends", and `make reload-race`). The sustained rate is now exactly 2.0000 cycles per column (8,000 columns in the 16,000-cycle window), printed with four decimals, where release 1.1 gave 2.0020. The interface specification, the plan and the integration notes describe release 1.2, and `runs/release_1.2.rst` records the faults, the runs and what stays open.
 
-RELEASE_1_2_RESULTS
+On run `rel12_eco`, `signoff run signoff/twinspot_sched.toml -D variant=rel12_eco --record` (commit fbb7a3f, in the clone of the flow run) gives **SIGNOFF PASS** with 30 checks passed, in both modes at every corner: setup +18.1 ps (`func`, slow corner), hold +1.2 ps (`shift`, fast corner, `ring_in_data[26]` into a rank RAM, an estimate because the register files have typical views only), IR drop 2.55%, 69.4 mW, `rebuilt` 17 of 17 with the new views in `handoff/`, and the four faults that run without `--release` caught. `make checks` passes every own check except `utilization` (55.1% starting utilization against 54%, listed in `signoff/pending`). `--release` was not run.
 
 The release 1.1 functional ECO is no longer built: its scripts, patches and sign-off configuration stay in `eco/`, outside the build and CI, and run at commit 5328439 (`eco/README.rst`).
 
@@ -69,36 +69,27 @@ The RTL of release 1.2 is frozen at commit e80cda9 (releases 1.0 and 1.0.1 at co
 
 ## Targets and results
 
-The release 1.0.1 run repeated every figure below exactly (`runs/release_1.0.1.rst`). Figures of run `rel1_eco` come from the flow run `rel1` (a clean checkout of commit f49d796, `make signoff FLOW_VARIANT=rel1 NUM_CORES=12`), its ECO on commit 0a0ddef (`make signoff-eco`, which edited nothing), `signoff run signoff/twinspot_sched.toml -D variant=rel1_eco --record` on commit a598374, and `make FLOW_VARIANT=rel1_eco checks` on commit 0a0ddef. Rows marked `f3_eco` or `f1` give the earlier figure where it helps to judge the change.
+Figures of release 1.2 come from run `rel12_eco`: the flow run `rel12` (a clean clone of commit e80cda9, `make finish FLOW_VARIANT=rel12 NUM_CORES=12`), its timing ECO (`make eco`, commit fbb7a3f), `signoff run signoff/twinspot_sched.toml -D variant=rel12_eco --record` and `make FLOW_VARIANT=rel12_eco checks`, as `runs/release_1.2.rst` gives them. Earlier releases' figures are in their run records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate, `cycles_per_column` | at most 2.0 | 2.00 | sign-off of `rel1_eco`, bench `test=workload` |
-| Idle-bank latency, `idle_activate_latency` | at most 14 `clk_mc` cycles | 7 | sign-off of `rel1_eco`, bench `test=latency` |
-| RTL coverage, lines / branches | at least 90% | 99.7% / 99.0% | sign-off of `rel1_eco` |
-| Mutants caught, all / control | 85% / 70% | 30 of 30 / 18 of 20 (survivors 94 and 99, discussed in `tb/test_plan.rst`) | sign-off of `rel1_eco` |
-| Setup slack, `func`, slow corner | at least 0 | **+24.4 ps**, with no ECO edit | sign-off of `rel1_eco` (+21.1 ps in `f3_eco`, -23.7 ps in `f1` before its ECO) |
-| Hold slack, both modes, all corners | at least 0 | **+4.1 ps** (`shift` mode, fast corner, `req_valid` to `request_valid`); +7.5 ps in `func` | sign-off of `rel1_eco` |
-| Slew and capacitance, all corners | Liberty's limits | met, no pin over (worst slew 0.289 of 0.32 ns) | sign-off of `rel1_eco` (108 pins over at SS in `f1`) |
-| Insertion delay `clk_mc` | at most 350 ps | 213 to 265 ps | `final-clock-report`, `rel1_eco`, routed parasitics, slow corner |
-| Insertion delay `clk_fe` / `clk_q` | at most 420 ps | 202 to 257 / 213 to 261 ps | same run |
-| Skew within `clk_mc` / `clk_fe` / `clk_q` / `hclk` | at most 80 ps | **51** / 54 / 48 / 27 ps | same run (`clk_mc` 95 ps in `f3_eco`) |
-| Skew at crossings, `clk_mc` with `clk_fe` / `clk_q` | at most 80 ps | 23 / 17 ps at worst | same run |
-| Clock skew on timed paths, clock slew | | 45.2 ps, 38.2 ps | sign-off of `rel1_eco` |
-| Port skew at port registers | at most 5% of the period | 13.1 ps on `clk_mc` in `func` (limit 55.6 ps); 25.2 ps at worst, `shift` (limit 500 ps) | sign-off of `rel1_eco` |
-| Static IR drop | at most 3% | 2.56% (17.9 mV) | sign-off of `rel1_eco` |
-| Power, workload at the typical corner | none stated | 69.8 mW (52.8 mW of it the register files at their Liberty figures, an estimate) | sign-off of `rel1_eco` |
-| DRC, LVS, routing, grid, placement | clean | passed (DRC on the command's sample of windows) | sign-off of `rel1_eco` |
-| Outline | 1.4:1, long edge south, 54% | 185.274 x 133.110 um (24,661.8 um2, 1.3919:1), 53.99% at the floorplan | `utilization` and sign-off goals, `rel1_eco` |
-| Placed cells | about 50,000 (plan) | 71,676 after synthesis, 77,930 routed and 3,703 taps | sign-off of `rel1_eco` |
-| SLVT share | at most 25% | 9.1% | `slvt-share`, `rel1_eco` |
-| Global route overflow | none | 0 (30.67% usage) | flow run `rel1` |
-| Detailed route violations | none | 0, after 7 iterations | flow run `rel1` |
-| Scan shift through every chain | passes | 8 chains | `final-scan-sim`, `rel1_eco` |
-
-Final margins of the signed-off database: setup +24.4 ps (`func`, slow corner), hold +4.1 ps (`shift`, fast corner).
-
-Run records are in `runs/`, with the run table in `runs/runs.csv` and the main sign-off figures in `runs/signoff.csv`. `runs/release_1.0.rst` describes the release runs and `runs/handoff_ocv.rst` the timing models with the block's derates, built after release 1.0.1; `runs/clock_balance.rst` the clock balance after the tree and `runs/port_buffers.rst` the port buffers, both new in it; `runs/full_pass_f3.rst` run `f3`, the classes of the closure before and after, and its sign-off; `runs/full_pass_f1.rst` the first full pass, `runs/eco_f1.rst` its swap-only ECO, `runs/eco_reroute_f1.rst` and `runs/eco_f3.rst` the rerouting ECO's trials, and `runs/eco_reroute_cause.rst` the cause of their sign-off failures and the routing step that holds every other net. `runs/parasitic_correlation.rst` gives the calibration of the flow's parasitics.
+| Sustained rate, `cycles_per_column` | at most 2.0 | 2.0000 (8,000 columns in 16,000 cycles), also with FR-FCFS | bench `test=workload` (CI of commit 7cac83a) |
+| Idle-bank latency, `idle_activate_latency` | at most 14 `clk_mc` cycles | 7, also with FR-FCFS | bench `test=workload` (CI of commit 7cac83a) |
+| RTL coverage, lines / branches | at least 90% | 99.7% / 99.1% | CI of commit 7cac83a |
+| Mutants caught, all / control | 85% / 70% | 30 of 30 / 17 of 20 (survivors 94, 99 and 108, in `tb/test_plan.rst`) | CI of commit 7cac83a |
+| Setup slack, `func`, slow corner | at least 0 | **+18.1 ps** (`issued_bank[22]` to `issue_tag[6]`), after 13 SLVT swaps | sign-off of `rel12_eco` |
+| Hold slack, both modes, all corners | at least 0 | **+1.2 ps** (`shift`, fast corner, `ring_in_data[26]` into a rank RAM, an estimate); +3.8 ps in `func` | sign-off of `rel12_eco` |
+| Insertion delay `clk_mc` / `clk_fe` / `clk_q` | at most 350 / 420 / 420 ps | 217 to 266 / 199 to 264 / 220 to 267 ps | `final-clock-report`, `rel12_eco` |
+| Skew within `clk_mc` / `clk_fe` / `clk_q` / `hclk` | at most 80 ps | 50 / 65 / 47 / 22 ps | same run |
+| Skew at crossings | at most 80 ps | 45 ps at worst | same run |
+| Static IR drop | at most 3% | 2.55% (17.9 mV, VSS) | sign-off of `rel12_eco` |
+| Power, workload at the typical corner | none stated | 69.4 mW (register files at their Liberty figures, an estimate) | sign-off of `rel12_eco` |
+| DRC, LVS, routing, grid, placement | clean | passed (DRC on the command's sample of windows) | sign-off of `rel12_eco` |
+| Cells after synthesis | about 50,000 placed (plan) | 75,280 (`signoff/pending`) | sign-off of `rel12_eco` |
+| SLVT share | at most 25% | 12.8% | `slvt-share`, `rel12_eco` |
+| Outline | 1.4:1, long edge south, 54% | 185.274 x 133.110 um (24,661.8 um2, 1.3919:1); **55.1%** at the floorplan, a listed miss (`signoff/pending`) | runs `rel12` and CI |
+| Global route overflow | none | 0 (M2 at 53.47%) | flow run `rel12` |
+| Detailed route violations | none | 0, after 23 iterations | flow run `rel12` |
 
 ## Layout of the repository
 
@@ -154,16 +145,18 @@ Set `FLOW_VARIANT` to keep runs apart (run `rel1` was `make signoff FLOW_VARIANT
 
 Only SIGNOFF PASS from the `signoff` command signs the block off. The project's own checks cover what the command does not measure, and each was seen to fail on a bad input (the design plan, section Sign-off):
 
-| Check | Judges | Run `rel1_eco` |
+| Check | Judges | Run `rel12_eco` |
 |---|---|---|
 | `four-state` | No control output unknown after reset, RTL from X in Icarus | PASS |
+| `reload-race` | Every source that `hclk` samples in the register reload stays still in its crossing window (1,111 ps from `clk_mc`, 4,000 ps from `clk_q`) while `rst_mc_n` or `rst_q_n` is swept across the reload, 2,331 trials | PASS |
 | `divided-clocks` | `clk_fe` and `clk_q` in simulation of the RTL and of the routed clock generation with its SDF, against STA's generated clocks | PASS |
 | `final-scan-sim` | A pattern shifted through every chain of the routed netlist | PASS, 8 chains |
-| `final-clock-report` | Insertion delay and skew in each domain and at the crossings | PASS: `clk_mc` skew 51 ps (95 ps in `f3_eco`) |
-| `slvt-share` | SLVT at most 25% of cells | PASS, 9.1% |
-| `utilization` | Outline, aspect, long edge and 54% at the floorplan | PASS |
-| `crossing-report` | Exceptions among `clk_mc`, `clk_fe` and `clk_q` against the constraints and the RTL, and the skew at every crossing on the routed parasitics | PASS, 23 ps at worst |
-| `handoff-check` | Hand-off views: abstract against the ports and the pin plan, timing models against the flat block with the project's derates (at most 5 ps optimistic, resets and output hold included), SDC against each of sign-off's path groups (1 ps) with every register clocked | PASS at every view (views with derates, commit 45bbeb3, run `rel1_eco`): models from -12.68 to +1.44 ps, SDCs within 0.04 ps; every check fails on each of its bad inputs (`handoff-faults`, `runs/handoff_ocv.rst`) |
+| `final-clock-report` | Insertion delay and skew in each domain and at the crossings | PASS: skew 50 / 65 / 47 / 22 ps |
+| `slvt-share` | SLVT at most 25% of cells | PASS, 12.8% |
+| `utilization` | Outline, aspect, long edge and 54% at the floorplan | **FAIL**: 55.11% at the floorplan against 54% within 1 point, listed in `signoff/pending` |
+| `crossing-report` | Exceptions among `clk_mc`, `clk_fe` and `clk_q` against the constraints and the RTL, and the skew at every crossing on the routed parasitics | PASS |
+| `fr-fcfs-mutants` | Each of the fifteen mutants of the FR-FCFS fallback fails a bench run | not run on release 1.2's final tree in this session (it ran, 15 of 15, on release 1.1) |
+| `handoff-check` | Hand-off views against the routed design (`doc/handoff.rst`) | not run on `rel12_eco`; the views were rebuilt and committed, and `rebuilt` of the sign-off compares them |
 
 The block is one flat level, so flat timing across a hierarchy does not apply. Items that are not met stand in `signoff/pending` with their figures, under the command's keys, or under keys without a colon for the project's own targets.
 
