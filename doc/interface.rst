@@ -199,7 +199,7 @@ Each of the four bank sets (bank address BA in all eight groups) owes one REFsb 
 
 The debt of a set never exceeds ``refresh_urgent`` + 1 once the debt built while ``dfi_init_complete`` was low, or before a change of the refresh fields, has been paid back, at one REFsb per ``t_rfcsb`` at most. This is within the DDR5 postponement limit as long as ``refresh_urgent`` is at most 3.
 
-The intervals keep running while ``dfi_init_complete`` is low, and the debt of each set counts up to 63 and then saturates. With at most ``refresh_urgent`` + 1 (8 at most) owed when ``dfi_init_complete`` falls, the input can stay low for up to 55 ``t_refi`` intervals without losing an owed refresh. That is about 214 us at the reset ``t_refi`` of 3,510 cycles, far longer than the postponement that DDR5 allows.
+The intervals keep running while ``dfi_init_complete`` is low, and the debt of each set counts up to 63 and then saturates. Refreshes owed beyond 63 are lost. After ``dfi_init_complete`` rises, the sets are paid back lowest index first, one REFsb per ``t_rfcsb`` at most, while every set keeps owing one more per ``t_refi``. A set of higher index can therefore pass 63, and lose owed refreshes, after a hold well under 63 intervals, the sooner the closer ``t_refi`` is to 5 x ``t_rfcsb``. The block gives no hold length that is safe at every legal setting. Such holds are far longer than the postponement that DDR5 allows.
 
 Scheduling order
 ----------------

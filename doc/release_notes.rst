@@ -14,10 +14,9 @@ What changed
 * RD and WR drive CA10 (AP) high in their second cycle, a column access
   without auto precharge. Release 1.1 drove it low, so every column
   command of release 1.1 closed its row on a DRAM.
-* The refresh debt of each bank set counts to 63. A hold of
-  ``dfi_init_complete`` of up to 55 ``t_refi`` intervals loses no owed
-  refresh, and a set that owes ``refresh_urgent`` refreshes takes no ACT,
-  RD or WR until its REFsb.
+* The refresh debt of each bank set counts to 63 instead of 7 (see
+  "Refresh" in the interface specification), and a set that owes
+  ``refresh_urgent`` refreshes takes no ACT, RD or WR until its REFsb.
 * The picker takes the command class from the current ready terms, and a
   bank masked after its own command enters the priority matrix as empty.
   A legal RD or WR now goes before a refresh command, which issues in the

@@ -13,7 +13,7 @@ Release 1.2 is the RTL of commit e80cda9, laid out again as a whole by the flow 
 | Area | Release 1.2 |
 |---|---|
 | RD and WR encoding | CA10 (AP) high in the second cycle, so no column command closes its row (JEDEC DDR5 SDRAM standard, section 4.1) |
-| Refresh debt | Counted to 63 per bank set, so a hold of `dfi_init_complete` of up to 55 `t_refi` intervals loses no owed refresh |
+| Refresh debt | Counted to 63 per bank set instead of 7 (Twinspot-SCHED interface specification, "Refresh") |
 | Picker | The command class is taken from the current ready terms, a masked bank enters the priority matrix as empty, and a refresh command waits one cycle for a legal RD or WR |
 | Configuration snapshot | A domain reset no longer changes the shadow or the held status that `hclk` samples while a snapshot request is open |
 | Register file checks | Setup and hold checks of the register files carry a 10% derate (`-cell_check 1.10`) in both modes, as their arcs do |
