@@ -75,11 +75,13 @@ export ADDITIONAL_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # Floorplan
-# The outline is fixed at RTL freeze. It is the one that floorplan.tcl
-# derives at 54% from the frozen netlist (run f1), kept here so that later
-# netlist changes do not move it.
-export DIE_AREA              = 0 0 185.274 133.110
-export CORE_AREA             = 1.080 1.080 184.194 132.030
+# The outline is the one that floorplan.tcl derives at 54% from the
+# release 1.2 netlist (run rel13_size: DIE_AREA and CORE_AREA left empty on
+# make's command line; 10,723.4 um2 of cells with scan flops, 2,340.8 um2 of
+# register files, 4,600 taps). It is fixed here so that later netlist changes
+# do not move it.
+export DIE_AREA              = 0 0 187.164 134.460
+export CORE_AREA             = 1.080 1.080 186.084 133.380
 export FLOORPLAN_UTILIZATION = 0.54
 export FLOORPLAN_ASPECT      = 1.4
 export CORE_MARGIN_UM        = 1.08

@@ -1,29 +1,11 @@
 # Floorplan and scan check
 
 set failures 0
-set listed 0
 
-# Read the misses that signoff/pending lists under floorplan_<item>
-set listed_misses {}
-set pending_file [file join [file dirname [info script]] .. signoff pending]
-if { [file exists $pending_file] } {
-  set channel [open $pending_file]
-  while { [gets $channel line] >= 0 } {
-    if { [regexp {^floorplan_(\S+)\s+\S} $line -> key] } {
-      lappend listed_misses $key
-    }
-  }
-  close $channel
-}
-
-# A miss that signoff/pending lists is reported and counted apart
 proc result { ok item detail } {
-  global failures listed listed_misses
+  global failures
   if { $ok } {
     puts "PASS  $item  $detail"
-  } elseif { [string map {" " _} $item] in $listed_misses } {
-    puts "FAIL  $item  $detail (listed in signoff/pending)"
-    incr listed
   } else {
     puts "FAIL  $item  $detail"
     incr failures
@@ -580,11 +562,7 @@ foreach net [$block getNets] {
 result [expr { $high_wires == 0 }] "signal wires" "$high_wires signal wire shapes above M7"
 
 if { $failures > 0 } {
-  puts "FLOORPLAN CHECK FAIL: $failures items, and $listed listed in signoff/pending"
+  puts "FLOORPLAN CHECK FAIL: $failures items"
   exit 1
 }
-if { $listed > 0 } {
-  puts "FLOORPLAN CHECK PASS except $listed items listed in signoff/pending"
-} else {
-  puts "FLOORPLAN CHECK PASS"
-}
+puts "FLOORPLAN CHECK PASS"
