@@ -1,11 +1,11 @@
 include = "signoff/twinspot_sched.limits.toml"
-name = "twinspot_sched-1.2"
+name = "twinspot_sched-1.3"
 design = "design.json"
 patience = 4
 
 # Flow variant and the database to judge
 [vars]
-variant = "rel12"
+variant = "rel13"
 final = "6_final"
 
 [files]
