@@ -196,22 +196,22 @@ Each bank holds 16 queued requests and ``WINDOW_DEPTH`` window entries, so it ha
 Outline
 ~~~~~~~
 
-The outline follows from the synthesized netlist with scan flops swapped in, at the floorplan (``make utilization``). The die is fixed at the figures of the first start of run ``f1``, and the second start of that run, which went on to GDS, counted 8 um2 more cells at its floorplan:
+The outline follows from the synthesized netlist with scan flops swapped in, at the floorplan. ``flow/floorplan.tcl`` sums the cell and register-file area, estimates the taps from the core's width and rows, sizes the core for 54% at 1.4:1 and rounds it to whole sites and rows. The outline was derived so from the release 1.2 netlist (run ``rel13_size``, the floorplan stage with ``DIE_AREA`` and ``CORE_AREA`` left empty) and is fixed in ``flow/config.mk`` from then on:
 
-================================  =============================  =============================
-Item                              First start of ``f1``          Run ``f1``
-================================  =============================  =============================
-Standard cells                    10,489.6 um2                   10,497.6 um2
-Tap cells                         108.0 um2                      108.0 um2
-Macros (10 x fakeregfile_64x64)   2,340.8 um2                    2,340.8 um2
-Sum                               12,938.4 um2                   12,946.4 um2
-Core at 54%                       23,960.0 um2                   23,974.7 um2
-Core at 1.4:1                     183.150 x 130.822 um           183.207 x 130.862 um
-Core on whole sites and rows      183.114 x 130.950 um           183.222 x 130.950 um
-Die, with 1.080 um margins        185.274 x 133.110 um           185.382 x 133.110 um
-================================  =============================  =============================
+================================  =============================
+Item                              Run ``rel13_size``
+================================  =============================
+Standard cells, scan flops in     10,723.4 um2
+Tap cells, estimated (4,600)      134.1 um2
+Macros (10 x fakeregfile_64x64)   2,340.8 um2
+Sum                               13,198.3 um2
+Core at 54%                       24,441.3 um2
+Core at 1.4:1                     184.981 x 132.129 um
+Core on whole sites and rows      185.004 x 132.300 um
+Die, with 1.080 um margins        187.164 x 134.460 um
+================================  =============================
 
-The core width is rounded to the 0.054 um site and the height to the 0.270 um row. The fixed die, 185.274 x 133.110 um (24,662 um2, 1.392:1), holds run ``f1`` at 53.99% at the floorplan, and this outline is fixed from RTL freeze on.
+The core width is rounded up to the 0.054 um site and the height to the 0.270 um row. The die is 187.164 x 134.460 um (25,166 um2, 1.392:1). The flow's own floorplan stage adds buffers and places the real taps, and the floorplan database of run ``rel13`` stands at 54.0% (``make check-floorplan``).
 
 Count fields
 ~~~~~~~~~~~~
