@@ -59,13 +59,12 @@ ECO_SKEW_AIM ?=
 export ECO_SKEW_AIM
 export ECO_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
 
-# Hold by a slower driver for the two port paths that sign-off of run
-# rel12_eco found short of hold in shift mode at the fast corner (-1.9 and
-# -0.6 ps), and for the scan path out of a register that the repaired clock
-# pin brings into timing (-0.9 ps in func at the fast corner). ? stands for
-# the brackets of the flat names.
-ECO_HOLD_PINS ?= u_front_end.request_addr?12?*/D u_front_end.request_addr?23?*/D \
-                 u_window?24?.u_bank_window.open_row?6?*/SI
+# Hold by a slower driver: pins whose driver the ECO gives its slower Vt
+# twin, for hold misses that sign-off finds and the ECO's own sessions do
+# not (flow/eco.tcl). ? stands for the brackets of the flat names. The list
+# belongs to one layout. The layout of run rel13 starts with none; the list
+# of run rel12_eco (three pins) runs at commit 453cd84.
+ECO_HOLD_PINS ?=
 export ECO_HOLD_PINS
 export SKIP_REPORT_METRICS = 1
 
