@@ -62,10 +62,19 @@ export ECO_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
 # Hold by a slower driver: pins whose driver the ECO gives its slower Vt
 # twin, for hold misses that sign-off finds and the ECO's own sessions do
 # not (flow/eco.tcl). ? stands for the brackets of the flat names. The list
-# belongs to one layout. The layout of run rel13 starts with none; the list
+# belongs to one layout. The layout of run rel13b needs none; the list
 # of run rel12_eco (three pins) runs at commit 453cd84.
 ECO_HOLD_PINS ?=
 export ECO_HOLD_PINS
+
+# Register clock pins that the ECO moves onto the nearest leaf net of their
+# tree net. In run rel13b the tree builder left fe_req_rst, the clk_fe stage
+# of the request-path reset, on clknet_2_1_0_clk_fe_regs above eleven leaf
+# buffers, where it is clk_fe's earliest sink (186 ps), and the crossing from
+# mc_req_rst on clk_mc (late) reaches 80 ps of skew against the
+# specification's 80 ps (crossing-report of run rel13b_eco).
+ECO_CLOCK_LEAF_PINS ?= fe_req_rst$$_DFF_P_/CLK
+export ECO_CLOCK_LEAF_PINS
 export SKIP_REPORT_METRICS = 1
 
 # Register files

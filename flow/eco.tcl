@@ -434,6 +434,55 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 995 "[llength $floating_gates] split leaf gates with an unconnected clock pin"
 
+# Register clock pins to hang one level lower in the tree. The tree builder
+# can leave a register on a net above the leaf buffers, where its clock
+# arrives before the rest of its domain. ECO_CLOCK_LEAF_PINS lists such clock
+# pins; each moves to the output net of the nearest leaf buffer on its net,
+# and both nets are routed again.
+set leaf_moves {}
+if { [info exists ::env(ECO_CLOCK_LEAF_PINS)] } {
+  foreach pin_name $::env(ECO_CLOCK_LEAF_PINS) {
+    set pin [get_pins -quiet -hierarchical $pin_name]
+    if { [llength $pin] != 1 } {
+      utl::error FLW 957 "ECO_CLOCK_LEAF_PINS entry $pin_name matches [llength $pin] pins, not one"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      utl::error FLW 957 "ECO_CLOCK_LEAF_PINS entry $pin_name is not connected"
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set best_distance -1
+    foreach other [$net getITerms] {
+      set leaf [$other getInst]
+      if { [[$other getMTerm] getIoType] ne "INPUT" || ![string match clkbuf_leaf_* [$leaf getName]] } {
+        continue
+      }
+      set leaf_net ""
+      foreach output [$leaf getITerms] {
+        if { [[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] != "NULL" } {
+          set leaf_net [$output getNet]
+        }
+      }
+      if { $leaf_net eq "" } {
+        continue
+      }
+      lassign [$leaf getLocation] lx ly
+      set distance [expr { abs($lx - $x) + abs($ly - $y) }]
+      if { $best_distance < 0 || $distance < $best_distance } {
+        set best $leaf_net
+        set best_distance $distance
+      }
+    }
+    if { $best eq "" } {
+      utl::error FLW 958 "No leaf buffer on [$net getName] for $pin_name"
+    }
+    lappend leaf_moves [list $iterm $net $best $best_distance]
+  }
+}
+utl::info FLW 956 "[llength $leaf_moves] register clock pins to move onto a leaf net"
+
 # Slow the drivers of named hold pins by Vt
 # ECO_HOLD_PINS lists pins that sign-off finds short of hold while the
 # sessions above do not: sign-off times the input ports against the mean
@@ -468,7 +517,8 @@ set violations 0
 set force_reroute [expr { [info exists ::env(ECO_FORCE_REROUTE)] && $::env(ECO_FORCE_REROUTE) == 1 }]
 set repair [expr { !$no_edit }]
 if { $force_reroute || [dict size $clock_buffers] > 0 || $setup_slack < $margin || $hold_slack < 0
-     || [dict size $open_violators] > 0 || [llength $floating_gates] > 0 } {
+     || [dict size $open_violators] > 0 || [llength $floating_gates] > 0
+     || [llength $leaf_moves] > 0 } {
   set rerouted 1
 
   # Record every cell's master, place and orientation, and every net's pins
@@ -535,6 +585,15 @@ if { $force_reroute || [dict size $clock_buffers] > 0 || $setup_slack < $margin 
     [$inst findITerm CLK] connect $best
     utl::info FLW 997 "Connected [$inst getName]/CLK to [$best getName],\
       [ord::dbu_to_microns $best_distance] um from its sibling"
+  }
+
+  # Move each listed register clock pin onto its leaf net
+  foreach entry $leaf_moves {
+    lassign $entry iterm from to distance
+    $iterm disconnect
+    $iterm connect $to
+    utl::info FLW 959 "Moved [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from\
+      [$from getName] to [$to getName], [ord::dbu_to_microns $distance] um from its leaf buffer"
   }
 
   if { $repair && ([dict size $open_violators] > 0 || $force_reroute) } {

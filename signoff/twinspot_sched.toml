@@ -5,7 +5,7 @@ patience = 4
 
 # Flow variant and the database to judge
 [vars]
-variant = "rel13"
+variant = "rel13b"
 final = "6_final"
 
 [files]
