@@ -51,3 +51,21 @@ twinspot_sched-1.2,setup_slack_ns,0.018061
 twinspot_sched-1.2,synth_cells,75280
 twinspot_sched-1.2,timed_endpoints,47048
 twinspot_sched-1.2,wire_length_um,641958
+twinspot_sched-1.3,bench_cycles_per_column,2
+twinspot_sched-1.3,bench_fr_fcfs_cycles_per_column,2
+twinspot_sched-1.3,bench_fr_fcfs_idle_activate_latency,7
+twinspot_sched-1.3,bench_idle_activate_latency,7
+twinspot_sched-1.3,cell_area_um2,11626.1
+twinspot_sched-1.3,core_area_um2,24476
+twinspot_sched-1.3,die_area_um2,25166.1
+twinspot_sched-1.3,die_aspect,1.39197
+twinspot_sched-1.3,excepted_endpoints,3040
+twinspot_sched-1.3,exceptions,20
+twinspot_sched-1.3,hold_slack_ns,0.003292
+twinspot_sched-1.3,max_delays_ns,19.555
+twinspot_sched-1.3,period_ns,1.111
+twinspot_sched-1.3,power_mw,69.2623
+twinspot_sched-1.3,setup_slack_ns,0.022075
+twinspot_sched-1.3,synth_cells,75280
+twinspot_sched-1.3,timed_endpoints,46952
+twinspot_sched-1.3,wire_length_um,641250
