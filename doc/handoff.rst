@@ -1,9 +1,9 @@
 Twinspot-SCHED hand-off views
 =============================
 
-Twinspot-SCHED is handed over as a hard block of 185.274 x 133.110 um in ASAP7, with 390 signal ports, ten fakeregfile_64x64 register files and its supply on the M8 and M9 straps of the grid. Every view is written from the routed database that sign-off judged (``6_final.odb`` of the flow variant, with its ``6_final.spef``, ``6_final.gds`` and constraints), so the views describe the same layout as the sign-off report.
+Twinspot-SCHED is handed over as a hard block of 187.164 x 134.460 um in ASAP7, with 390 signal ports, ten fakeregfile_64x64 register files and its supply on the M8 and M9 straps of the grid. Every view is written from the routed database that sign-off judged (``6_final.odb`` of the flow variant, with its ``6_final.spef``, ``6_final.gds`` and constraints), so the views describe the same layout as the sign-off report.
 
-Release 1.1's views come from run ``rel11``, release 1.0.1's routed database with the functional ECO of the FR-FCFS fallback bit (``runs/release_1.1.rst``). Against release 1.0.1 they add the scan chain table, because the chip's scan patterns depend on the chains, and the timing models carry the block's derates (``runs/handoff_ocv.rst``).
+Release 1.3's views come from run ``rel13b_eco``, the release 1.2 RTL laid out in the outline sized for it (``runs/release_1.3.rst``). They include the scan chain table, because the chip's scan patterns depend on the chains, and the timing models carry the block's derates (``runs/handoff_ocv.rst``).
 
 The text views are committed in ``handoff/``. The GDS and the SPEF are large build products, so ``handoff/MANIFEST.rst`` gives their sizes and sha256 checksums and the run that made them. Both are written with fixed dates (``scripts/fixed_dates.py``), so a rebuild of the run gives the same checksums.
 
@@ -33,10 +33,10 @@ Building the views
 
 You build the views from a finished variant with::
 
-   make FLOW_VARIANT=rel11 handoff
-   make FLOW_VARIANT=rel11 handoff-check
+   make FLOW_VARIANT=rel13b_eco handoff
+   make FLOW_VARIANT=rel13b_eco handoff-check
 
-``make handoff`` writes every view into ``build/handoff/<variant>/``, runs ``make crossing-report`` for the crossing report and writes the manifest last. Each timing view takes one OpenROAD session for the constraints, then one OpenROAD session for ``write_timing_model`` and nine OpenSTA sessions on the netlist and the SPEF, ``HANDOFF_THREADS`` (4) at a time and each on one thread, then one more OpenSTA session for the drivers. Every session has one corner loaded. With three sessions at a time in all, the four models and SDCs of run ``rel1_eco`` took 27 min, and the crossing report, copies and manifest 6 min more (``runs/handoff_ocv.rst``). When the views are right, ``make handoff-update`` copies them into ``handoff/`` for a commit.
+``make handoff`` writes every view into ``build/handoff/<variant>/``, runs ``make crossing-report`` for the crossing report and writes the manifest last. Each timing view takes one OpenROAD session for the constraints, then one OpenROAD session for ``write_timing_model`` and nine OpenSTA sessions on the netlist and the SPEF, ``HANDOFF_THREADS`` (4) at a time and each on one thread, then one more OpenSTA session for the drivers. Every session has one corner loaded. For run ``rel13b_eco``, ``make handoff`` took 19 min beside the own checks. When the views are right, ``make handoff-update`` copies them into ``handoff/`` for a commit.
 
 The sign-off configuration names each committed view in a ``[[rebuilt]]`` entry against its build, so a sign-off run of the variant fails when a committed view is not the one just built. Every generated file names its generator and its run in a header.
 
@@ -157,6 +157,35 @@ SDC                  Worst slack of each path group (setup, hold, output setup, 
 
 The Liberty check reads each budget's reference register in the flat block and adds its clock arrival to the budget on the model's top, since the model is timed at its own clock pin. It judges the slacks with the project's derates, which the models are written for, on a top that derates the drivers and keeps the model's arcs underated with the commands above. A model slack lower than the flat block's (pessimistic) is reported but passes. The check also reports the difference with every derate taken off, flat block and top alike, and does not judge it, because the models then stay pessimistic by the block's derates. Note that the output tables and the reset checks are themselves timed on the flat block, so for them the check mainly proves that the top reads the arcs as meant, and the bad inputs show that it fails where a correction is left out.
 
+Results of run rel13b_eco
+-------------------------
+
+The views in ``handoff/`` are release 1.3's, built from run ``rel13b_eco`` with ``make FLOW_VARIANT=rel13b_eco handoff`` and copied with ``make handoff-update`` (``runs/release_1.3.rst``). The sign-off runs of that database compare them (``rebuilt``, 17 of 17). They were checked with ``make FLOW_VARIANT=rel13b_eco handoff-check`` against the report of the run's recording sign-off, and with ``make FLOW_VARIANT=rel13b_eco handoff-faults``: every check passes at every view, and every check fails on each of its ten bad inputs (``HANDOFF FAULTS PASS``).
+
+The ``no_uncertainty`` bad input is judged by a failure of the ``setup/func/SS`` group. Until commit bc2c435 any line starting ``FAIL  setup`` counted, and a missing sign-off report prints such a line, so the fault could have passed as caught with no report to judge.
+
+=================  ===========================================================  ============================================
+Check                What it judges                                               Bad input it fails on
+===================  ===========================================================  ============================================
+LEF                  Outline against the die, pins against the netlist's ports    ``tests/cases/abstract_fault.py`` (moves
+                     and directions, each pin on the edge and layer of            ``iss_valid`` to the west edge and drops the
+                     ``flow/pins.tcl``, M8 and M9 straps of ``flow/pdn.tcl``'s    M3 obstruction)
+                     width in both supply pins, M1 to M7 covered and no pin
+                     under an obstruction
+Liberty              Worst slack of every port's setup and hold, resets and       ``tests/cases/model_clock_driver.py`` (25 ps
+                     output hold included, timed on a top that holds only the     of clock driver counted into every
+                     pair of models, against the flat routed block with the       ``clk_mc`` arc), and each model built
+                     same SDC budgets and derates, the model's arcs underated     without one of its six corrections
+                     at the top. A check more than 5 ps optimistic fails.         (``--without`` of ``handoff_model.py``),
+                                                                                  the derates included
+SDC                  Worst slack of each path group (setup, hold, output setup,   ``tests/cases/handoff_no_uncertainty.sdc``
+                     output hold) of the netlist with the SPEF and the hand-off   (the ``clk_mc`` setup uncertainty dropped),
+                     SDC in OpenSTA alone, against the sign-off report, within    ``tests/cases/handoff_shift_case_on_ports.sdc``
+                     1 ps, and a clock at both edges of every register clock pin  (the case settings back on the ports)
+===================  ===========================================================  ============================================
+
+The Liberty check reads each budget's reference register in the flat block and adds its clock arrival to the budget on the model's top, since the model is timed at its own clock pin. It judges the slacks with the project's derates, which the models are written for, on a top that derates the drivers and keeps the model's arcs underated with the commands above. A model slack lower than the flat block's (pessimistic) is reported but passes. The check also reports the difference with every derate taken off, flat block and top alike, and does not judge it, because the models then stay pessimistic by the block's derates. Note that the output tables and the reset checks are themselves timed on the flat block, so for them the check mainly proves that the top reads the arcs as meant, and the bad inputs show that it fails where a correction is left out.
+
 Results of run rel11
 --------------------
 
@@ -172,11 +201,11 @@ LEF                390 pins on their planned edge and layer, 6 M8 and 8 or 9    
                    the pins
 SDC, ``func``      Every path group at both corners equal to sign-off's         PASS
                    within 0.005 ps, every register clocked
-SDC, ``shift``     Every path group at both corners within 0.042 ps of          PASS
+SDC, ``shift``     Every path group at both corners within 0.044 ps of          PASS
                    sign-off's, every register clocked
 Liberty            670 checks in ``func`` and 666 in ``shift`` at each corner,  PASS
-                   with derates; model minus flat from -12.68 to +1.44 ps
-                   (slow) and from -5.92 to +0.87 ps (fast)
+                   with derates; model minus flat from -12.59 to +2.05 ps
+                   (slow) and from -5.87 to +0.97 ps (fast)
 Bad inputs         Each check failed on each of its bad inputs                  PASS
 =================  ===========================================================  ==============
 
@@ -194,21 +223,23 @@ Resets                         not judged, +102.5 to +210.6 ps                0.
 
 The ``shift`` models, built from the new constraints, time 666 port checks at each corner, against 125 in release 1.0, where 1,098 clock gates stopped the clocks.
 
-With the project's derates, release 1.0.1's models on a top that derated their arcs were optimistic by up to 54.99 ps, at ``ring_in_data[0]`` setup in ``shift`` mode at the slow corner. The models with derates, on a top that keeps their arcs underated, are within the figures below (model minus flat block, run ``rel1_eco``):
+With the project's derates, release 1.0.1's models on a top that derated their arcs were optimistic by up to 54.99 ps, at ``ring_in_data[0]`` setup in ``shift`` mode at the slow corner. The models with derates, on a top that keeps their arcs underated, were within the figures below in run ``rel1_eco`` (model minus flat block); run ``rel13b_eco`` gives the figures of the last column:
 
-==============  =======================================  ===================================
-View            Release 1.0.1, with derates              With derates in the models
-==============  =======================================  ===================================
-``func`` slow   -2.03 to +45.22 ps                       -12.68 to +1.44 ps
-``func`` fast   -0.97 to +27.58 ps                       -5.92 to +0.87 ps
-``shift`` slow  -2.03 to +54.99 ps                       -2.90 to +1.44 ps
-``shift`` fast  -0.97 to +32.16 ps                       -1.35 to +0.87 ps
-==============  =======================================  ===================================
+==============  =======================================  ===================================  ============================
+View            Release 1.0.1, with derates              With derates in the models           Run ``rel13b_eco``
+==============  =======================================  ===================================  ============================
+``func`` slow   -2.03 to +45.22 ps                       -12.68 to +1.44 ps                   -12.59 to +2.05 ps
+``func`` fast   -0.97 to +27.58 ps                       -5.92 to +0.87 ps                    -5.87 to +0.97 ps
+``shift`` slow  -2.03 to +54.99 ps                       -2.90 to +1.44 ps                    -2.88 to +2.05 ps
+``shift`` fast  -0.97 to +32.16 ps                       -1.35 to +0.87 ps                    -1.34 to +0.97 ps
+==============  =======================================  ===================================  ============================
+
+The most optimistic check of run ``rel13b_eco`` is the hold of ``ahb_hrdata[4]``, +2.05 ps at the slow corner, within the check's 5 ps.
 
 Open points
 -----------
 
-* In ``func`` mode the setup and hold checks of ``req_*`` and ``ring_in_*``, which the top times against the virtual divided clocks, are pessimistic by up to 12.7 ps at the slow corner with derates (4.3 ps without). The cause is not known.
+* In ``func`` mode the setup and hold checks of ``req_*`` and ``ring_in_*``, which the top times against the virtual divided clocks, are pessimistic by up to 12.6 ps at the slow corner with derates in run ``rel13b_eco``. The cause is not known.
 * The insertion delays of the clock pins carry no derates.
 * The checks are single values. A top whose clock or input edge at the pins differs from the hand-off SDC's driver shifts them by the change in the first gate's delay.
 

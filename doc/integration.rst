@@ -1,9 +1,9 @@
 Twinspot-SCHED integration
 ==========================
 
-Twinspot-SCHED is the DDR5 command scheduler of one subchannel, a hard block of 185.274 x 133.110 um in ASAP7 with ten fakeregfile_64x64 register files. The chip places sixteen instances, each beside the memory PHY of its subchannel. This guide gives what you need to place, clock, reset, connect and time the block. Ports, protocols and registers are defined in the Twinspot-SCHED interface specification, and the structure behind them in the Twinspot-SCHED design plan.
+Twinspot-SCHED is the DDR5 command scheduler of one subchannel, a hard block of 187.164 x 134.460 um in ASAP7 with ten fakeregfile_64x64 register files. The chip places sixteen instances, each beside the memory PHY of its subchannel. This guide gives what you need to place, clock, reset, connect and time the block. Ports, protocols and registers are defined in the Twinspot-SCHED interface specification, and the structure behind them in the Twinspot-SCHED design plan.
 
-Release 1.2 is laid out again by the flow, with the same outline, pins, floorplan and grid, and its database is run ``rel12_eco``. The sections "Power" and "Sign-off" give its figures. The other figures here, the clock insertion delays, the port skews and the hand-off view checks among them, come from run ``rel1_eco``, the database of releases 1.0 and 1.0.1, or from run ``rel11``, release 1.1's functional ECO on it, and are marked with their run. They were not measured again on ``rel12_eco``.
+The figures here are those of the delivered layout, release 1.3, which is run ``rel13b_eco``: the RTL of release 1.2 laid out by the flow in the outline sized for it (run ``rel13b``) and closed by the timing ECO (``runs/release_1.3.rst``).
 
 Placement
 ---------
@@ -23,7 +23,7 @@ West        ``ring_*``, ``ahb_*``, ``hclk``, ``hresetn``, ``rst_q_n``,          
 
 Pins stay out of the stretch of an edge in front of a register file and its 2 um keep-out. Standard cells keep 2 um from every register file inside the block, so nothing of yours is needed there.
 
-Signals inside the block route on M2 to M7. M8 and M9 carry only the power grid: an M8 and M9 mesh of 1.6 um straps at a 21.6 um pitch, over M5 to M7 straps and M1 and M2 rails. The block's supply pins are its M9 straps (``VDD`` and ``VSS``). The block uses every layer of the stack up to M9, so the parent routes no signal over it and connects the chip grid to the M9 straps.
+Signals inside the block route on M2 to M7. M8 and M9 carry only the power grid: an M8 and M9 mesh of 1.6 um straps at a 21.6 um pitch, over M5 to M7 straps (M7 straps of each net 5.4 um apart) and M1 and M2 rails. The block's supply pins are its M9 straps (``VDD`` and ``VSS``). The block uses every layer of the stack up to M9, so the parent routes no signal over it and connects the chip grid to the M9 straps.
 
 Clocks
 ------
@@ -32,18 +32,18 @@ Clocks
 
 The home agent and the ranking ring divide the same PLL clock. ``div_sync`` sets the phase of both divided clocks, and the block has no other way to align them. Drive ``div_sync`` from the PHY side on ``clk_mc`` for one cycle at the home agent's ``clk_q`` phase. An aligned pulse changes nothing. A misaligned pulse stretches one divided cycle and never shortens one, so ``clk_fe`` rises two ``clk_mc`` edges after the pulse and ``clk_q`` four edges after it. Resets do not move the phase. The interface specification gives the rule (section "Clocks and phase").
 
-Balance your tree to the block's insertion delays, which were measured on the routed parasitics at the slow corner (``final-clock-report``, run ``rel1_eco``):
+Balance your tree to the block's insertion delays, which were measured on the routed parasitics at the slow corner (``final-clock-report``, run ``rel13b_eco``):
 
 ==========  ======================  ==================  ==========
 Clock       Insertion delay (ps)    Skew inside (ps)    Limit (ps)
 ==========  ======================  ==================  ==========
-``clk_mc``  213 to 265              51                  350
-``clk_fe``  202 to 257              54                  420
-``clk_q``   213 to 261              48                  420
-``hclk``    128 to 155              27                  none
+``clk_mc``  210 to 269              58                  350
+``clk_fe``  199 to 257              58                  420
+``clk_q``   230 to 260              31                  420
+``hclk``    132 to 153              21                  none
 ==========  ======================  ==================  ==========
 
-The divided clocks rise 55.1 ps (``clk_fe``) and 60.2 ps (``clk_q``) after ``clk_mc`` at the port in the simulation of the routed clock generation with its delays, which the check compares with STA's generated clocks (55.0 and 60.1 ps) and passes (``divided-clocks``, run ``rel1_eco``). The paths among ``clk_mc``, ``clk_fe`` and ``clk_q`` are timed as synchronous, and the worst skew between launching and capturing registers of a crossing is 9 ps from ``clk_mc`` to ``clk_fe``, 23 ps from ``clk_fe`` to ``clk_mc``, 7 ps from ``clk_mc`` to ``clk_q`` and 17 ps from ``clk_q`` to ``clk_mc``, against a limit of 80 ps (``crossing-report`` on the routed parasitics, run ``rel1_eco``).
+The divided clocks rise 54.2 ps (``clk_fe``) and 59.2 ps (``clk_q``) after their ``clk_mc`` edge in the simulation of the routed clock generation with its delays, which the check compares with STA's generated clocks (54.1 and 59.3 ps) and passes (``divided-clocks``, run ``rel13b_eco``). The paths among ``clk_mc``, ``clk_fe`` and ``clk_q`` are timed as synchronous, and the worst skew between launching and capturing registers of a crossing is 20 ps from ``clk_mc`` to ``clk_fe``, 24 ps from ``clk_fe`` to ``clk_mc``, 26 ps from ``clk_mc`` to ``clk_q`` and 42 ps from ``clk_q`` to ``clk_mc``, against a limit of 80 ps (``final-clock-report`` and ``crossing-report`` on the routed parasitics, run ``rel13b_eco``).
 
 Resets
 ------
@@ -100,7 +100,7 @@ Ring (west)         4444 ps    2400 ps          2044 ps
 AHB-Lite (west)     4000 ps    1600 ps          2400 ps
 ==================  =========  ===============  ===========================
 
-The worst port skew at the port registers in ``func`` mode is 23.9 ps on ``clk_fe`` against 111.1 ps and 13.1 ps on ``clk_mc`` against 55.6 ps (sign-off of run ``rel1_eco``). Every port has its buffer beside its pin (``runs/port_buffers.rst``), so the block's own wire does not reach the pin from deep inside it.
+The worst port skew at the port registers in ``func`` mode at the slow corner is 27.3 ps on ``clk_fe`` against 111.1 ps, 17.4 ps on ``clk_mc`` against 55.6 ps, 14.4 ps on ``clk_q`` against 222.2 ps and 10.9 ps on ``hclk`` against 200 ps (sign-off of run ``rel13b_eco``). Every port has its buffer beside its pin (``runs/port_buffers.rst``), so the block's own wire does not reach the pin from deep inside it.
 
 For each mode and corner you get a late model for setup and an early model for hold, and a standalone SDC. In OpenSTA you read the late model with ``read_liberty`` and the early one with ``read_liberty -min``, after your own libraries. The models' arcs start at the ``clk_mc`` and ``hclk`` pins and already hold the block's insertion delay and its on-chip variation: the late model carries the block's late derates and the early model its early derates (5% on cells and nets, 10% on the register files). To time them as the flat block is timed, you must:
 
@@ -120,19 +120,19 @@ A design-wide ``set_timing_derate`` reaches the block's arcs too, so follow it w
    set_timing_derate -early -cell_delay -cell_check 1.0 [get_lib_cells */twinspot_sched]
    set_timing_derate -late -cell_delay -cell_check 1.0 [get_lib_cells */twinspot_sched]
 
-The Twinspot-SCHED hand-off views document gives the exact commands, the models' corrections and their checks. Timed this way with the project's derates, every port check of the models is within 1.44 ps of the flat block or pessimistic, at both corners of both modes (run ``rel1_eco``). The models of release 1.0.1 carried no derates and were up to 55 ps optimistic on a top that derated their arcs.
+The Twinspot-SCHED hand-off views document gives the exact commands, the models' corrections and their checks. Timed this way with the project's derates, every port check of the models is within 2.05 ps of the flat block or pessimistic, at both corners of both modes (``make handoff-check``, run ``rel13b_eco``). The models of release 1.0.1 carried no derates and were up to 55 ps optimistic on a top that derated their arcs.
 
 Power
 -----
 
-One instance takes 69.4 mW on the workload at the typical corner (run ``rel12_eco``, release 1.2), with the register files at their Liberty figures, so the figure is an estimate. Sixteen instances therefore take about 1.1 W. The static IR drop inside the block is 2.14% on VDD and 2.55% on VSS against 3%, worst at queue RAM 7 (run ``rel12_eco``), so the chip grid should keep its own drop at the M9 straps within the rest of your budget.
+One instance takes 69.3 mW on the workload at the typical corner (run ``rel13b_eco``), with the register files at their Liberty figures, so the figure is an estimate. Sixteen instances therefore take about 1.1 W. The static IR drop inside the block is 2.07% on VDD and 1.80% on VSS against 3%, worst at queue RAM 7 (run ``rel13b_eco``), so the chip grid should keep its own drop at the M9 straps within the rest of your budget.
 
 Sign-off
 --------
 
-The block is judged by the project's sign-off command, in the ``func`` and ``shift`` modes at the slow, typical and fast corners. Release 1.2 is run ``rel12_eco``, which gives SIGNOFF PASS in a recording run (``runs/release_1.2.rst``). Setup is +18.1 ps (``func``, slow corner) and hold +1.2 ps (``shift``, fast corner, into a rank RAM), with no pin over its slew or capacitance limit. Every own check passes except the starting utilization of 55.1% against 54%, and the clock skews within the domains are 50, 65, 47 and 22 ps. Balance the parent's tree to the mean insertion delays of the table.
+The block is judged by the project's sign-off command, in the ``func`` and ``shift`` modes at the slow, typical and fast corners. Release 1.3 is run ``rel13b_eco``, which gives SIGNOFF PASS in a recording run and with ``--release`` (``runs/release_1.3.rst``). Setup is +22.1 ps (``func``, slow corner) and hold +3.3 ps (``shift``, fast corner, into a rank RAM), with no pin over its slew or capacitance limit. Every own check passes, and the clock skews within the domains are 58, 58, 31 and 21 ps. Balance the parent's tree to the mean insertion delays of the table.
 
-The hold margin is small: +1.2 ps in ``shift`` and +3.8 ps in ``func`` at the fast corner, both into register files whose checks carry a 10% derate on a typical-only view. The block was timed alone with the hand-off SDC's clock drivers, so a parent whose clock reaches the pins with other edges, or whose wires couple into the block's, moves these figures by a few picoseconds. Time hold at the parent on the flat netlist with the block's SPEF as well as on the models, at the fast corner with that corner alone loaded.
+The hold margin is small: +3.3 ps in ``shift`` at the fast corner, into a register file whose checks carry a 10% derate on a typical-only view, and +4.8 ps in ``func``, on a scan path in the front end. The block was timed alone with the hand-off SDC's clock drivers, so a parent whose clock reaches the pins with other edges, or whose wires couple into the block's, moves these figures by a few picoseconds. Time hold at the parent on the flat netlist with the block's SPEF as well as on the models, at the fast corner with that corner alone loaded.
 
 The sign-off leaves out the following, so you need to cover them at chip level:
 

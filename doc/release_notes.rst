@@ -1,6 +1,40 @@
 Twinspot-SCHED release notes
 ============================
 
+Release 1.3
+-----------
+
+Release 1.3 is the RTL of release 1.2 laid out again in an outline sized
+for it. The record of the runs is ``runs/release_1.3.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+* The outline is 187.164 x 134.460 um (25,166 um2, 1.392:1), derived by the
+  flow from the release 1.2 netlist at 54% starting utilization. Release 1.2
+  kept release 1.0.1's 185.274 x 133.110 um, which its netlist filled to
+  55.1%. The block now starts at 54.00%.
+* The M7 straps of each supply net stand 5.4 um apart instead of 10.8 um,
+  so that straps of both nets run over every register file. In the new
+  outline the north-east queue RAM had no VSS strap over it and dropped
+  3.70% in the first layout.
+* The hand-off views, the pictures and every figure of the integration
+  notes come from the new layout, run ``rel13b_eco``. The pins keep their
+  edges and layers.
+* The RTL, the constraints and the bench are release 1.2's, so the
+  register map, the protocols and the bench figures are unchanged.
+
+Verdict
+~~~~~~~
+
+On run ``rel13b_eco``, ``signoff run signoff/twinspot_sched.toml --record``
+gives SIGNOFF PASS with 30 checks passed, and ``--release`` SIGNOFF PASS
+with 31 (all ten faults caught, the record equal): setup +22.1 ps
+(``func``, slow corner), hold +3.3 ps (``shift``, fast corner, an estimate
+at a register file), IR drop 2.07% and 69.3 mW. Every own check passes,
+the starting utilization at 54.00%, and the hand-off checks pass on the new
+views and fail on each of their bad inputs.
+
 Release 1.2
 -----------
 

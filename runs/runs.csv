@@ -35,3 +35,7 @@ rel1_eco_route,eco_reroute_cause.rst,2,routed ECO (flow extraction; one corner a
 rel11,release_1.1.rst,2,sign-off (functional ECO on rel1_eco; release 1.1; SIGNOFF PASS record and release; repeated byte for byte by make signoff from a clean checkout of bead45b),78393,11462,-,24.5,0,4.4,-,0
 rel12,release_1.2.rst,2,routed (flow extraction; one corner at a time; clean clone of e80cda9),-,-,55.1,4.7,0,3.8,0,0
 rel12_eco,release_1.2.rst,2,sign-off (timing ECO of fbb7a3f: 13 SLVT swaps, 3 Vt twins for hold, one clock pin connected; SIGNOFF PASS record),-,11667,55.1,18.1,0,1.2,0,0
+rel13,release_1.3.rst,2,routed (flow extraction; one corner at a time; outline 187.164 x 134.460 um; M7 straps at 10.8 um),-,-,54.0,13.2,0,4.9,0,0
+rel13_eco,release_1.3.rst,2,sign-off (timing ECO of 4ac7e62: no swaps, one clock pin connected; SIGNOFF FAIL on ir: 3.70% VSS drop),-,11634,54.0,13.2,0,2.0,0,0
+rel13b,release_1.3.rst,2,routed (flow extraction; one corner at a time; commit 8df0f0b: M7 straps at 5.4 um),-,-,54.0,4.0,0,5.7,0,0
+rel13b_eco,release_1.3.rst,2,sign-off (timing ECO of 2fb900b: 15 SLVT swaps, fe_req_rst clock pin moved onto a leaf net; SIGNOFF PASS record and release),-,11626,54.0,22.1,0,3.3,0,0

@@ -2,13 +2,21 @@
 
 Twinspot-SCHED is the fairness-aware DRAM command scheduler of one DDR5-7200 subchannel, built in ASAP7 at 900 MHz. It takes 64-byte requests from the home agent on a credit-based port, holds them per bank in eight two-clock queue RAMs and 32 bank windows, and issues one DDR5 command per `clk_mc` cycle on a 1:4 DFI command interface. Requests are ordered by source rank, then row hit, then age, as in Thread Cluster Memory Scheduling, and the ranking is agreed among sixteen schedulers over a ring. The block is one flat level with ten fakeregfile_64x64 macros.
 
-![Routed layout, run rel1_eco](doc/images/layout.png)
+![Routed layout, run rel13b_eco](doc/images/layout.png)
 
-Routed layout of run `rel1_eco` (releases 1.0 and 1.0.1) from the flow's final report: the ten register files are the blocks along the north edge (queue RAMs) and on the west edge (rank RAMs), with the M5 to M9 power grid over the whole block. `doc/images/placement.png` shows the routed cells by unit, made by `make pictures`; how each cell is attributed to its unit is in `runs/full_pass_f3.rst`.
+Routed layout of run `rel13b_eco` (release 1.3) from the flow's final report: the ten register files are the blocks along the north edge (queue RAMs) and on the west edge (rank RAMs), with the M5 to M9 power grid over the whole block. `doc/images/placement.png` shows the routed cells by unit, made by `make pictures`; how each cell is attributed to its unit is in `runs/full_pass_f3.rst`.
+
+## Release 1.3
+
+Release 1.3 is the RTL of release 1.2 (commit e80cda9) laid out by the flow in an outline sized for it at the required 54% starting utilization, 187.164 x 134.460 um (run `rel13b`), and closed by the timing ECO (run `rel13b_eco`). The pins by edge, the floorplan rules and the constraints are release 1.2's. The power grid has M7 straps of each net every 5.4 um, so that straps of both nets run over every register file. The ECO moves one register clock pin, `fe_req_rst`'s, from a tree net onto a leaf net.
+
+On run `rel13b_eco`, `signoff run signoff/twinspot_sched.toml -D variant=rel13b_eco --record` gives **SIGNOFF PASS** with 30 checks passed, in both modes at every corner: setup +22.1 ps (`func`, slow corner), hold +3.3 ps (`shift`, fast corner, `ring_in_data[49]` into a rank RAM, an estimate because the register files have typical views only), IR drop 2.07%, 69.3 mW, `rebuilt` 17 of 17 with the new views in `handoff/`, and the four faults that run without `--release` caught. With `--release` (commit 8d98c46) it gives **SIGNOFF PASS** with 31 checks passed: all ten faults caught and the 20 items of the record equal. `make checks` passes every own check, among them `utilization` at 54.00% of the floorplan, and `make fr-fcfs-mutants` caught 15 of 15 on the release 1.2 RTL. `make handoff-check` passes every view (the models within 2.05 ps of the flat block or pessimistic) and `make handoff-faults` sees every check fail on each of its ten bad inputs (`doc/handoff.rst`).
+
+The record of the runs, including the first layout in this outline (run `rel13_eco`, which failed sign-off on IR drop alone), is `runs/release_1.3.rst`. Earlier ECOs that this layout does not need stay in the tree, outside the build and CI: the release 1.1 functional ECO in `eco/`, which runs at commit 5328439 (`eco/README.rst`), and the hold pin list of release 1.2's ECO, which runs at commit 453cd84.
 
 ## Release 1.2
 
-Release 1.2 is the RTL of commit e80cda9, laid out again as a whole by the flow (run `rel12`) and closed by the timing ECO (run `rel12_eco`). It contains release 1.1's `RANK_CTRL.fr_fcfs` and four mends:
+Release 1.2 contains release 1.1's `RANK_CTRL.fr_fcfs` and four mends:
 
 | Area | Release 1.2 |
 |---|---|
@@ -18,11 +26,7 @@ Release 1.2 is the RTL of commit e80cda9, laid out again as a whole by the flow 
 | Configuration snapshot | A domain reset no longer changes the shadow or the held status that `hclk` samples while a snapshot request is open |
 | Register file checks | Setup and hold checks of the register files carry a 10% derate (`-cell_check 1.10`) in both modes, as their arcs do |
 
-Each mend has a test that fails on the RTL before it and passes after it (`tb/test_plan.rst`, section "Faults of the release 1.2 mends", and `make reload-race`). The sustained rate is now exactly 2.0000 cycles per column (8,000 columns in the 16,000-cycle window), printed with four decimals, where release 1.1 gave 2.0020. The interface specification, the plan and the integration notes describe release 1.2, and `runs/release_1.2.rst` records the faults, the runs and what stays open.
-
-On run `rel12_eco`, `signoff run signoff/twinspot_sched.toml -D variant=rel12_eco --record` (commit fbb7a3f, in the clone of the flow run) gives **SIGNOFF PASS** with 30 checks passed, in both modes at every corner: setup +18.1 ps (`func`, slow corner), hold +1.2 ps (`shift`, fast corner, `ring_in_data[26]` into a rank RAM, an estimate because the register files have typical views only), IR drop 2.55%, 69.4 mW, `rebuilt` 17 of 17 with the new views in `handoff/`, and the four faults that run without `--release` caught. `make checks` passes every own check except `utilization` (55.1% starting utilization against 54%, listed in `signoff/pending`). `--release` was not run.
-
-The release 1.1 functional ECO is no longer built: its scripts, patches and sign-off configuration stay in `eco/`, outside the build and CI, and run at commit 5328439 (`eco/README.rst`).
+Each mend has a test that fails on the RTL before it and passes after it (`tb/test_plan.rst`, section "Faults of the release 1.2 mends", and `make reload-race`). The sustained rate is now exactly 2.0000 cycles per column (8,000 columns in the 16,000-cycle window), printed with four decimals, where release 1.1 gave 2.0020. The interface specification and the plan describe this RTL, and `runs/release_1.2.rst` records the faults and their tests.
 
 ## Release 1.1
 
@@ -65,31 +69,31 @@ Still open: the ECO's rerouting step is not shown to pass sign-off (`runs/eco_f3
 
 ## RTL freeze
 
-The RTL of release 1.2 is frozen at commit e80cda9 (releases 1.0 and 1.0.1 at commit 5930e33). A later RTL change needs a reason from a report, a review or a failing test, and comes with the test that shows it. The outline, 185.274 x 133.110 um, is fixed with it. The design plan gives its derivation.
+The RTL of release 1.2 is frozen at commit e80cda9 (releases 1.0 and 1.0.1 at commit 5930e33). A later RTL change needs a reason from a report, a review or a failing test, and comes with the test that shows it. The outline, 187.164 x 134.460 um, is the one that the flow derives from this netlist at 54%, fixed in `flow/config.mk`. The design plan gives its derivation.
 
 ## Targets and results
 
-Figures of release 1.2 come from run `rel12_eco`: the flow run `rel12` (a clean clone of commit e80cda9, `make finish FLOW_VARIANT=rel12 NUM_CORES=12`), its timing ECO (`make eco`, commit fbb7a3f), `signoff run signoff/twinspot_sched.toml -D variant=rel12_eco --record` and `make FLOW_VARIANT=rel12_eco checks`, as `runs/release_1.2.rst` gives them. Earlier releases' figures are in their run records.
+Figures of release 1.3 come from run `rel13b_eco`: the flow run `rel13b` (commit 8df0f0b, `make floorplan place cts route finish FLOW_VARIANT=rel13b NUM_CORES=12` on the synthesis of run `rel13`), its timing ECO (`make eco`, commit 2fb900b), `signoff run signoff/twinspot_sched.toml -D variant=rel13b_eco --record` and `--release`, and `make FLOW_VARIANT=rel13b_eco checks`, as `runs/release_1.3.rst` gives them. The bench figures come from the RTL of release 1.2. Earlier releases' figures are in their run records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate, `cycles_per_column` | at most 2.0 | 2.0000 (8,000 columns in 16,000 cycles), also with FR-FCFS | bench `test=workload` (CI of commit 7cac83a) |
-| Idle-bank latency, `idle_activate_latency` | at most 14 `clk_mc` cycles | 7, also with FR-FCFS | bench `test=workload` (CI of commit 7cac83a) |
+| Sustained rate, `cycles_per_column` | at most 2.0 | 2.0000 (8,000 columns in 16,000 cycles), also with FR-FCFS | bench `test=workload` (CI of commit 7cac83a); 2 in the sign-off of `rel13b_eco` |
+| Idle-bank latency, `idle_activate_latency` | at most 14 `clk_mc` cycles | 7, also with FR-FCFS | bench `test=workload` (CI of commit 7cac83a); sign-off of `rel13b_eco` |
 | RTL coverage, lines / branches | at least 90% | 99.7% / 99.1% | CI of commit 7cac83a |
 | Mutants caught, all / control | 85% / 70% | 30 of 30 / 17 of 20 (survivors 94, 99 and 108, in `tb/test_plan.rst`) | CI of commit 7cac83a |
-| Setup slack, `func`, slow corner | at least 0 | **+18.1 ps** (`issued_bank[22]` to `issue_tag[6]`), after 13 SLVT swaps | sign-off of `rel12_eco` |
-| Hold slack, both modes, all corners | at least 0 | **+1.2 ps** (`shift`, fast corner, `ring_in_data[26]` into a rank RAM, an estimate); +3.8 ps in `func` | sign-off of `rel12_eco` |
-| Insertion delay `clk_mc` / `clk_fe` / `clk_q` | at most 350 / 420 / 420 ps | 217 to 266 / 199 to 264 / 220 to 267 ps | `final-clock-report`, `rel12_eco` |
-| Skew within `clk_mc` / `clk_fe` / `clk_q` / `hclk` | at most 80 ps | 50 / 65 / 47 / 22 ps | same run |
-| Skew at crossings | at most 80 ps | 45 ps at worst | same run |
-| Static IR drop | at most 3% | 2.55% (17.9 mV, VSS) | sign-off of `rel12_eco` |
-| Power, workload at the typical corner | none stated | 69.4 mW (register files at their Liberty figures, an estimate) | sign-off of `rel12_eco` |
-| DRC, LVS, routing, grid, placement | clean | passed (DRC on the command's sample of windows) | sign-off of `rel12_eco` |
-| Cells after synthesis | about 50,000 placed (plan) | 75,280 (`signoff/pending`) | sign-off of `rel12_eco` |
-| SLVT share | at most 25% | 12.8% | `slvt-share`, `rel12_eco` |
-| Outline | 1.4:1, long edge south, 54% | 185.274 x 133.110 um (24,661.8 um2, 1.3919:1); **55.1%** at the floorplan, a listed miss (`signoff/pending`) | runs `rel12` and CI |
-| Global route overflow | none | 0 (M2 at 53.47%) | flow run `rel12` |
-| Detailed route violations | none | 0, after 23 iterations | flow run `rel12` |
+| Setup slack, `func`, slow corner | at least 0 | **+22.1 ps** (`issue_cmd[1]` to `u_window[28]` `rank[3]`), after 15 SLVT swaps | sign-off of `rel13b_eco` |
+| Hold slack, both modes, all corners | at least 0 | **+3.3 ps** (`shift`, fast corner, `ring_in_data[49]` into a rank RAM, an estimate); +4.8 ps in `func` | sign-off of `rel13b_eco` |
+| Insertion delay `clk_mc` / `clk_fe` / `clk_q` | at most 350 / 420 / 420 ps | 210 to 269 / 199 to 257 / 230 to 260 ps | `final-clock-report`, `rel13b_eco` |
+| Skew within `clk_mc` / `clk_fe` / `clk_q` / `hclk` | at most 80 ps | 58 / 58 / 31 / 21 ps | same run |
+| Skew at crossings | at most 80 ps | 42 ps at worst (`clk_q` to `clk_mc`) | same run |
+| Static IR drop | at most 3% | 2.07% (14.5 mV, VDD) and 1.80% (VSS), worst at queue RAM 7 | sign-off of `rel13b_eco` |
+| Power, workload at the typical corner | none stated | 69.3 mW (register files at their Liberty figures, an estimate) | sign-off of `rel13b_eco` |
+| DRC, LVS, routing, grid, placement | clean | passed (DRC on the command's sample of windows) | sign-off of `rel13b_eco` |
+| Cells after synthesis | about 50,000 placed (plan) | 75,280 (`signoff/pending`) | sign-off of `rel13b_eco` |
+| SLVT share | at most 25% | 12.9% | `slvt-share`, `rel13b_eco` |
+| Outline | 1.4:1, long edge south, 54% | 187.164 x 134.460 um (25,166.1 um2, 1.3920:1); 54.00% at the floorplan | `utilization`, `rel13b_eco` |
+| Global route overflow | none | 0 (M2 at 52.13%) | flow run `rel13b` |
+| Detailed route violations | none | 0, after 8 iterations | flow run `rel13b` |
 
 ## Layout of the repository
 
@@ -118,12 +122,12 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It first runs the reload race bench (`make reload-race`, about 25 s), then `signoff run signoff/twinspot_sched.toml --only lock,design,bench,coverage,mutants` in the background, and beside it the flow through placement on eight threads, the floorplan and scan check of the placed design (`make check-floorplan`) and `signoff run --early` on the placed database; either failing fails CI, and the sign-off part's output is printed when both have ended. On a clean checkout of commit 5328439 (release 1.1), `.ci/run` passed in 16 min 36 s. The release 1.2 commits were not yet timed in CI when this was written.
+It first runs the reload race bench (`make reload-race`, about 25 s), then `signoff run signoff/twinspot_sched.toml --only lock,design,bench,coverage,mutants` in the background, and beside it the flow through placement on eight threads, the floorplan and scan check of the placed design (`make check-floorplan`) and `signoff run --early` on the placed database; either failing fails CI, and the sign-off part's output is printed when both have ended. On a clean checkout of commit 453cd84 (release 1.2), `.ci/run` passed in 37 min 55 s; the release 1.3 commits were not yet timed in CI when this was written.
 
 | Command | Does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | Flow stages to GDS, database saved after each |
-| `make signoff` | Clean flow to GDS with each stage timed in `build/stage_times.txt`, then `make signoff-eco`: the timing ECO, the hand-off views, the full sign-off run on the ECO's database and `make checks` on it with the FR-FCFS mutants. `RECORD=1` records the figures in `runs/signoff.csv`; `RELEASE=1` copies the views into `handoff/` and judges the release bars, after a recording run when both are given. Release 1.2 is `make signoff FLOW_VARIANT=rel12 NUM_CORES=12 RECORD=1`. Its flow took 2 h 42 min on twelve threads beside other work, and its ECO 12 min (`runs/release_1.2.rst`) |
+| `make signoff` | Clean flow to GDS with each stage timed in `build/stage_times.txt`, then `make signoff-eco`: the timing ECO, the hand-off views, the full sign-off run on the ECO's database and `make checks` on it with the FR-FCFS mutants. `RECORD=1` records the figures in `runs/signoff.csv`; `RELEASE=1` copies the views into `handoff/` and judges the release bars, after a recording run when both are given. Release 1.3 is `make signoff FLOW_VARIANT=rel13b NUM_CORES=12 RECORD=1 RELEASE=1`. Its flow took 1 h 24 min from the floorplan to GDS on twelve threads, and its ECO 12 min (`runs/release_1.3.rst`); the command was not run end to end for release 1.3 |
 | `make checks` | The project's own checks of the routed design, listed below |
 | `make eco` | Timing ECO on the routed database, as variant `FLOW_VARIANT_eco` (or `ECO_VARIANT`). It judges setup and hold one corner at a time in sessions of its own, as sign-off does; with `ECO_SKEW_AIM` set, a clock skew step comes first; then SLVT swaps; then buffering, sizing and a reroute of the changed nets where the swaps fall short. The reroute holds every other net (`flow/eco_route.tcl`), and the ECO stops when any other net's wiring changed. `ECO_FORCE_REROUTE=1 ECO_NO_EDIT=1` runs the rerouting step with no edit. No rerouting ECO has yet passed sign-off (`runs/eco_reroute_cause.rst`) |
 | `make congestion-map` | Global route usage per tile, hot-spot counts and a text map of a run |
@@ -137,7 +141,7 @@ It first runs the reload race bench (`make reload-race`, about 25 s), then `sign
 | `make reload-race` | The register reload after `hresetn` against a domain reset, with the crossing's delay window (`tb/test_plan.rst`) |
 | `make fr-fcfs-mutants` | The fifteen mutants of the FR-FCFS fallback, each of which must fail a bench run |
 | `make model` | Murphi models, outside CI |
-| `make results` | Every result above from a clean flow folder: `make signoff` of `FLOW_VARIANT`, the reports of its flow stages, the pictures of the ECO's database, and the hand-off checks and faults on its views (release 1.2: `make results FLOW_VARIANT=rel12 NUM_CORES=12`) |
+| `make results` | Every result above from a clean flow folder: `make signoff` of `FLOW_VARIANT`, the reports of its flow stages, the pictures of the ECO's database, and the hand-off checks and faults on its views (release 1.3: `make results FLOW_VARIANT=rel13b NUM_CORES=12`) |
 
 Set `FLOW_VARIANT` to keep runs apart (run `rel1` was `make signoff FLOW_VARIANT=rel1 NUM_CORES=12`), and `NUM_CORES` to pin the thread count, since runs repeat exactly at a fixed count.
 
@@ -145,18 +149,18 @@ Set `FLOW_VARIANT` to keep runs apart (run `rel1` was `make signoff FLOW_VARIANT
 
 Only SIGNOFF PASS from the `signoff` command signs the block off. The project's own checks cover what the command does not measure, and each was seen to fail on a bad input (the design plan, section Sign-off):
 
-| Check | Judges | Run `rel12_eco` |
+| Check | Judges | Run `rel13b_eco` |
 |---|---|---|
 | `four-state` | No control output unknown after reset, RTL from X in Icarus | PASS |
 | `reload-race` | Every source that `hclk` samples in the register reload stays still in its crossing window (1,111 ps from `clk_mc`, 4,000 ps from `clk_q`) while `rst_mc_n` or `rst_q_n` is swept across the reload, 2,331 trials | PASS |
 | `divided-clocks` | `clk_fe` and `clk_q` in simulation of the RTL and of the routed clock generation with its SDF, against STA's generated clocks | PASS |
 | `final-scan-sim` | A pattern shifted through every chain of the routed netlist | PASS, 8 chains |
-| `final-clock-report` | Insertion delay and skew in each domain and at the crossings | PASS: skew 50 / 65 / 47 / 22 ps |
-| `slvt-share` | SLVT at most 25% of cells | PASS, 12.8% |
-| `utilization` | Outline, aspect, long edge and 54% at the floorplan | **FAIL**: 55.11% at the floorplan against 54% within 1 point, listed in `signoff/pending` |
+| `final-clock-report` | Insertion delay and skew in each domain and at the crossings | PASS: skew 58 / 58 / 31 / 21 ps, 42 ps at worst at a crossing |
+| `slvt-share` | SLVT at most 25% of cells | PASS, 12.9% |
+| `utilization` | Outline, aspect, long edge and 54% at the floorplan | PASS, 54.00% at the floorplan, 1.3920:1 |
 | `crossing-report` | Exceptions among `clk_mc`, `clk_fe` and `clk_q` against the constraints and the RTL, and the skew at every crossing on the routed parasitics | PASS |
-| `fr-fcfs-mutants` | Each of the fifteen mutants of the FR-FCFS fallback fails a bench run | not run on release 1.2's final tree in this session (it ran, 15 of 15, on release 1.1) |
-| `handoff-check` | Hand-off views against the routed design (`doc/handoff.rst`) | not run on `rel12_eco`; the views were rebuilt and committed, and `rebuilt` of the sign-off compares them |
+| `fr-fcfs-mutants` | Each of the fifteen mutants of the FR-FCFS fallback fails a bench run | PASS, 15 of 15, on the release 1.2 RTL (commit 06cddf5) |
+| `handoff-check` | Hand-off views against the routed design (`doc/handoff.rst`) | PASS at every view; `handoff-faults` PASS, ten bad inputs |
 
 The block is one flat level, so flat timing across a hierarchy does not apply. Items that are not met stand in `signoff/pending` with their figures, under the command's keys, or under keys without a colon for the project's own targets.
 
@@ -166,6 +170,8 @@ The block is one flat level, so flat timing across a hierarchy does not apply. I
 
 | File | Run | Read | Result |
 |------|-----|------|--------|
+| `runs/excerpts/rel13b_eco.txt` | `rel13b_eco` | sign-off timing reports of the recording run, both modes | worst setup +22.1 ps (func), worst hold +3.3 ps (shift) |
+| `runs/excerpts/rel13b.txt` | `rel13b` | `5_1_grt.log` | 32.72% usage, no overflow, M2 highest at 52.13%; hot spots not counted (no `congestion.rpt` in the run) |
 | `runs/excerpts/rel1_eco.txt` | `rel1_eco` | sign-off timing reports of the recording run, both modes | worst setup +24.4 ps (func), worst hold +4.1 ps (shift) |
 | `runs/excerpts/rel1.txt` | `rel1` | `5_1_grt.log` and `make congestion-map` | 30.67% usage, no overflow, M2 highest at 51.33%; 437 of 75,725 tiles full, 6,483 at 90% or more |
 | `runs/excerpts/f3_eco.txt` | `f3_eco` | sign-off timing reports, both modes | worst setup +21.1 ps (func), worst hold +4.8 ps (shift) |
