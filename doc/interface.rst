@@ -192,10 +192,12 @@ Refresh
 
 Each of the four bank sets (bank address BA in all eight groups) owes one REFsb per ``t_refi`` cycles. The interval of a set starts when its REFsb of the recovery sequence issues, so the four intervals are ``t_rfcsb`` apart. Each owed refresh adds one to the set's refresh debt, and a REFsb to the set removes one. A changed ``t_refi`` takes effect when the current interval of each set ends, so the interval in progress at the copy keeps its old length. ``t_refi`` must be at least 5 x ``t_rfcsb``, so that every interval leaves room for a REFsb that pays back debt.
 
-* While the debt of a set is at least 1, the block issues its REFsb as soon as the set's eight banks are closed and the refresh rules allow it.
-* Once the debt reaches ``refresh_urgent``, the set is urgent. The block then issues no new ACT, RD or WR to its eight banks, closes any open one with PREsb as soon as the rules allow, and issues the REFsb. The other 24 banks continue.
-* When several sets owe, the lowest-index urgent set goes first. Otherwise the lowest-index set whose REFsb is legal goes first.
-* A REFsb, or a PREsb for refresh, goes before every ACT and PRE of a request. A legal RD or WR goes before it, and the refresh command then issues in the next cycle, in which no column command can be legal because two column commands are at least ``t_ccd_s`` cycles apart.
+The refresh command and its bank set are chosen one cycle ahead, by the rules below applied to the debts, bank states and timers of the cycle of the choice, and are offered in the next cycle, in which the command issues if it is still legal. A set that owes but is not urgent is chosen only in a cycle in which its REFsb is already legal. Its REFsb therefore issues one cycle after it becomes legal at the earliest, and an ACT or PRE of a request can take the cycle in which it became legal. An ACT to the chosen set in the cycle of the choice leaves the offer illegal in the next cycle, and the choice made in that next cycle passes to the next set that owes, is closed and has a legal REFsb, which is offered one cycle later. An urgent set is chosen whether or not its command is legal yet, so the PREsb or REFsb of the chosen urgent set is offered in every cycle and issues in the first cycle in which it is legal.
+
+* While the debt of a set is at least 1 and the set's eight banks are closed, the set is chosen in each cycle in which its REFsb is legal, and the REFsb issues in the cycle after the choice if it is still legal then.
+* Once the debt reaches ``refresh_urgent``, the set is urgent. The block then issues no new ACT, RD or WR to its eight banks, closes any open one with PREsb and then issues the REFsb, each offered from the cycle after its choice and issued in the first cycle in which it is legal. The other 24 banks continue.
+* When several sets owe, the lowest-index urgent set is chosen. Otherwise the lowest-index set that is closed and whose REFsb is legal in the cycle of the choice is chosen.
+* In a cycle in which the offered REFsb, or PREsb for refresh, is legal, it goes before every ACT and PRE of a request. A legal RD or WR goes before it, and the refresh command then issues in the next cycle, in which no column command can be legal because two column commands are at least ``t_ccd_s`` cycles apart.
 
 The debt of a set never exceeds ``refresh_urgent`` + 1 once the debt built while ``dfi_init_complete`` was low, or before a change of the refresh fields, has been paid back, at one REFsb per ``t_rfcsb`` at most. This is within the DDR5 postponement limit as long as ``refresh_urgent`` is at most 3.
 
@@ -204,7 +206,7 @@ The intervals keep running while ``dfi_init_complete`` is low, and the debt of e
 Scheduling order
 ----------------
 
-The block issues one command per ``clk_mc`` cycle at most. Each bank offers the command for its best request, and the picker chooses among the banks whose command is legal in that cycle. If any RD or WR is legal, the picker issues the legal RD or WR that comes first by the key below. Otherwise it issues the legal ACT or PRE that comes first by the key, unless a refresh command is legal (see Refresh). Two column commands are at least ``t_ccd_s`` cycles apart (2 or more), so no column command can be legal in the next cycle. This keeps every data-bus slot for a column command, and a column command delays an ACT or PRE by one cycle at most. The key is compared in this order:
+The block issues one command per ``clk_mc`` cycle at most. Each bank offers the command for its best request, and the picker chooses among the banks whose command is legal in that cycle. If any RD or WR is legal, the picker issues the legal RD or WR that comes first by the key below. Otherwise it issues the legal ACT or PRE that comes first by the key, unless the refresh command offered in that cycle is legal (see Refresh). Two column commands are at least ``t_ccd_s`` cycles apart (2 or more), so no column command can be legal in the next cycle. This keeps every data-bus slot for a column command, and a column command delays an ACT or PRE by one cycle at most. The key is compared in this order:
 
 1. Higher source rank first (see Ranking).
 2. Row hit first. A request is a row hit when its bank is open on its row.
@@ -225,7 +227,7 @@ Requests to one bank, different lines              Issued by the key above, so a
 Requests to different banks                        Issued by the key above among the banks whose command is legal. An offer that has just changed takes its place in the key one cycle late.
 Credit returns for different banks                 Round robin over banks with pending returns. The order is free.
 Two requests with the same tag                     Both are served. The block does not check tags.
-A request and a due refresh of its bank set        The refresh command goes before the request's ACT or PRE, as stated under Refresh.
+A request and a due refresh of its bank set        In a cycle in which the refresh command is offered and legal, it goes before the request's ACT or PRE. The request's ACT or PRE can take the cycle in which the refresh command first becomes legal, as stated under Refresh.
 =================================================  =======================================================================
 
 A request that has entered the block is never dropped, except by ``rst_fe_n`` or ``rst_mc_n``. A source of low rank may wait while higher-ranked sources keep its bank busy, and the block gives no bound on that wait other than the rank shuffle.
@@ -358,7 +360,7 @@ Offset   Name              Type  Fields
 
 The bit ranges give the width of each field, and bits outside the fields read as 0 and ignore writes. The reset values are those in the DRAM timing table, ``t_refi`` = 3,510 (3.9 us), ``refresh_urgent`` = 2, ``RANK_CTRL`` = 0x0200_0400 and ``QUANTUM`` = 0x0400_8000.
 
-Writes change only the AHB registers. Writing 1 to ``CTRL.apply`` copies them, as one set, into the ``clk_mc`` and ``clk_q`` shadows that the scheduler uses. While an apply is in progress, a write to any register is held with wait states until the copy is done. The ``clk_mc`` shadow is copied between two commands, so a timing rule that changes applies to pairs of commands whose second command comes after the copy. The ``clk_q`` shadow takes effect at the next quantum, except ``master``, ``fr_fcfs`` and ``ring_timeout``, which take effect at once.
+Writes change only the AHB registers. Writing 1 to ``CTRL.apply`` copies them, as one set, into the ``clk_mc`` and ``clk_q`` shadows that the scheduler uses. While an apply is in progress, a write to any register is held with wait states until the copy is done. The ``clk_mc`` shadow is copied between two commands, so a timing rule that changes applies to pairs of commands whose second command comes after the copy. In the ``clk_q`` shadow, ``master``, ``fr_fcfs`` and ``ring_timeout`` take effect at once and ``quantum`` at the master's next START. θ and ``shuffle_interval`` go out with the next PARAM that the master sends, which is that of the quantum in progress if the copy reaches the master before it, and PARAM carries the master's ``quantum`` as it stands then.
 
 When ``rst_mc_n`` or ``rst_q_n`` ends, that domain requests a fresh copy of the AHB registers and stays idle until it arrives, so its shadow always equals what software last wrote. ``STATUS`` shows when each domain is ready.
 

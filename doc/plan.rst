@@ -52,12 +52,12 @@ Pick loop
 The picker's last stage is a one-cycle loop, because a command issued in one cycle must be seen by the legality check of the next. The loop is kept short by moving every comparison out of it:
 
 * One stage earlier, each bank's best request is registered as its candidate with its command, rank, row-hit bit and age, and a 32 x 32 matrix of registered bits records which candidate beats which. The key is rank, then row hit, then age, then bank index, so the matrix is a strict total order. A bank that is masked in that cycle enters the matrix as having no candidate, so its stale candidate never takes a priority. The matrix lags the candidates by one cycle, so a changed candidate takes its place in the key one cycle late.
-* In the loop stage a bank is ready when its candidate's command is legal under the registered timer flags and the live bank state. The command class is decided here from the current ready terms, not in the matrix. If any RD or WR is ready, the winner is the ready RD or WR that beats every other ready RD or WR in the matrix. Otherwise it is the ready ACT or PRE that beats every other ready ACT or PRE, and only when no refresh command is legal.
+* In the loop stage a bank is ready when its candidate's command is legal under the registered timer flags and the live bank state. The command class is decided here from the current ready terms, not in the matrix. If any RD or WR is ready, the winner is the ready RD or WR that beats every other ready RD or WR in the matrix. Otherwise it is the ready ACT or PRE that beats every other ready ACT or PRE, and only when the offered refresh command is not legal.
 * The winner loads the timers, updates the bank state and fills the issue register in the same cycle, so the next cycle's flags already include it.
 
 The column class goes first because the data bus is the scarce resource. A column command can only be legal every ``t_ccd_s`` cycles, so an ACT or PRE that loses to one issues in the next cycle at the earliest. Without the class rule, a higher-ranked ACT took the column slot of a ready row hit about once in fifty columns, and the workload run measured 2.02 to 2.04 cycles per column against the target of 2.0.
 
-A candidate is one cycle stale after a command that changes its bank's state, so that bank is masked for one cycle whatever the programmed timings are. A PREsb or REFsb masks all eight banks of its bank set. A legal refresh command, or a command of the recovery sequence, goes before every ACT and PRE. A ready RD or WR goes before the refresh command, which then issues in the next cycle, because no column command can be ready then.
+A candidate is one cycle stale after a command that changes its bank's state, so that bank is masked for one cycle whatever the programmed timings are. A PREsb or REFsb masks all eight banks of its bank set. The refresh unit chooses its command and bank set one cycle ahead and registers them; the offered command, or a command of the recovery sequence, goes before every ACT and PRE in a cycle in which it is legal, so the REFsb of a set that is not urgent issues one cycle after it becomes legal at the earliest (see the interface specification, "Refresh"). A ready RD or WR goes before the refresh command, which then issues in the next cycle, because no column command can be ready then.
 
 Windows and order
 ~~~~~~~~~~~~~~~~~

@@ -23,6 +23,10 @@ What changed
   edges and layers.
 * The RTL, the constraints and the bench are release 1.2's, so the
   register map, the protocols and the bench figures are unchanged.
+* The interface specification now says when a ranking configuration
+  applied during a quantum reaches the ring's PARAM ("AHB-Lite
+  registers"), and in which cycle a due refresh command is chosen and
+  issues ("Refresh"). The block's behaviour is unchanged.
 
 Verdict
 ~~~~~~~
