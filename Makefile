@@ -35,7 +35,7 @@ OPENROAD = openroad -no_init -exit
         scan-sim early ci-flow ci model results clean-flow final-clock-report \
         final-scan-sim checks signoff signoff-eco eco eco-gds-check def-compare-faults four-state divided-clocks slvt-share \
         utilization crossing-report pictures excerpts congestion-map handoff handoff-views handoff-crossing \
-        handoff-check handoff-update handoff-faults reload-race fr-fcfs-mutants
+        handoff-check handoff-update handoff-faults reload-race fr-fcfs-mutants clock-pin-faults
 
 help:
 	@echo "make synth | floorplan | place | cts | route | finish   flow stages (ORFS, NUM_CORES=$(NUM_CORES))"
@@ -99,6 +99,13 @@ check-floorplan: place
 clock-report: cts
 	CTS_ODB=$(CTS_ODB) REPORT_DIR=$(PLATFORM_REPORTS) FUNC_SDC=constraints/func.sdc \
 	  $(OPENROAD) scripts/clock_report.tcl
+
+# The tree step's clock pin guard (flow/clock_pins.tcl) on the tree database
+# of FLOW_VARIANT, as built and with a split gate's and a flop's clock pin
+# taken off
+clock-pin-faults:
+	test -f $(CTS_ODB)
+	CTS_ODB=$(CTS_ODB) FUNC_SDC=constraints/func.sdc $(OPENROAD) scripts/clock_pin_faults.tcl
 
 scan-sim: place
 	scripts/scan_sim.sh $(PLACED_ODB) $(PLATFORM_RESULTS)/scan_chains.txt $(BUILD)/scan_sim/$(FLOW_VARIANT)

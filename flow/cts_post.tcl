@@ -1,12 +1,9 @@
 # Clock tree completion
 
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/clock_pins.tcl
 
 # Collect the leaf nets that a clock net reaches through tree buffers
-proc is_tree_buffer { inst } {
-  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
-}
-
 proc clock_leaf_nets { root } {
   set leaves {}
   set pending [list $root]
@@ -104,6 +101,9 @@ foreach entry $::register_file_clocks {
   incr index
 }
 
+# Connect the clock pins that the tree left unconnected
+connect_dropped_clock_pins $block
+
 # Legalize the new buffers
 detailed_placement
 
@@ -129,3 +129,6 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# List registers on a clock net above the leaf buffers
+report_above_leaf_registers $block
