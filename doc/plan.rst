@@ -87,7 +87,7 @@ Clocking
 
 ``clk_mc`` enters at the middle of the south edge. Two clock gates at the entry make ``clk_fe`` and ``clk_q``, so every tree starts at the same point. ``clk_mc`` itself has no gate at its root, because its tree is the largest and its insertion budget of 350 ps leaves no room for one. The smaller divided trees absorb their gate's delay to match ``clk_mc`` at the crossings.
 
-The tree step builds the register trees with the register file clock pins taken off, and each leaf clock gate is split by location into copies that drive their registers directly. Each register file clock pin then gets a buffer of its own that taps the tree at the leaf level or one level above, with a repeater beside the RAM where that brings it nearer its registers, and leaf drivers whose registers all arrive more than 60 ps before the latest sink of their clock are slowed by their Vt twin or a delay buffer (``flow/clock_balance.tcl``, ``runs/clock_balance.rst``). Timing is repaired against that tree.
+The tree step builds the register trees with the register file clock pins taken off, and each leaf clock gate is split by location into copies that drive their registers directly. Each register file clock pin then gets a buffer of its own that taps the tree at the leaf level or one level above, with a repeater beside the RAM where that brings it nearer its registers, and leaf drivers whose registers all arrive more than 60 ps before the latest sink of their clock are slowed by their Vt twin or a delay buffer (``flow/clock_balance.tcl``, ``runs/clock_balance.rst``). Timing is repaired against that tree. Before the repair, a split leaf gate whose clock pin the tree builder left unconnected is hung on the clock net of its nearest split sibling, and any other clock pin without a net stops the flow (``flow/clock_pins.tcl``). After the repair, the flow lists every register that sits on a clock net above the leaf buffers, with its clock arrival. Such a register is clocked early, so the skew and crossing checks judge it after routing, and the ECO moves the pins named in ``ECO_CLOCK_LEAF_PINS`` onto the nearest leaf net.
 
 The phase counter is a two-bit count on ``clk_mc``. The ``clk_fe`` gate opens for every second ``clk_mc`` cycle and the ``clk_q`` gate for every fourth, so each divided clock rises exactly with ``clk_mc`` and its high phase is a whole ``clk_mc`` high phase. A gate's enable is latched while ``clk_mc`` is low, so it cannot produce a short pulse. In STA the divided clocks are generated clocks on the gate outputs, with edges {1 2 5} for ``clk_fe`` and {1 2 9} for ``clk_q``.
 

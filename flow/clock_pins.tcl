@@ -25,7 +25,7 @@ proc connect_dropped_clock_pins { block } {
   foreach iterm $unclocked {
     set inst [$iterm getInst]
     if { ![regexp {^(.*)_split_\d+$} [$inst getName] -> original] } {
-      utl::error FLW 960 "[$inst getName]/[[$iterm getMTerm] getName] has no clock net after the tree"
+      utl::error FLW 903 "[$inst getName]/[[$iterm getMTerm] getName] has no clock net after the tree"
     }
     lassign [$inst getLocation] x y
     set best ""
@@ -47,13 +47,13 @@ proc connect_dropped_clock_pins { block } {
       }
     }
     if { $best eq "" } {
-      utl::error FLW 961 "No clocked split sibling for [$inst getName]"
+      utl::error FLW 904 "No clocked split sibling for [$inst getName]"
     }
     $iterm connect $best
-    utl::warn FLW 962 [format "Connected %s/CLK to %s, %.1f um from its sibling" \
+    utl::warn FLW 905 [format "Connected %s/CLK to %s, %.1f um from its sibling" \
       [$inst getName] [$best getName] [um $best_distance]]
   }
-  utl::info FLW 963 "[llength $unclocked] clock pins left unconnected by the tree"
+  utl::info FLW 906 "[llength $unclocked] clock pins left unconnected by the tree"
 }
 
 # List registers on a clock net above the leaf buffers
@@ -90,12 +90,12 @@ proc report_above_leaf_registers { block } {
     incr above_leaf
     set pin [get_pins -quiet "[$inst getName]/CLK"]
     if { [llength $pin] != 1 } {
-      utl::error FLW 966 "No timing pin for [$inst getName]/CLK"
+      utl::error FLW 909 "No timing pin for [$inst getName]/CLK"
     }
     set pin_name [get_full_name $pin]
-    utl::warn FLW 964 [format "%s on %s above %d leaf buffers, clock arrival %.1f ps%s" \
+    utl::warn FLW 907 [format "%s on %s above %d leaf buffers, clock arrival %.1f ps%s" \
       $pin_name [[$iterm getNet] getName] $leaf_buffers [get_property $pin arrival_max_rise] \
       [expr { $pin_name in $listed ? ", listed in ECO_CLOCK_LEAF_PINS" : "" }]]
   }
-  utl::info FLW 965 "$above_leaf registers on a clock net above the leaf buffers"
+  utl::info FLW 908 "$above_leaf registers on a clock net above the leaf buffers"
 }

@@ -70,7 +70,7 @@ if { $flop == "NULL" } {
   set net [$clock_pin getNet]
   $clock_pin disconnect
   set status [catch { connect_dropped_clock_pins $block } message]
-  result [expr { $status != 0 && [string match "*FLW-0960*" $message] }] "dropped flop clock" \
+  result [expr { $status != 0 && [string match "*FLW-0903*" $message] }] "dropped flop clock" \
     [expr { $status ? $message : "the guard went on without an error" }]
   $clock_pin connect $net
 }

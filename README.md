@@ -134,6 +134,7 @@ It first runs the reload race bench (`make reload-race`, about 25 s), then `sign
 | `make units` | Cells by unit from the synthesis |
 | `make check-floorplan` | Placed design against the floorplan and scan targets |
 | `make clock-report` | Insertion delay and skew of the clock tree on placement parasitics |
+| `make clock-pin-faults` | The tree step's clock pin guard on the tree database, as built and with a split gate's and a flop's clock pin taken off |
 | `make scan-sim` | Shift a pattern through every scan chain of the placed netlist |
 | `make early` | `signoff run --early` on the placed database |
 | `make pictures` | The pictures of the routed design in `doc/images` |
