@@ -57,6 +57,7 @@ module dfi_checker (
   longint    dues_total [NUM_SETS];
   longint    refreshes_total [NUM_SETS];
   longint    set_refreshed_at [NUM_SETS];
+  longint    refreshes_on_due = 0;
   longint    urgent_legal_since = 0;
   longint    fe_reset_at = 0;
 
@@ -584,6 +585,8 @@ module dfi_checker (
       CMD_REFSB: begin
         refreshes_total[c.ba]++;
         set_refreshed_at[c.ba] = cycle;
+        if (next_due[c.ba] == cycle)
+          refreshes_on_due++;
         if (debt[c.ba] == 0) begin
           if (next_due[c.ba] - cycle <= 4)
             next_due[c.ba] += timing_now.t_refi;
@@ -597,7 +600,7 @@ module dfi_checker (
       end
       default: ;
     endcase
-    // The order between two owing sets is not stated, so an urgent set may hold back another set's REFsb
+    // Any urgent set may hold back another set's REFsb, so the order among the sets is not judged
     if (c.kind == CMD_ACT || c.kind == CMD_RD || c.kind == CMD_WR || c.kind == CMD_PRE) begin
       for (int s = 0; s < NUM_SETS; s++)
         if (refresh_ready_since[s] != NEVER && cycle - refresh_ready_since[s] >= 8 && !other_urgent(s))

@@ -1356,6 +1356,7 @@ module twinspot_sched_tb;
     refresh_debt_kept();
     refresh_urgent_lowered();
     refresh_urgent_seven();
+    refresh_on_due();
   endtask
 
   // Apply a new t_refi away from the dues
@@ -1435,6 +1436,81 @@ module twinspot_sched_tb;
       end
     join
     drain("refresh_urgent 7");
+  endtask
+
+  // REFsb that fall on a due of their own set
+  // In a catch-up with refresh_urgent 1 the set being paid takes a REFsb every
+  // t_rfcsb cycles, so with t_refi ten times t_rfcsb about one of its dues in
+  // nine meets its own REFsb when the train lies on the due grid. The rise of
+  // dfi_init_complete is swept over every cycle of the grid, because the delay
+  // to the first REFsb is the design's.
+  task automatic refresh_on_due();
+    timing_t t;
+    longint  most;
+    int      recovered;
+    t                = reset_timing();
+    t.t_refi         = 40;
+    t.t_rfcsb        = 8;
+    t.refresh_urgent = 1;
+
+    // t_refsbrd 4 lets an ACT fit between the REFsb of the sets. At 27 the
+    // request sent on the first credit would starve.
+    t.t_refsbrd      = 4;
+    apply_timing(t, "due sweep: t_refi 40, t_rfcsb 8, t_refsbrd 4, refresh_urgent 1");
+    recovered = u_checker.recoveries;
+    reset_alone(rst_mc_n, "rst_mc_n for the due sweep");
+    wait_ready();
+    while (u_checker.recoveries == recovered && cycle < watchdog_limit)
+      mc(1);
+
+    // Recover at t_rfcsb 8, catch up at 4
+    // The dues of the sets then lie eight cycles apart, so a set that a due
+    // makes urgent again takes the REFsb slot between two dues, not the due
+    // of the next set.
+    t.t_rfcsb = 4;
+    apply_timing(t, "due sweep: t_rfcsb 4");
+
+    most = 0;
+    for (int offset = 0; offset < t.t_rfcsb; offset++) begin
+      longint owed [NUM_SETS];
+      longint paid [NUM_SETS];
+      longint on_due;
+      longint start;
+      for (int s = 0; s < NUM_SETS; s++) begin
+        owed[s] = u_checker.dues_total[s];
+        paid[s] = u_checker.refreshes_total[s];
+      end
+      on_due = u_checker.refreshes_on_due;
+
+      // Hold for 32 intervals, then rise at this offset from the dues
+      @(negedge clk_mc);
+      dfi_init_complete = 1'b0;
+      mc(32 * t.t_refi);
+      while ((u_checker.next_due[0] - cycle) % longint'(t.t_rfcsb) != offset)
+        mc(1);
+      dfi_init_complete = 1'b1;
+      note($sformatf("due sweep: dfi_init_complete high %0d cycles before a due of set 0", u_checker.next_due[0] - cycle));
+
+      mc(4);
+      start = cycle;
+      while (cycle <= u_checker.catch_up_until && cycle - start < 30000)
+        mc(1);
+      mc(t.t_refi);
+      on_due = u_checker.refreshes_on_due - on_due;
+      if (on_due > most)
+        most = on_due;
+      note($sformatf("due sweep: %0d REFsb fell on a due of their own set", on_due));
+      for (int s = 0; s < NUM_SETS; s++) begin
+        owed[s] = u_checker.dues_total[s] - owed[s];
+        paid[s] = u_checker.refreshes_total[s] - paid[s];
+        if (owed[s] - paid[s] > int'(t.refresh_urgent) + 1)
+          fail($sformatf("due sweep: set %0d received %0d REFsb for %0d owed refreshes, more than refresh_urgent + 1 still owed",
+                         s, paid[s], owed[s]));
+      end
+    end
+    if (most < 8)
+      fail($sformatf("due sweep: at most %0d REFsb fell on a due of their own set in one hold, expected 8 or more", most));
+    drain("due sweep");
   endtask
 
   // refresh_urgent lowered from 5 to 2 under traffic while t_rfcsb rises from 1 to 208
