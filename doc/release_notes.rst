@@ -21,8 +21,18 @@ What changed
 * The hand-off views, the pictures and every figure of the integration
   notes come from the new layout, run ``rel13b_eco``. The pins keep their
   edges and layers.
-* The RTL, the constraints and the bench are release 1.2's, so the
-  register map, the protocols and the bench figures are unchanged.
+* The RTL and the constraints are release 1.2's, so the register map and
+  the protocols are unchanged.
+* The bench's ``refresh`` run has a phase (d) that puts REFsb of a
+  catch-up on the refresh dues of their own set, which catches control
+  mutant 99. The sign-off's draw now leaves two control mutants of 20, 94
+  and 108, which no legal input shows at the ports. The throughput and
+  latency figures are unchanged.
+* The tree step connects a split leaf gate whose clock pin the tree
+  builder dropped, stops on any other clock pin without a net, and lists
+  the registers on clock nets above the leaf buffers
+  (``make clock-pin-faults``). It changes nothing in the layout of run
+  ``rel13b``.
 * The interface specification now says when a ranking configuration
   applied during a quantum reaches the ring's PARAM ("AHB-Lite
   registers"), and in which cycle a due refresh command is chosen and

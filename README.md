@@ -80,7 +80,7 @@ Figures of release 1.3 come from run `rel13b_eco`: the flow run `rel13b` (commit
 | Sustained rate, `cycles_per_column` | at most 2.0 | 2.0000 (8,000 columns in 16,000 cycles), also with FR-FCFS | bench `test=workload` (CI of commit 7cac83a); 2 in the sign-off of `rel13b_eco` |
 | Idle-bank latency, `idle_activate_latency` | at most 14 `clk_mc` cycles | 7, also with FR-FCFS | bench `test=workload` (CI of commit 7cac83a); sign-off of `rel13b_eco` |
 | RTL coverage, lines / branches | at least 90% | 99.7% / 99.1% | CI of commit 7cac83a |
-| Mutants caught, all / control | 85% / 70% | 30 of 30 / 17 of 20 (survivors 94, 99 and 108, in `tb/test_plan.rst`) | CI of commit 7cac83a |
+| Mutants caught, all / control | 85% / 70% | 30 of 30 / 18 of 20 (survivors 94 and 108, which no legal input shows at the ports, in `tb/test_plan.rst`) | `signoff run ... --only bench,mutants` with the bench of phase (d) of the `refresh` run, on the RTL of commit 703f3be |
 | Setup slack, `func`, slow corner | at least 0 | **+22.1 ps** (`issue_cmd[1]` to `u_window[28]` `rank[3]`), after 15 SLVT swaps | sign-off of `rel13b_eco` |
 | Hold slack, both modes, all corners | at least 0 | **+3.3 ps** (`shift`, fast corner, `ring_in_data[49]` into a rank RAM, an estimate); +4.8 ps in `func` | sign-off of `rel13b_eco` |
 | Insertion delay `clk_mc` / `clk_fe` / `clk_q` | at most 350 / 420 / 420 ps | 210 to 269 / 199 to 257 / 230 to 260 ps | `final-clock-report`, `rel13b_eco` |
