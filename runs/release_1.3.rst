@@ -311,21 +311,102 @@ gave ``HANDOFF FAULTS PASS``: every check failed on each of its ten bad
 inputs.
 
 
+The release run from a clean checkout
+------------------------------------
+
+In a fresh clone of commit a898564 with an empty build folder and an empty
+HOME, one ``make signoff FLOW_VARIANT=rel13b NUM_CORES=12 RECORD=1
+RELEASE=1`` (03:28 to 06:53 UTC on 2026-12-24, 3 h 25 min, exit status 0) rebuilt
+release 1.3:
+
+==================  ===========  ========================================================
+Stage               Time         Result
+==================  ===========  ========================================================
+Synthesis           7 min 15 s   the netlist of run ``rel13`` but for the source paths in
+                                 its attributes
+Floorplan           3 min 12 s
+Placement           10 min 46 s
+Clock tree          10 min 17 s  the same two registers above the leaf buffers as in run
+                                 ``rel13b``, no clock pin unconnected
+Route               60 min 20 s  38,379 violations after the first iteration, 0 at the end
+Fill and report     5 min 36 s   ``6_final.def`` equal to run ``rel13b``'s
+ECO                 14 min 41 s  the same 15 SLVT swaps and pin move; GDS and SPEF equal
+                                 byte for byte to run ``rel13b_eco``'s
+Views               21 min 39 s  every committed view written again byte for byte
+                                 (``git status`` clean after ``handoff-update``)
+Recording sign-off  23 min 54 s  SIGNOFF PASS, 30 checks; ``runs/signoff.csv`` unchanged
+Release sign-off    27 min 21 s  SIGNOFF PASS, 31 checks: rebuilt 17 of 17, faults 10 of
+                                 10, record 20 of 20
+Own checks          19 min 51 s  every own check passes; ``fr-fcfs-mutants`` 15 of 15
+==================  ===========  ========================================================
+
+.. code-block:: text
+
+   SIGNOFF PASS twinspot_sched-1.3: 30 passed; not applicable: frozen, antenna, levels, record
+   SIGNOFF PASS twinspot_sched-1.3: 31 passed; not applicable: frozen, antenna, levels
+
+The own checks gave the figures of the table above again: skews 58, 58, 31
+and 21 ps, crossings 20, 24, 26 and 42 ps, SLVT 12.9%, 54.00% at the
+floorplan.
+
+The tree step's clock pin guard
+-------------------------------
+
+``flow/clock_pins.tcl``, which ``flow/cts_post.tcl`` sources since commit
+e9e3b60, connects a split leaf gate whose clock pin the tree builder
+dropped to the clock net of its nearest split sibling before timing
+repair, stops the flow on any other clock pin without a net (FLW 903), and
+lists every register on a clock net above the leaf buffers (FLW 907).
+``make clock-pin-faults`` runs it on a tree database as built, with a split
+gate's clock pin taken off, which must be connected again, and with
+``fe_req_rst``'s clock pin taken off, which must stop it. It passed on the
+tree databases of runs ``rel13`` and ``rel13b``. On run ``rel13``'s it
+connected the dropped ``_137465__split_8/CLK`` to ``clknet_leaf_74_clk_mc``.
+
+The clean rebuild above ran before the guard was added. The tree step was
+then run again with the guard, ``make orfs-do-cts FLOW_VARIANT=rel13b
+NUM_CORES=12`` on the rebuild's placement in a build folder of its own, and
+its ``4_cts.odb`` written as DEF equals the rebuild's:
+
+.. code-block:: text
+
+   [INFO FLW-0906] 0 clock pins left unconnected by the tree
+   [WARNING FLW-0907] fe_req_rst$_DFF_P_/CLK on clknet_2_1_0_clk_fe_regs above 11 leaf buffers, clock arrival 214.4 ps, listed in ECO_CLOCK_LEAF_PINS
+   [WARNING FLW-0907] u_window[10].u_bank_window.probe_hit$_DFF_P_/CLK on clknet_5_14_0_clk_mc_regs above 7 leaf buffers, clock arrival 233.6 ps
+   [INFO FLW-0908] 2 registers on a clock net above the leaf buffers
+
+The second register, ``probe_hit`` of bank window 10, was not known before.
+On the routed parasitics of run ``rel13b_eco`` its clock arrives at 210.4 ps
+at the slow corner, the earliest ``clk_mc`` arrival (210 to 269 ps), so it
+sets the 58 ps skew of ``clk_mc``, within the 80 ps limit. It is left where
+the tree builder put it.
+
+The bench's refresh phase
+-------------------------
+
+Control mutant 99 of the sign-off's draw removes one from a set's debt when
+a REFsb to that set issues in the cycle of one of its own dues, which loses
+that refresh. It survived every run of the release 1.3 sign-off. Phase (d)
+of the ``refresh`` run (commit a4e3445) holds ``dfi_init_complete`` low four
+times for 32 intervals of 40 cycles, with ``t_rfcsb`` 4 and
+``refresh_urgent`` 1, and sweeps the rise over the four cycles of the due
+grid, so that in one hold 20 REFsb of the catch-up fall on a due of their
+own set. ``signoff run ... --only bench,mutants -j 3`` on the RTL of commit
+703f3be passes the bench and catches 30 of 30 and 18 of 20 control mutants
+(13 min 53 s). The other survivors, 94 and 108, cannot be shown at the
+ports by any legal input (the test plan gives the reasons).
+
 What stays open
 ---------------
 
-* The clock tree step dropped one split leaf gate's clock pin in run
-  ``rel12`` and in run ``rel13``, and none in run ``rel13b``. The ECO finds
-  and connects such a pin, and sign-off's ``structure`` and ``crossings``
-  judge the result, but no guard in ``flow/cts_post.tcl`` stops the flow at
-  the tree step.
 * The tree builder left ``fe_req_rst`` on a net above the leaf buffers in
-  both runs in this outline. ``ECO_CLOCK_LEAF_PINS`` names it by hand; the
-  flow does not look for other registers on such nets, and the moved pin's
-  leaf wire is 77 um long (48.3 ps of slew at the typical corner, against
+  both runs in this outline, and ``probe_hit`` of bank window 10 in run
+  ``rel13b``. The flow now lists such registers, but the ECO moves only
+  those named by hand in ``ECO_CLOCK_LEAF_PINS``, and the moved pin's leaf
+  wire is 77 um long (48.3 ps of slew at the typical corner, against
   60 ps).
-* Hold is +3.3 ps (``shift``) and +4.8 ps (``func``) at the fast corner.
-* ``make signoff`` was not run end to end from one clean checkout for this
-  release: run ``rel13b`` started from run ``rel13``'s synthesis, and the
-  stages, the ECO, the views and the sign-off runs ran one by one.
+* Hold is +3.3 ps (``shift``) and +4.8 ps (``func``) at the fast corner,
+  beyond the 8 ps hold uncertainty of the constraints.
 * The placed cells stand above the plan's 50,000 (``signoff/pending``).
+* Control mutants 94 and 108 survive. No check was written for them,
+  because no legal input shows them at the ports.

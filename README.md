@@ -12,6 +12,8 @@ Release 1.3 is the RTL of release 1.2 (commit e80cda9) laid out by the flow in a
 
 On run `rel13b_eco`, `signoff run signoff/twinspot_sched.toml -D variant=rel13b_eco --record` gives **SIGNOFF PASS** with 30 checks passed, in both modes at every corner: setup +22.1 ps (`func`, slow corner), hold +3.3 ps (`shift`, fast corner, `ring_in_data[49]` into a rank RAM, an estimate because the register files have typical views only), IR drop 2.07%, 69.3 mW, `rebuilt` 17 of 17 with the new views in `handoff/`, and the four faults that run without `--release` caught. With `--release` (commit 8d98c46) it gives **SIGNOFF PASS** with 31 checks passed: all ten faults caught and the 20 items of the record equal. `make checks` passes every own check, among them `utilization` at 54.00% of the floorplan, and `make fr-fcfs-mutants` caught 15 of 15 on the release 1.2 RTL. `make handoff-check` passes every view (the models within 2.05 ps of the flat block or pessimistic) and `make handoff-faults` sees every check fail on each of its ten bad inputs (`doc/handoff.rst`).
 
+One `make signoff FLOW_VARIANT=rel13b NUM_CORES=12 RECORD=1 RELEASE=1` in a clean clone of commit a898564 rebuilt the release from synthesis in 3 h 25 min: the routed layout, the GDS, the SPEF and every committed view came out equal byte for byte, both sign-off runs gave SIGNOFF PASS, `runs/signoff.csv` stayed unchanged, and every own check passed. Since then the tree step has a clock pin guard (`make clock-pin-faults`), which leaves the tree database of run `rel13b` unchanged, and the bench has a refresh phase that catches control mutant 99, so 18 of 20 control mutants are caught.
+
 The record of the runs, including the first layout in this outline (run `rel13_eco`, which failed sign-off on IR drop alone), is `runs/release_1.3.rst`. Earlier ECOs that this layout does not need stay in the tree, outside the build and CI: the release 1.1 functional ECO in `eco/`, which runs at commit 5328439 (`eco/README.rst`), and the hold pin list of release 1.2's ECO, which runs at commit 453cd84.
 
 ## Release 1.2
@@ -127,7 +129,7 @@ It first runs the reload race bench (`make reload-race`, about 25 s), then `sign
 | Command | Does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | Flow stages to GDS, database saved after each |
-| `make signoff` | Clean flow to GDS with each stage timed in `build/stage_times.txt`, then `make signoff-eco`: the timing ECO, the hand-off views, the full sign-off run on the ECO's database and `make checks` on it with the FR-FCFS mutants. `RECORD=1` records the figures in `runs/signoff.csv`; `RELEASE=1` copies the views into `handoff/` and judges the release bars, after a recording run when both are given. Release 1.3 is `make signoff FLOW_VARIANT=rel13b NUM_CORES=12 RECORD=1 RELEASE=1`. Its flow took 1 h 24 min from the floorplan to GDS on twelve threads, and its ECO 12 min (`runs/release_1.3.rst`); the command was not run end to end for release 1.3 |
+| `make signoff` | Clean flow to GDS with each stage timed in `build/stage_times.txt`, then `make signoff-eco`: the timing ECO, the hand-off views, the full sign-off run on the ECO's database and `make checks` on it with the FR-FCFS mutants. `RECORD=1` records the figures in `runs/signoff.csv`; `RELEASE=1` copies the views into `handoff/` and judges the release bars, after a recording run when both are given. Release 1.3 is `make signoff FLOW_VARIANT=rel13b NUM_CORES=12 RECORD=1 RELEASE=1`. In a clean clone of commit a898564 it rebuilt every stage in 3 h 25 min with exit status 0, with the routed layout, the GDS, the SPEF and every committed view equal byte for byte to run `rel13b_eco`'s, SIGNOFF PASS in both sign-off runs and every own check passing (`runs/release_1.3.rst`) |
 | `make checks` | The project's own checks of the routed design, listed below |
 | `make eco` | Timing ECO on the routed database, as variant `FLOW_VARIANT_eco` (or `ECO_VARIANT`). It judges setup and hold one corner at a time in sessions of its own, as sign-off does; with `ECO_SKEW_AIM` set, a clock skew step comes first; then SLVT swaps; then buffering, sizing and a reroute of the changed nets where the swaps fall short. The reroute holds every other net (`flow/eco_route.tcl`), and the ECO stops when any other net's wiring changed. `ECO_FORCE_REROUTE=1 ECO_NO_EDIT=1` runs the rerouting step with no edit. No rerouting ECO has yet passed sign-off (`runs/eco_reroute_cause.rst`) |
 | `make congestion-map` | Global route usage per tile, hot-spot counts and a text map of a run |
