@@ -396,6 +396,25 @@ own set. ``signoff run ... --only bench,mutants -j 3`` on the RTL of commit
 (13 min 53 s). The other survivors, 94 and 108, cannot be shown at the
 ports by any legal input (the test plan gives the reasons).
 
+Sign-off of commit 3654ce4
+--------------------------
+
+Commit 3654ce4 has the clock pin guard and the bench's phase (d). In its
+checkout, over the clean rebuild's build folder,
+``signoff run signoff/twinspot_sched.toml -D variant=rel13b_eco --release``
+gave SIGNOFF PASS in 22 min at ``-j 12``, with the new bench in ``bench``,
+``coverage``, ``gatesim`` and ``mutants``:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  mutants      2 of 2 items passed
+           note: survivor 94 (control): rtl/ring_node.sv:111: '~sum_count[6]' stuck at 1 ...
+           note: survivor 108 (control): rtl/ahb_regs.sv:440: 'mc_clear | mc_copy_load' inverted ...
+   PASS  faults       10 of 10 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS twinspot_sched-1.3: 31 passed; not applicable: frozen, antenna, levels
+
 What stays open
 ---------------
 

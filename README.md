@@ -12,7 +12,7 @@ Release 1.3 is the RTL of release 1.2 (commit e80cda9) laid out by the flow in a
 
 On run `rel13b_eco`, `signoff run signoff/twinspot_sched.toml -D variant=rel13b_eco --record` gives **SIGNOFF PASS** with 30 checks passed, in both modes at every corner: setup +22.1 ps (`func`, slow corner), hold +3.3 ps (`shift`, fast corner, `ring_in_data[49]` into a rank RAM, an estimate because the register files have typical views only), IR drop 2.07%, 69.3 mW, `rebuilt` 17 of 17 with the new views in `handoff/`, and the four faults that run without `--release` caught. With `--release` (commit 8d98c46) it gives **SIGNOFF PASS** with 31 checks passed: all ten faults caught and the 20 items of the record equal. `make checks` passes every own check, among them `utilization` at 54.00% of the floorplan, and `make fr-fcfs-mutants` caught 15 of 15 on the release 1.2 RTL. `make handoff-check` passes every view (the models within 2.05 ps of the flat block or pessimistic) and `make handoff-faults` sees every check fail on each of its ten bad inputs (`doc/handoff.rst`).
 
-One `make signoff FLOW_VARIANT=rel13b NUM_CORES=12 RECORD=1 RELEASE=1` in a clean clone of commit a898564 rebuilt the release from synthesis in 3 h 25 min: the routed layout, the GDS, the SPEF and every committed view came out equal byte for byte, both sign-off runs gave SIGNOFF PASS, `runs/signoff.csv` stayed unchanged, and every own check passed. Since then the tree step has a clock pin guard (`make clock-pin-faults`), which leaves the tree database of run `rel13b` unchanged, and the bench has a refresh phase that catches control mutant 99, so 18 of 20 control mutants are caught.
+One `make signoff FLOW_VARIANT=rel13b NUM_CORES=12 RECORD=1 RELEASE=1` in a clean clone of commit a898564 rebuilt the release from synthesis in 3 h 25 min: the routed layout, the GDS, the SPEF and every committed view came out equal byte for byte, both sign-off runs gave SIGNOFF PASS, `runs/signoff.csv` stayed unchanged, and every own check passed. Since then the tree step has a clock pin guard (`make clock-pin-faults`), which leaves the tree database of run `rel13b` unchanged, and the bench has a refresh phase that catches control mutant 99, so 18 of 20 control mutants are caught. On commit 3654ce4, which holds both, `signoff run ... -D variant=rel13b_eco --release` over the rebuild gives **SIGNOFF PASS** with 31 checks.
 
 The record of the runs, including the first layout in this outline (run `rel13_eco`, which failed sign-off on IR drop alone), is `runs/release_1.3.rst`. Earlier ECOs that this layout does not need stay in the tree, outside the build and CI: the release 1.1 functional ECO in `eco/`, which runs at commit 5328439 (`eco/README.rst`), and the hold pin list of release 1.2's ECO, which runs at commit 453cd84.
 
