@@ -124,7 +124,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It first runs the reload race bench (`make reload-race`, about 25 s), then `signoff run signoff/twinspot_sched.toml --only lock,design,bench,coverage,mutants` in the background, and beside it the flow through placement on eight threads, the floorplan and scan check of the placed design (`make check-floorplan`) and `signoff run --early` on the placed database; either failing fails CI, and the sign-off part's output is printed when both have ended. On a clean checkout of commit 453cd84 (release 1.2), `.ci/run` passed in CI in 37 min 55 s. For release 1.3, a clean clone of commit b61d593 passed `.ci/run` with an empty HOME in 20 min 36 s on the project machine, outside CI.
+It first runs the reload race bench (`make reload-race`, about 25 s), then `signoff run signoff/twinspot_sched.toml --only lock,design,bench,coverage,mutants` in the background, and beside it the flow through placement on eight threads, the floorplan and scan check of the placed design (`make check-floorplan`) and `signoff run --early` on the placed database; either failing fails CI, and the sign-off part's output is printed when both have ended. On a clean checkout of commit 453cd84 (release 1.2), `.ci/run` passed in CI in 37 min 55 s. For release 1.3, a clean clone of commit b61d593 passed `.ci/run` with an empty HOME in 20 min 36 s on the project machine, outside CI, and a clean clone of commit 0ca2256, with the bench's new refresh phase, passed it in 27 min beside no other run (bench 16 of 16, 30 of 30 and 18 of 20 control mutants).
 
 | Command | Does |
 |---|---|
